@@ -1,0 +1,2 @@
+set vd_mode func
+source constraints/bugloss_vd.sdc

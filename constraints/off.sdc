@@ -1,0 +1,2 @@
+set vd_mode off
+source constraints/bugloss_vd.sdc

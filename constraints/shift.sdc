@@ -1,0 +1,2 @@
+set vd_mode shift
+source constraints/bugloss_vd.sdc
