@@ -1,0 +1,56 @@
+# four-state power-cycle and reset runs
+SIM_DIR = $(BUILD)/sim
+SIM_SEED ?= 1
+SIM_CELLS = $(PLATFORM_DIR)/verilog/stdcell
+SIM_OPTIONS = --seed $(SIM_SEED) --threads 4 --build-threads 4 --timescale 1ns/1ps \
+	-v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(SIM_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+XSCAN = python3 tests/powercycle/vcd_xscan.py
+
+# the kit's clock gate model keeps its timing-check notifier unknown for good
+XSCAN_ALLOW = --allow '\.notifier$$'
+
+# power cycle
+POWERCYCLE_FILES ?= tests/powercycle/files.f
+POWERCYCLE_DIR = $(SIM_DIR)/powercycle
+POWERCYCLE_VCD = $(POWERCYCLE_DIR)/powercycle.vcd
+POWERCYCLE_DUT = powercycle_tb.dut
+POWERCYCLE_PORTS = $(foreach port,sym_ready dec_valid dec_data prdata pready pslverr pwr_req scan_out,--signal powercycle_tb.$(port))
+
+define POWERCYCLE_RUN
+@mkdir -p $(POWERCYCLE_DIR)
+@rm -f $(POWERCYCLE_VCD)
+@status=0; \
+	$(SIM_RUN) -f $(POWERCYCLE_FILES) --top powercycle_tb $(SIM_OPTIONS) +vcd=$(POWERCYCLE_VCD) \
+		> $(POWERCYCLE_DIR)/sim.log 2>&1 || status=1; \
+	cat $(POWERCYCLE_DIR)/sim.log; \
+	$(XSCAN) $(POWERCYCLE_VCD) --window powercycle_tb.supply_off $(POWERCYCLE_PORTS) \
+		--scope $(POWERCYCLE_DUT).u_aon --scope $(POWERCYCLE_DUT).u_clamp_west --scope $(POWERCYCLE_DUT).u_clamp_east \
+		--allow '\.u_clamp_(west|east)\.core_(sym_ready|halted|decoding|scan_out|dec_valid|dec_data)$$' \
+		--allow '\.u_iso_\w+\.(data_in|u_and\.A)$$' $(XSCAN_ALLOW) \
+		--expect-unknown $(POWERCYCLE_DUT).u_clamp_west.core_sym_ready \
+		--expect-unknown $(POWERCYCLE_DUT).u_clamp_east.core_dec_data || status=1; \
+	if [ $$status -eq 0 ]; then echo "powercycle: PASS"; else echo "powercycle: FAIL"; fi; \
+	exit $$status
+endef
+
+# reset from an unknown start
+RESET_X_FILES ?= tests/reset_x/files.f
+RESET_X_DIR = $(SIM_DIR)/reset_x
+RESET_X_VCD = $(RESET_X_DIR)/reset_x.vcd
+RESET_X_SCAN = $(XSCAN) $(RESET_X_VCD) --expect-unknown reset_x_tb.dut.u_clamp_west.core_sym_ready
+
+define RESET_X_RUN
+@mkdir -p $(RESET_X_DIR)
+@rm -f $(RESET_X_VCD)
+@status=0; \
+	$(SIM_RUN) -f $(RESET_X_FILES) --top reset_x_tb $(SIM_OPTIONS) +vcd=$(RESET_X_VCD) \
+		> $(RESET_X_DIR)/sim.log 2>&1 || status=1; \
+	cat $(RESET_X_DIR)/sim.log; \
+	$(RESET_X_SCAN) --window reset_x_tb.resets_held \
+		$(foreach port,pwr_req sym_ready dec_valid,--signal reset_x_tb.$(port)) || status=1; \
+	$(RESET_X_SCAN) --window reset_x_tb.released \
+		$(foreach port,sym_ready dec_valid dec_data prdata pready pslverr pwr_req scan_out,--signal reset_x_tb.$(port)) || status=1; \
+	$(RESET_X_SCAN) --window reset_x_tb.synced --scope reset_x_tb.dut.u_aon $(XSCAN_ALLOW) || status=1; \
+	if [ $$status -eq 0 ]; then echo "reset-x: PASS"; else echo "reset-x: FAIL"; fi; \
+	exit $$status
+endef
