@@ -1,0 +1,228 @@
+# supply nets
+foreach name {VDD VDD_SW VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  $net setSpecial
+  $net setSigType [expr {$name eq "VSS" ? "GROUND" : "POWER"}]
+}
+
+set region_x0 [expr {round($region_llx * $dbu)}]
+set region_y0 [expr {round($region_lly * $dbu)}]
+set region_x1 [expr {round($region_urx * $dbu)}]
+set region_y1 [expr {round($region_ury * $dbu)}]
+set core_x0 [expr {round($margin * $dbu)}]
+set core_y0 $core_x0
+set core_x1 [expr {round(($margin + $core_width) * $dbu)}]
+set core_y1 [expr {round(($margin + $core_height) * $dbu)}]
+
+# rows that cross a side edge of the switched region are split there, so that each
+# domain draws rails along its own rows only. The always-on part stops 1.08 um short
+# of the edge to keep VDD and VDD_SW cells apart. Pieces under 20 sites are dropped.
+set domain_gap [expr {round(1.08 * $dbu)}]
+set split_rows 0
+set freed {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  if {$y < $region_y0 || [$box yMax] > $region_y1 || $x1 <= $region_x0 || $x0 >= $region_x1} {
+    continue
+  }
+  if {$x0 >= $region_x0 && $x1 <= $region_x1} {
+    continue
+  }
+  set step [$row getSpacing]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set name [$row getName]
+  set pieces [list \
+    ${name}_west $x0 [expr {min($x1, $region_x0 - $domain_gap)}] \
+    $name [expr {max($x0, $region_x0)}] [expr {min($x1, $region_x1)}] \
+    ${name}_east [expr {max($x0, $region_x1 + $domain_gap)}] $x1]
+  odb::dbRow_destroy $row
+  set free_from $x0
+  foreach {piece start end} $pieces {
+    set sites [expr {($end - $start) / $step}]
+    if {$sites < 20} {
+      continue
+    }
+    odb::dbRow_create $block $piece $site $start $y $orient HORIZONTAL $sites $step
+    if {$start > $free_from} {
+      lappend freed [list $free_from $y $start [$box yMax]]
+    }
+    set free_from [expr {$start + $sites * $step}]
+  }
+  if {$free_from < $x1} {
+    lappend freed [list $free_from $y $x1 [$box yMax]]
+  }
+  incr split_rows
+}
+
+# taps and endcaps that no row holds any more
+set lost_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $freed {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr lost_taps
+      break
+    }
+  }
+}
+puts "pdn: $split_rows rows split at the region edges, $lost_taps taps left without a row removed"
+
+source flow/supplies.tcl
+connect_supplies
+
+# domain grids: rails, M5 and M6 straps, the macros' M4 pins
+set strap_pitch 10.8
+set band_y [expr {($margin + $region_lly) / 2.0}]
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -region PD_CORE -power VDD_SW -ground VSS
+
+define_pdn_grid -name always_on -voltage_domains CORE
+add_pdn_stripe -grid always_on -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid always_on -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid always_on -layer M5 -width 0.216 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid always_on -layer M6 -width 0.288 -pitch $strap_pitch \
+  -offset [expr {$band_y + $strap_pitch / 4 - $margin}] -starts_with POWER
+add_pdn_connect -grid always_on -layers {M1 M2}
+add_pdn_connect -grid always_on -layers {M2 M5}
+add_pdn_connect -grid always_on -layers {M5 M6}
+
+define_pdn_grid -name switched -voltage_domains PD_CORE
+add_pdn_stripe -grid switched -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid switched -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid switched -layer M5 -width 0.216 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid switched -layer M6 -width 0.288 -pitch $strap_pitch \
+  -offset [expr {$band_y + 3 * $strap_pitch / 4 - $region_lly}] -starts_with GROUND
+add_pdn_connect -grid switched -layers {M1 M2}
+add_pdn_connect -grid switched -layers {M2 M5}
+add_pdn_connect -grid switched -layers {M5 M6}
+
+define_pdn_grid -name macros -macro -cells fakeram7_256x256 -voltage_domains PD_CORE -halo 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# M8 straps take turns between power and VSS every 5.4 um, midway between the M6
+# straps, starting with VDD in the south band. VSS runs the full width and joins the
+# two domains. A power strap is VDD_SW over the region and VDD beyond it.
+set m8 [$tech findLayer M8]
+set half_m8 [expr {round(0.8 * $dbu)}]
+foreach name {VDD VDD_SW VSS} {
+  set top_wire($name) [odb::dbSWire_create [$block findNet $name] ROUTED]
+}
+set y [expr {round($band_y * $dbu)}]
+set power_strap 1
+while {$y + $half_m8 <= $core_y1} {
+  set y0 [expr {$y - $half_m8}]
+  set y1 [expr {$y + $half_m8}]
+  if {!$power_strap} {
+    odb::dbSBox_create $top_wire(VSS) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
+  } elseif {$y1 < $region_y0} {
+    odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
+  } else {
+    odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 [expr {$region_x0 - $domain_gap}] $y1 STRIPE
+    odb::dbSBox_create $top_wire(VDD_SW) $m8 $region_x0 $y0 $region_x1 $y1 STRIPE
+    odb::dbSBox_create $top_wire(VDD) $m8 [expr {$region_x1 + $domain_gap}] $y0 $core_x1 $y1 STRIPE
+  }
+  set y [expr {$y + round($strap_pitch / 2 * $dbu)}]
+  set power_strap [expr {!$power_strap}]
+}
+
+# each bump sits on an M9 strap of its own net that fills its 50 um cell less a
+# 2 um gap. A strap stays inside the area of its bump (the region or an always-on
+# strip) and runs on to the edge of that area where no bump of the same area follows.
+# The always-on area keeps 8 um VDD straps along the west and east core edges and one
+# through the south band, since it has few VDD bumps and none over the band or, on a
+# narrow die, over the east strip.
+set bump_pitch [expr {round(50.0 * $dbu)}]
+set strap_gap [expr {round(2.0 * $dbu)}]
+set edge_strap [expr {round(8.0 * $dbu)}]
+set band_top [expr {$region_y0 - round(1.0 * $dbu)}]
+set west_area [list [expr {$core_x0 + $edge_strap + $strap_gap}] $region_y0 \
+  [expr {$region_x0 - $domain_gap}] $core_y1]
+set east_area [list [expr {$region_x1 + $domain_gap}] $region_y0 \
+  [expr {$core_x1 - $edge_strap - $strap_gap}] $core_y1]
+set bumps {}
+set bump_area [dict create]
+foreach line [split [exec python3 flow/bumps.py $die_width $die_height \
+    --region $region_llx $region_lly $region_urx $region_ury] "\n"] {
+  if {![regexp {^(VDD|VDD_SW|VSS) ([0-9.]+) ([0-9.]+)$} $line -> name x y]} {
+    continue
+  }
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  if {$x >= $region_x0 && $x <= $region_x1 && $y >= $region_y0 && $y <= $region_y1} {
+    set area [list $region_x0 $region_y0 $region_x1 $region_y1]
+  } elseif {$x < $region_x0} {
+    set area $west_area
+  } else {
+    set area $east_area
+  }
+  lappend bumps $name $x $y $area
+  dict set bump_area "$x $y" $area
+}
+
+proc strap_edge {x y area edge inner} {
+  if {[dict exists $::bump_area "$x $y"] && [dict get $::bump_area "$x $y"] eq $area} {
+    return $inner
+  }
+  return $edge
+}
+
+set m9 [$tech findLayer M9]
+foreach name {VDD VDD_SW VSS} {
+  set bump_term($name) [odb::dbBTerm_create [$block findNet $name] $name]
+  $bump_term($name) setSigType [expr {$name eq "VSS" ? "GROUND" : "POWER"}]
+  $bump_term($name) setIoType INOUT
+  $bump_term($name) setSpecial
+}
+set bump_count [dict create VDD 0 VDD_SW 0 VSS 0]
+set reach [expr {($bump_pitch - $strap_gap) / 2}]
+foreach {name x y area} $bumps {
+  lassign $area area_x0 area_y0 area_x1 area_y1
+  set x0 [strap_edge [expr {$x - $bump_pitch}] $y $area $area_x0 [expr {$x - $reach}]]
+  set x1 [strap_edge [expr {$x + $bump_pitch}] $y $area $area_x1 [expr {$x + $reach}]]
+  set y0 [strap_edge $x [expr {$y - $bump_pitch}] $area $area_y0 [expr {$y - $reach}]]
+  set y1 [strap_edge $x [expr {$y + $bump_pitch}] $area $area_y1 [expr {$y + $reach}]]
+  odb::dbSBox_create $top_wire($name) $m9 $x0 $y0 $x1 $y1 STRIPE
+  set pin [odb::dbBPin_create $bump_term($name)]
+  odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+  $pin setPlacementStatus FIRM
+  dict incr bump_count $name
+}
+set west_edge [expr {min($core_x0 + $edge_strap, $region_x0 - $domain_gap)}]
+set east_edge [expr {max($core_x1 - $edge_strap, $region_x1 + $domain_gap)}]
+odb::dbSBox_create $top_wire(VDD) $m9 $core_x0 $core_y0 $west_edge $core_y1 STRIPE
+odb::dbSBox_create $top_wire(VDD) $m9 $core_x0 $core_y0 $core_x1 $band_top STRIPE
+odb::dbSBox_create $top_wire(VDD) $m9 $east_edge $core_y0 $core_x1 $core_y1 STRIPE
+puts "pdn: bumps VDD [dict get $bump_count VDD], VDD_SW [dict get $bump_count VDD_SW], VSS [dict get $bump_count VSS]"
+if {0 in [dict values $bump_count]} {
+  error "pdn: a supply net has no bump"
+}
+
+# vias from M9 down to the M5 straps of both domains, over the wires drawn above. The
+# stacks through M6 and M7 are held to six rows of cuts, which leaves most M6 tracks
+# under an M8 strap free.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+define_pdn_grid -name top -existing
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+check_supplies
+foreach name {VDD VDD_SW VSS} {
+  check_power_grid -net $name -floorplanning
+}

@@ -1,0 +1,159 @@
+# chains by location: 14 core chains on clk, one always-on chain on clk and one on pclk
+
+proc clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+# serpentine order in bands of about 10 um
+proc order_chain {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set band [expr {$y / 10000}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  # no chain ends on the first stage of a synchronizer
+  if {[string match "*stage1*" [[lindex $ordered end] getName]]} {
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+  }
+  return $ordered
+}
+
+proc stitch {chain insts scan_in} {
+  set previous [port_net $scan_in]
+  foreach inst $insts {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  puts "scan_stitch: chain $chain, [llength $insts] flops"
+  return $previous
+}
+
+set core_flops {}
+set aon_clk_flops {}
+set aon_pclk_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root $inst]
+  if {[string match "u_core/*" [$inst getName]]} {
+    if {$root ne "clk"} {
+      error "scan_stitch: core flop [$inst getName] clocked from '$root'"
+    }
+    lappend core_flops $inst
+  } elseif {$root eq "clk"} {
+    lappend aon_clk_flops $inst
+  } elseif {$root eq "pclk"} {
+    lappend aon_pclk_flops $inst
+  } else {
+    error "scan_stitch: no clock for [$inst getName]"
+  }
+}
+
+# core chains in strips from west to east, ending at their clamps in the west strip
+set core_chains 14
+set by_x [lsort -integer -command {apply {{a b} {expr {[lindex [location $a] 0] - [lindex [location $b] 0]}}}} $core_flops]
+set per_chain [expr {int(ceil([llength $by_x] / double($core_chains)))}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set members [order_chain [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+  set tail [stitch $chain $members "scan_in\[$chain\]"]
+  set port_net [port_net "scan_out\[$chain\]"]
+  set clamp ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set clamp [$iterm getInst]
+    }
+  }
+  if {$clamp eq "" || ![string match "u_clamp_west/*" [$clamp getName]]} {
+    error "scan_stitch: scan_out\[$chain\] is not driven by a west clamp"
+  }
+  set data_pin [$clamp findITerm A]
+  $data_pin disconnect
+  $data_pin connect $tail
+}
+
+# always-on chains end at their ports
+foreach {chain flops} [list 14 $aon_clk_flops 15 $aon_pclk_flops] {
+  set tail [stitch $chain [order_chain $flops] "scan_in\[$chain\]"]
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $tail
+}
+
+# tie cells left without loads
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set busy 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      set busy 1
+    }
+  }
+  if {!$busy} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "scan_stitch: [llength $core_flops] core, [llength $aon_clk_flops] always-on clk and [llength $aon_pclk_flops] pclk flops; $removed idle tie cells removed"

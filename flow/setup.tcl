@@ -1,0 +1,39 @@
+# libraries, netlist and constraints shared by every stage
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set build $::env(BUILD_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+
+foreach vt {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+  }
+  read_liberty {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+}
+read_liberty $lib_dir/fakeram7_256x256.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+}
+
+proc read_mode_constraints {mode} {
+  global vd_mode
+  set vd_mode $mode
+  read_sdc constraints/$mode.sdc
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+  write_verilog $build/$name.v
+}

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Holds a placed bugloss_vd DEF and the flow settings to the floorplan and scan targets."""
+import argparse
+import glob
+import os
+import re
+import sys
+
+WEST_PORTS = ("clk", "pclk", "rst_n", "presetn", "sym_valid", "sym_ready", "sym_data", "psel", "penable",
+              "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr", "pwr_req", "pwr_ack", "scan_en",
+              "test_mode", "scan_in", "scan_out")
+EAST_PORTS = ("dec_valid", "dec_ready", "dec_data")
+MACRO = "fakeram7_256x256"
+CHANNEL_UM = 18.0
+WEST_STRIP_MIN_UM = 40.0
+UTILIZATION = 0.62
+CORE_CHAINS = 14
+CHAIN_MAX = 1000
+
+
+def lef_sizes(platform):
+    sizes = {}
+    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = [(float(x) / units, float(y) / units, int(n), float(step) / units)
+            for x, y, n, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0", text, re.M)]
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    components = {}
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            components[name] = (master, float(x) / units, float(y) / units, orient)
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            first = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            components[first.group(1)] = (first.group(2), None, None, None)
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in section.split(";\n"):
+        match = re.search(r"-\s+(\S+)\s+\+ NET.*?\+ PLACED \( (\S+) (\S+) \)", entry, re.S)
+        if match:
+            pins[match.group(1)] = (float(match.group(2)) / units, float(match.group(3)) / units)
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for entry in section.split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+    region = re.search(r"- PD_CORE \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+    region = [float(v) / units for v in region.groups()] if region else None
+    return die, rows, components, pins, nets, region
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, text):
+        print(("PASS  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+
+
+def port_base(name):
+    return name.split("[")[0]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("floorplan_def")
+    parser.add_argument("placed_def")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--flow", default="flow")
+    args = parser.parse_args()
+    sizes = lef_sizes(args.platform)
+    result = Checker()
+
+    # outline and utilization at the floorplan
+    die, rows, components, pins, nets, region = read_def(args.floorplan_def)
+    width, height = die[2] - die[0], die[3] - die[1]
+    result.check(abs(width / height - 3.0) < 0.05, f"outline {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (3:1)")
+    core_area = sum(n * step * 0.270 for x, y, n, step in rows)
+    macro_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values() if c[0] == MACRO)
+    llx = min(x for x, y, n, step in rows)
+    urx = max(x + n * step for x, y, n, step in rows)
+    lly = min(y for x, y, n, step in rows)
+    ury = max(y for x, y, n, step in rows) + 0.270
+    core_box = (urx - llx) * (ury - lly)
+    placed_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values() if c[0] in sizes)
+    utilization = placed_area / core_box
+    result.check(abs(utilization - UTILIZATION) <= 0.01,
+                 f"utilization at the floorplan {100 * utilization:.1f}% (cells, taps and macros over the core; target 62%)")
+
+    # macros: two rows, R0 or MY, pins facing across 18 um channels
+    macros = {name: c for name, c in components.items() if c[0] == MACRO}
+    result.check(len(macros) == 28, f"{len(macros)} macros (28)")
+    result.check(all(c[3] in ("N", "FN") for c in macros.values()),
+                 "every macro in R0 or MY: " + ", ".join(sorted({c[3] for c in macros.values()})))
+    mw, mh = sizes[MACRO]
+    faced = 0
+    for name, (master, x, y, orient) in macros.items():
+        if orient != "FN":
+            continue
+        partner = [n for n, c in macros.items() if c[3] == "N" and abs(c[2] - y) < 0.01 and abs(c[1] - (x + mw + CHANNEL_UM)) < 0.2]
+        faced += len(partner) == 1
+    result.check(faced == 14, f"{faced} of 14 macro pairs face across an {CHANNEL_UM:.0f} um channel")
+    north = [c for c in macros.values() if c[2] > height / 2]
+    result.check(len(north) == 14, f"{len(north)} macros in the north row (14)")
+    copy_a = [n for n in macros if re.search(r"u_pm_a\d", n)]
+    copy_b = [n for n in macros if re.search(r"u_pm_b\d", n)]
+    stacked = 0
+    for name in copy_a:
+        index = re.search(r"u_pm_a(\d)", name).group(1)
+        below = [n for n in copy_b if re.search(rf"u_pm_b{index}\b", n) and abs(macros[n][1] - macros[name][1]) < 0.01]
+        stacked += len(below) == 1 and macros[name][2] > height / 2
+    result.check(stacked == 4, f"{stacked} of 4 metric macros of copy A stand north of their copy B twin")
+    west_edge = min(c[1] for c in macros.values())
+    result.check(west_edge - die[0] >= WEST_STRIP_MIN_UM, f"west always-on strip {west_edge - die[0]:.2f} um (at least {WEST_STRIP_MIN_UM:.0f})")
+    result.check(region is not None, "switched region PD_CORE present")
+    if region:
+        result.check(region[0] >= WEST_STRIP_MIN_UM and region[1] > die[1] + 1.0 and region[2] < die[2] - 5.0,
+                     f"PD_CORE ({region[0]:.2f}, {region[1]:.2f}) to ({region[2]:.2f}, {region[3]:.2f}) leaves the west strip, south band and east strip")
+        inside = all(region[0] <= c[1] and c[1] + mw <= region[2] and region[1] <= c[2] and c[2] + mh <= region[3] for c in macros.values())
+        result.check(inside, "every macro inside PD_CORE")
+
+    # pins by edge
+    west = [p for p in pins if port_base(p) in WEST_PORTS]
+    east = [p for p in pins if port_base(p) in EAST_PORTS]
+    result.check(len(west) + len(east) == len(pins), f"{len(pins)} pins, all named in the pin plan")
+    result.check(all(abs(pins[p][0] - die[0]) < 1.0 for p in west), f"{len(west)} pins on the west edge")
+    result.check(all(abs(pins[p][0] - die[2]) < 1.0 for p in east), f"{len(east)} pins on the east edge")
+
+    # scan chains in the placed design
+    die, rows, components, pins, nets, region = read_def(args.placed_def)
+    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    repeaters = {n for n, c in components.items() if re.match(r"(BUF|HB|INV|CKINV)", c[0])}
+    loads = {}
+    output_of = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            loads.setdefault(net, []).append((inst, pin))
+            if (inst in repeaters and pin == "Y") or (inst in scan_flops and pin == "QN"):
+                output_of[inst] = net
+
+    def reach(net):
+        """scan inputs and chain ends reached from a net through repeaters"""
+        found = []
+        pending = [net]
+        visited = set()
+        while pending:
+            current = pending.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst in scan_flops and pin == "SI":
+                    found.append(inst)
+                elif inst in repeaters and pin == "A" and inst in output_of:
+                    pending.append(output_of[inst])
+                elif inst == "PIN" and pin.startswith("scan_out"):
+                    found.append(pin)
+                elif inst.startswith("u_clamp_west/") and "scan_out" in inst and pin == "A":
+                    found.append(inst)
+        return found
+
+    seen = set()
+    for chain in range(16):
+        start = [net for net, terms in nets.items() if ("PIN", f"scan_in[{chain}]") in terms]
+        members = []
+        ends = reach(start[0]) if start else []
+        while len(ends) == 1 and ends[0] in scan_flops and ends[0] not in seen and len(members) <= len(scan_flops):
+            members.append(ends[0])
+            seen.add(ends[0])
+            ends = reach(output_of.get(ends[0]))
+        if chain < CORE_CHAINS:
+            ok_end = len(ends) == 1 and ends[0].startswith("u_clamp_west/")
+            ok_domain = all(m.startswith("u_core/") for m in members)
+        else:
+            ok_end = ends == [f"scan_out[{chain}]"]
+            ok_domain = all(not m.startswith("u_core/") for m in members)
+        ok_end = ok_end and not (members and "stage1" in members[-1])
+        result.check(bool(members) and ok_end and ok_domain and len(members) <= CHAIN_MAX,
+                     f"chain {chain}: {len(members)} flops, ends at {'its clamp' if chain < CORE_CHAINS else 'its port'}"
+                     f"{'' if ok_end else ' (NOT: ' + ' '.join(ends[:3]) + ')'}, one domain{'' if ok_domain else ' (NOT)'}")
+    result.check(seen == scan_flops, f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
+
+    # routing layers: the flow's signal layers end at M7, and the supply grid reaches M8 and M9
+    text = "".join(open(path).read() for path in glob.glob(os.path.join(args.flow, "*.tcl")))
+    signal = re.findall(r"set_routing_layers\s+-signal\s+(\S+)", text)
+    result.check(bool(signal) and all(s.split("-")[-1] == "M7" for s in signal), f"signal routing layers {sorted(set(signal))} end at M7")
+    special = open(args.placed_def).read()
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", special, re.M | re.S)
+    wires = re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+\d+[^\n;]*", special.group(1)) if special else []
+    grid_layers = set(wires)
+    m7_straps = len(re.findall(r"(?:ROUTED|NEW)\s+M7\s+\d+[^\n;]*\([^)]*\)\s*\([^)]*\)", special.group(1))) if special else 0
+    result.check({"M8", "M9"} <= grid_layers and m7_straps == 0,
+                 f"supply wires on {sorted(grid_layers)}: M8 and M9 carry power, {m7_straps} supply segments on M7 (vias only)")
+
+    print(f"{result.failures} failed")
+    return 1 if result.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
