@@ -31,7 +31,7 @@ set vd_mode func
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 set_thread_count $threads
-synthesize -effort medium
+synthesize -effort medium -stages $out/stages
 write_netlist $out/bugloss_vd.synth.v
 report_results
 report_cell_usage

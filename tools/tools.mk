@@ -2,4 +2,10 @@
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
 SIM_RUN = poppy sim
-EQUIV_RUN = eqcheck --config
+EQUIV_RUN = tools/equiv.sh
+
+# stages left by synthesis guide the equivalence proof
+EQUIV_HINTS = $(dir $(SYNTH_NETLIST))stages
+EQUIV_THREADS ?= $(THREADS)
+EQUIV_WALL ?= 1200
+export EQUIV_THREADS EQUIV_WALL
