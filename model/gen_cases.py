@@ -199,6 +199,18 @@ def case_wrap(rng):
     raise RuntimeError("no wrap case found")
 
 
+def case_taps(rng):
+    # generators that lack an end tap, so that the codeword terms of the odd
+    # predecessor (poly bit 0) and of the input bit (poly bit 14) are each zero somewhere
+    polys = random_polys(rng)
+    polys[1] &= ~0x0001
+    polys[2] &= ~0x4000
+    # at the noisy channel's Es/N0 the decoder errs, so its output hangs on every metric
+    bits, codewords, words = noisy_stream(rng, 240, NOISY_ESN0_DB, polys)
+    return dict(bits=bits, codewords=codewords, words=words, polys=polys,
+                channel=f"{NOISY_ESN0_DB} dB")
+
+
 CASES = [
     ("workload", case_workload),
     ("ties", case_ties),
@@ -208,6 +220,7 @@ CASES = [
     ("restart_b", case_restart_b),
     ("tiecase", case_tiecase),
     ("wrap", case_wrap),
+    ("taps", case_taps),
 ]
 
 
@@ -294,6 +307,12 @@ def readme(seed, results):
         compare picks, and a decoder using it would change {wrap['changed_bytes']}
         bytes. It is the only case that reaches the wrap and takes about
         {len(cases['wrap']['words']) * 272 // 1000}k core cycles."""))
+    taps = ", ".join(f"0x{p:04X}" for p in cases["taps"]["polys"])
+    descriptions.append(("``taps``", f"""Polynomials {taps}: the second has no tap on
+        the oldest bit (bit 0) and the third none on the input bit (bit 14), so the
+        codeword terms of the odd predecessor and of the input bit are zero for one
+        symbol each. The channel is as noisy as in ``noisy``, so that the decoded
+        bits depend on every path metric."""))
     for term, text in descriptions:
         lines += [term] + paragraph(text, "    ")
     return "\n".join(lines)

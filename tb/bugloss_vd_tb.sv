@@ -35,8 +35,8 @@ module bugloss_vd_tb;
   localparam int RESTART_EDGES = 19;
   localparam int TRACEBACK_STEPS = 80;
 
-  localparam int MAX_WORDS = 1024;
-  localparam int MAX_BYTES = 256;
+  localparam int MAX_WORDS = 4096;
+  localparam int MAX_BYTES = 512;
 
   localparam int CASE_WORKLOAD  = 0;
   localparam int CASE_TIES      = 1;
@@ -45,7 +45,9 @@ module bugloss_vd_tb;
   localparam int CASE_RESTART_A = 4;
   localparam int CASE_RESTART_B = 5;
   localparam int CASE_TIECASE   = 6;
-  localparam int CASE_COUNT     = 7;
+  localparam int CASE_WRAP      = 7;
+  localparam int CASE_TAPS      = 8;
+  localparam int CASE_COUNT     = 9;
 
   localparam int SOURCE_FULL  = 0;
   localparam int SOURCE_GAPS  = 1;
@@ -138,7 +140,7 @@ module bugloss_vd_tb;
   endtask
 
   // cases
-  string       case_name [CASE_COUNT] = '{"workload", "ties", "altpoly", "noisy", "restart_a", "restart_b", "tiecase"};
+  string       case_name [CASE_COUNT] = '{"workload", "ties", "altpoly", "noisy", "restart_a", "restart_b", "tiecase", "wrap", "taps"};
   logic [15:0] case_words [CASE_COUNT][MAX_WORDS];
   logic [7:0]  case_bytes [CASE_COUNT][MAX_BYTES];
   logic [14:0] case_polys [CASE_COUNT][4];
@@ -890,6 +892,14 @@ module bugloss_vd_tb;
     wait_off(STATUS_AT_RESET);
     board_min = 2;
     board_max = 12;
+
+    // generators without an end tap
+    load_case(CASE_TAPS);
+    program_polys(case_polys[CASE_TAPS]);
+    start_stream(CASE_TAPS, case_word_count[CASE_TAPS], case_byte_count[CASE_TAPS]);
+    power_up();
+    wait_bytes(case_byte_count[CASE_TAPS], 2 * case_word_count[CASE_TAPS] * STEP_CYCLES, "taps");
+    power_down();
     program_polys(POLY_AT_RESET);
   endtask
 
@@ -1087,6 +1097,13 @@ module bugloss_vd_tb;
     start_stream(CASE_TIECASE, case_word_count[CASE_TIECASE], case_byte_count[CASE_TIECASE]);
     power_up();
     wait_bytes(case_byte_count[CASE_TIECASE], 2 * case_word_count[CASE_TIECASE] * STEP_CYCLES, "tiecase");
+
+    // metrics past the 16-bit wrap
+    load_case(CASE_WRAP);
+    power_down();
+    start_stream(CASE_WRAP, case_word_count[CASE_WRAP], case_byte_count[CASE_WRAP]);
+    power_up();
+    wait_bytes(case_byte_count[CASE_WRAP], 2 * case_word_count[CASE_WRAP] * STEP_CYCLES, "wrap");
   endtask
 
   task automatic run_testmode();
@@ -1130,11 +1147,12 @@ module bugloss_vd_tb;
     clk_low_ns = (clk_period_ps - clk_period_ps / 2) / 1000.0;
     pclk_start_ns = 2.0 + random_range(0, 9999) / 1000.0;
     case (test_name)
-      "workload", "rst_reset", "preset_reset", "ties": watchdog_cycles = 250_000;
+      "workload", "rst_reset", "preset_reset": watchdog_cycles = 250_000;
+      "ties":         watchdog_cycles = 1_000_000;
       "backpressure": watchdog_cycles = 400_000;
       "slow", "pwrack": watchdog_cycles = 350_000;
       "powercycle":   watchdog_cycles = 800_000;
-      default:        watchdog_cycles = 200_000;
+      default:        watchdog_cycles = 300_000;
     endcase
     watchdog_ns = period_ns * watchdog_cycles;
 
