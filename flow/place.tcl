@@ -8,11 +8,38 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # first placement, for the chain order
 set_thread_count $::env(PNR_THREADS)
-global_placement -density 0.62 -pad_left 1 -pad_right 1 -skip_io
+global_placement -density 0.62 -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
+
+# the input buffer belongs by the symbol pins, and is held there through the timing-driven
+# placement, since its wires to the branch-metric unit outweigh the few port nets
+proc hold_cells {pattern llx lly urx ury} {
+  set insts [lsearch -all -inline -glob [lmap inst [$::block getInsts] { $inst getName }] $pattern]
+  set count [llength $insts]
+  set columns [expr {max(1, int(ceil(sqrt($count * ($urx - $llx) / ($ury - $lly)))))}]
+  set index 0
+  foreach name $insts {
+    set inst [$::block findInst $name]
+    set x [expr {$llx + ($index % $columns) * ($urx - $llx) / $columns}]
+    set y [expr {$lly + ($index / $columns) * ($ury - $lly) / ceil($count / double($columns))}]
+    $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts "hold_cells: $count cells of $pattern"
+  return $insts
+}
+set core_box [lindex [[$block findRegion PD_CORE] getBoundaries] 0]
+set band_low [expr {([$core_box yMin] + [$core_box yMax]) / 2000.0 - 12.0}]
+set band_high [expr {$band_low + 24.0}]
+set west_x [expr {[$core_box xMin] / 1000.0 + 1.0}]
+set held [hold_cells "u_core/u_fifo.*" $west_x $band_low [expr {$west_x + 16.0}] $band_high]
 
 # timing-driven placement with the chains in
 global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+foreach name $held {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 join_domains

@@ -122,9 +122,14 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   $data_pin connect $tail
 }
 
-# always-on chains end at their ports
+# always-on chains end at their ports, in order from west to east, so that the east
+# strip's flops come last and only their scan output crosses the block
 foreach {chain flops} [list 14 $aon_clk_flops 15 $aon_pclk_flops] {
-  set tail [stitch $chain [order_chain $flops] "scan_in\[$chain\]"]
+  set ordered [lsort -integer -command {apply {{a b} {expr {[lindex [location $a] 0] - [lindex [location $b] 0]}}}} $flops]
+  if {[string match "*stage1*" [[lindex $ordered end] getName]]} {
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+  }
+  set tail [stitch $chain $ordered "scan_in\[$chain\]"]
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   $bterm disconnect

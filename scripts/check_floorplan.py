@@ -16,6 +16,7 @@ WEST_STRIP_MIN_UM = 40.0
 UTILIZATION = 0.62
 CORE_CHAINS = 14
 CHAIN_MAX = 1000
+SLVT_MAX = 0.28
 
 
 def lef_sizes(platform):
@@ -197,6 +198,13 @@ def main():
                      f"chain {chain}: {len(members)} flops, ends at {'its clamp' if chain < CORE_CHAINS else 'its port'}"
                      f"{'' if ok_end else ' (NOT: ' + ' '.join(ends[:3]) + ')'}, one domain{'' if ok_domain else ' (NOT)'}")
     result.check(seen == scan_flops, f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
+
+    # threshold mix: SLVT share of the standard cells, taps, end caps and fill left out
+    logic = [c[0] for c in components.values()
+             if c[0] != MACRO and not c[0].startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for master in logic if master.endswith("_SL"))
+    result.check(bool(logic) and slvt / len(logic) <= SLVT_MAX,
+                 f"SLVT share {100 * slvt / max(1, len(logic)):.1f}% of {len(logic)} cells (at most {100 * SLVT_MAX:.0f}%)")
 
     # routing layers: the flow's signal layers end at M7, and the supply grid reaches M8 and M9
     text = "".join(open(path).read() for path in glob.glob(os.path.join(args.flow, "*.tcl")))

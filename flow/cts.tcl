@@ -1,0 +1,37 @@
+source flow/setup.tcl
+load_stage 2_place
+read_mode_constraints func
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source flow/domain_cells.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_thread_count $::env(PNR_THREADS)
+
+# clock wires on M5 and above, where the resistance is a third of the platform's mean
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+join_domains
+detailed_placement
+
+# port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_mode_constraints func
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+join_domains
+detailed_placement
+check_placement -verbose
+source flow/supplies.tcl
+connect_supplies
+check_supplies
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+save_stage 3_cts
