@@ -89,10 +89,16 @@ it reads ``rd_out <= mem[addr_in]`` (the old word), and with ``we_in`` high it
 also writes ``mem[addr_in] <= wd_in``. With ``ce_in`` low ``rd_out`` becomes
 unknown. The design never uses ``rd_out`` after a cycle without a read.
 
-Register conventions: every core flop has a synchronous active-low reset
-from ``u_core.rst_n`` or none (ASAP7 scan flops have no asynchronous reset).
-Wide datapath registers (metrics, sums, write data, decision words) have no
-reset. Control registers (valid bits, counters, states) are reset.
+Register conventions: every core flop has a synchronous active-low reset or
+none (ASAP7 scan flops have no asynchronous reset). Wide datapath registers
+(metrics, sums, write data, decision words) have no reset. Control registers
+(valid bits, counters, states) are reset. Each unit takes its reset from a
+register of its own in ``vd_core``, loaded from ``u_core.rst_n``, so that the
+reset reaches the unit's flops from nearby; every unit therefore enters and
+leaves reset one cycle after the core's reset input. The core leaves reset in
+the cycle in which isolation opens, and the handshake clamps open two cycles
+later, so the added cycle is not seen at the ports. In ``test_mode`` the units
+take ``rst_n`` directly.
 
 vd_core ports
 -------------
@@ -158,11 +164,13 @@ end of cycle r + k.
      - address from ``vd_step_ctrl``
    * - E1
      - read register (``vd_pm_mem``), beside the macro pins, after the A/B
-       select. Loads 0 in the first step after reset
-     - macro clock-to-output and escape
+       select. Loads 0 in the first step after reset. Beside it, the four
+       6-bit branch metrics of each butterfly
+     - macro clock-to-output and escape; branch-metric selection from the
+       table by the row term, which leads the data by one cycle
    * - E2
      - sums (``vd_acs_array``): four candidates per butterfly
-     - branch-metric selection and add
+     - add
    * - E3
      - new metrics and decisions (``vd_acs_array``)
      - modulo compare and select
@@ -178,8 +186,16 @@ end of cycle r + k.
 
 The new metrics and decisions of row r are register outputs in cycle r + 4.
 The last read of a step is in cycle 255 and its last write edge is the end of
-cycle 261. The best state of the step is a register output by cycle 268. The
-next step's first read is in cycle 272 at the earliest.
+cycle 261. The best state of the step is a register output from cycle 266.
+The next step's first read is in cycle 272 at the earliest.
+
+The branch-metric table is loaded at the end of cycle 0 from two registered
+pair sums (symbols 0 and 1, symbols 2 and 3, for the four codeword-bit
+combinations of each pair), which are loaded every cycle from the input
+buffer's head register. The head register holds the step's word for at least
+the cycle before ``step_start``, which ``vd_core`` asserts. The polynomials
+are registered in the core, and each ACS unit registers the part of its
+codewords that depends on the polynomials alone.
 
 Metric memory
 -------------
@@ -268,15 +284,18 @@ low. The symbol word is popped in the step's cycle 0 and held by ``vd_bm``.
 ``row_valid``, ``row[7:0]``, ``new_metric[64][15:0]`` (index m for state
 32r+m, index 32+m for 8192+32r+m), ``dec_lo[31:0]``, ``dec_hi[31:0]``.
 
-``vd_best`` to ``vd_traceback``: ``best_state[13:0]``, valid from cycle 268
-of the step to the end of the next step.
+``vd_best`` to ``vd_traceback``: ``best_state[13:0]``, valid from cycle 266
+of the step to cycle 265 of the next step. The traceback samples it at
+``step_start``.
 
 ``vd_traceback`` to ``vd_dec_mem``: read request ``tb_rd_valid``,
 ``tb_rd_slot[6:0]``, ``tb_rd_state[13:0]``; back ``tb_rd_grant`` (same cycle)
 and, later, ``tb_rd_bit_valid``, ``tb_rd_bit``.
 
 ``vd_traceback`` to ``vd_out_pack``: ``bit_valid`` (one pulse a step s >=
-80), ``bit``. ``tb_busy`` to ``vd_step_ctrl``.
+80), ``bit``. ``tb_busy`` to ``vd_step_ctrl``, a register output high from
+cycle 1 of the step until the bit is emitted (cycle 238, or 241 with three
+retries).
 
 ``vd_out_pack``: ``room`` (the 4-byte buffer is not full), ``halt_req`` in
 (offer no new byte; keep the offered one until it is taken), ``idle``

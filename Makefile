@@ -1,0 +1,77 @@
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+export PLATFORM_DIR
+export SYNTH_THREADS = $(THREADS)
+export PNR_THREADS = $(THREADS)
+
+include tools/tools.mk
+include tools/sim.mk
+
+RTL := rtl/vd_pkg.sv $(filter-out rtl/vd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.upf)
+SYNTH_NETLIST := $(BUILD)/synth/bugloss_vd.synth.v
+PNR := $(BUILD)/pnr
+
+.PHONY: all synth floorplan place ci model-test function early check-floorplan FORCE
+all: place
+
+# content stamps: a stage is redone when the content of its inputs changes
+$(BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(STAMP_$*) | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+STAMP_synth = $(RTL) $(CONSTRAINTS) tools/synth.tcl
+STAMP_floorplan = $(SYNTH_NETLIST) $(CONSTRAINTS) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/domains.tcl flow/pdn.tcl flow/supplies.tcl
+STAMP_place = $(PNR)/1_floorplan.odb $(CONSTRAINTS) flow/setup.tcl flow/place.tcl flow/domain_cells.tcl flow/scan_stitch.tcl flow/supplies.tcl
+
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) $(@D) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@grep -E 'cells|WNS|TNS|worst' $(@D)/synth.log | tail -12
+
+floorplan: $(PNR)/1_floorplan.odb
+$(BUILD)/stamps/floorplan.sha: $(SYNTH_NETLIST)
+$(PNR)/1_floorplan.odb: $(BUILD)/stamps/floorplan.sha
+	@mkdir -p $(@D)
+	NETLIST=$(SYNTH_NETLIST) BUILD_DIR=$(PNR) $(PNR_RUN) flow/floorplan.tcl > $(PNR)/1_floorplan.log 2>&1 || (tail -30 $(PNR)/1_floorplan.log; exit 1)
+
+place: $(PNR)/2_place.odb
+$(BUILD)/stamps/place.sha: $(PNR)/1_floorplan.odb
+$(PNR)/2_place.odb: $(BUILD)/stamps/place.sha
+	BUILD_DIR=$(PNR) $(PNR_RUN) flow/place.tcl > $(PNR)/2_place.log 2>&1 || (tail -30 $(PNR)/2_place.log; exit 1)
+
+# four-state runs of our own: power cycle against the model, reset from unknown state
+.PHONY: powercycle reset-x
+powercycle:
+	$(POWERCYCLE_RUN)
+
+reset-x:
+	$(RESET_X_RUN)
+
+# reference model
+model-test:
+	python3 -m pytest -q model
+
+# bench, mutants and the locked limits, from the sources alone
+function:
+	signoff run signoff/bugloss_vd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# constraints and taps on the placed design
+early: $(PNR)/2_place.odb
+	signoff run signoff/bugloss_vd.toml --early $(PNR)/2_place.def --out $(BUILD)/signoff/early
+
+# floorplan and scan targets that the sign-off command does not measure
+check-floorplan: $(PNR)/2_place.odb
+	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(PNR)/2_place.def
+
+ci: model-test function place equiv early check-floorplan powercycle reset-x
+
+# the placed netlist proved equal to the RTL, in functional mode
+.PHONY: equiv
+equiv: $(BUILD)/equiv/equiv.ok
+$(BUILD)/equiv/equiv.ok: $(PNR)/2_place.odb $(SYNTH_NETLIST) $(RTL) tools/equiv.sh
+	$(EQUIV_RUN) $(@D) $(PNR)/2_place.v $(EQUIV_HINTS) $(RTL)

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again when cases were raised against the
+specification. Each finding below was worked through on a concrete case. The
+table gives the fix that the specification and the design carry, and the
+bench run, simulation or layout run that covers it. Bench runs are named as in
+``design.json`` (``test=NAME``).
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A rate-matched source keeps the input buffer nearly empty. Power-down
+       arrives with 1 to 7 bits in the byte packer, and a halt that waits for
+       the byte to complete never ends, because the steps need symbols that
+       ``sym_ready`` low no longer takes.
+     - serious
+     - The halt ends at the next step boundary and needs no symbol. An
+       offered byte stays valid until taken, and the partial byte, the bytes
+       not yet offered and the buffered symbols are lost. The model restarts
+       from equal metrics.
+     - ``test=powercycle`` (power-down at each packer fill level 0 to 7, and
+       once with ``dec_ready`` held low), ``test=slow``; the four-state
+       power-cycle run
+   * - R2
+     - With one write register, the high half of odd read 2q+1 was
+       overwritten before row 128+q was written.
+     - serious
+     - Macros 0 and 1 of the write copy take only even reads and macros 2
+       and 3 only odd reads, each pair with its own write address. The lane
+       choice follows the pipelined row number.
+     - ``test=workload`` bit for bit against the model, ``test=slow``
+       (stalls at every step start)
+   * - R3
+     - ``presetn`` alone dropped ``pwr_req`` without waiting for
+       ``pwr_ack`` low, so a stale ``pwr_ack`` released the core onto a
+       supply that the board was removing.
+     - serious
+     - Four-phase handshake. ``pwr_req`` rises only after ``pwr_ack`` is seen
+       low, the reset state drains to ``WAIT_LOW``, and a fall of
+       ``pwr_ack`` while powered aborts and sets ``ACK_LOST``.
+     - ``test=preset_reset``, ``test=pwrack`` (stale ``pwr_ack`` high,
+       ``pwr_ack`` dropped while running, a high pulse in ``REQ``)
+   * - R4
+     - Core chains that ended at ``scan_out`` lost their clamp, which
+       synthesis removed because it saw a constant, so ``scan_out`` went
+       unknown with the core off.
+     - serious
+     - ``vd_core`` has 14 scan-out pins, each through a kept clamp in
+       ``u_clamp_west``. The layout ends each core chain at its clamp input.
+     - Floorplan and scan check (every core chain ends at its clamp); the
+       four-state power-cycle run checks ``scan_out`` while the core is off
+   * - R5
+     - A ``pclk`` isolation register cut ``dec_valid`` mid-cycle, and its
+       600 um path to the east ports missed the output budget.
+     - moderate
+     - Isolation and handshake enables are always-on ``clk`` registers. The
+       handshake clamps close one edge before isolation and open two after
+       it, so the two-cycle path from the isolation register to the ports
+       decides no transfer.
+     - Assertions in both clamp banks; ``test=rst_reset``,
+       ``test=preset_reset``; timing of the isolation paths in ``func``
+   * - R6
+     - In ``shift`` the ``pwr_req`` flop is on the ``pclk`` chain and
+       toggles while patterns shift.
+     - moderate
+     - ``test_mode`` forces ``pwr_req`` high at the port.
+     - ``test=testmode``; the scan shift run checks ``pwr_req``
+   * - R7
+     - The sweep is not in state order, so a running minimum that keeps its
+       value on a tie returns state 8192 where states 8192 and 32 tie.
+     - moderate
+     - The best-state tree compares the state number on equal metrics and
+       each step starts from its first row's result.
+     - ``test=ties`` with the directed ``tiecase`` (states 3893 and 8957 tie
+       at step 83)
+   * - R8
+     - After 79 reads bit 13 of the pointer is the input of step t-79, not
+       t-78, so every output bit was one step off.
+     - moderate
+     - 79 reads, the emitted bit is that of step s-80, and output starts once
+       80 steps are stored.
+     - Every run compares the first byte after each reset or power-up
+   * - R9
+     - Ungated, the 20 decision macros add about 73 mW of clock power.
+     - note
+     - Each decision macro has its own clock gate, enabled only in a cycle
+       where it is written or read.
+     - Sign-off power and static IR on the workload
+   * - R10
+     - Stopping the core clock by case analysis in ``off`` was taken to fail
+       the constrained check.
+     - not a fault
+     - None: the endpoints are timed in ``func``.
+     - First full sign-off run in ``off``
+
+Cases raised against the specification
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The core runs with ``dec_valid`` high and ``pwr_ack`` falls, or
+       ``presetn`` is asserted. Isolation switched at once, without a halt,
+       so the two-cycle path let ``dec_valid`` and ``dec_data`` fall at
+       different times around the next edge, and the frame processor could
+       take a byte with some bits cleared.
+     - serious
+     - An abort closes the handshake clamps of ``sym_ready`` and
+       ``dec_valid`` first, through registers timed in one cycle to both
+       edges (the east one stands in the east strip). Isolation follows one
+       edge later. The ``clk``-side registers that do this are reset only by
+       ``rst_n``, so ``presetn`` alone cannot skip the order.
+     - ``test=pwrack`` and ``test=preset_reset`` (no byte changes while
+       offered), the clamp-bank assertions, single-cycle timing of the
+       handshake enables in ``func``
+   * - C2
+     - VDD ramps with VDD_SW off, both resets low and no clock. Isolation and
+       ``pwr_req`` come from registers with synchronous resets, so they power
+       up at random, and ``pwr_req`` high switches VDD_SW on outside the
+       sequence.
+     - serious
+     - The isolation enable is gated by ``rst_n`` itself and ``pwr_req`` by
+       ``rst_n | presetn``, both in always-on gates, with ``test_mode``
+       overriding them. With both resets low every clamp is closed and
+       ``pwr_req`` is low before any clock edge.
+     - The four-state reset run starts from unknown state with the clocks
+       stopped; ``test=testmode`` checks the override
+
+Faults found during design
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The core leaves reset three edges before the ``sym_ready`` handshake
+       clamp opens, and its own ``sym_ready`` is already high, so a waiting
+       source's word was taken twice.
+     - serious
+     - ``sym_valid`` reaches the core through the west handshake clamp too.
+     - ``test=powercycle``
+   * - D2
+     - A ``core_off`` sample could predate a power-up that the ``clk`` side
+       had only just started, and ``pwr_req`` fell with the core clock
+       running.
+     - serious
+     - The sequencer trusts ``core_off`` only after ``seq_run`` has been low
+       for three ``pclk`` edges.
+     - ``test=pwrack`` (a pulse in ``REQ``), ``test=preset_reset``
+   * - D3
+     - Gating the clamps with the reset synchronizer's output made a timed
+       path from the west synchronizer to the east clamps that missed the
+       output budget by 1.3 ns at placement.
+     - moderate
+     - The clamps are gated by the ``rst_n`` port itself, an asynchronous
+       path bounded by its own delay limit, and the handshake enables stay
+       plain registers.
+     - Placement timing in ``func``
+   * - D4
+     - At 62% utilization the 8,000 um2 of standard cells give a core 643 um
+       wide, 14 um short of the macro rows with a 50 um west strip and gaps
+       between pairs.
+     - moderate
+     - The west strip is 40 um (still under the bump column at x = 25 um)
+       and the backs of neighbouring pairs abut.
+     - Floorplan and scan check

@@ -1,0 +1,240 @@
+Bugloss-VD plan
+===============
+
+Bugloss-VD is one Viterbi decoder of a ground-station telemetry ASIC, for a
+constraint-length-15, rate-1/4 convolutional code. It has 16,384 states,
+16-bit modulo path metrics and 4-bit soft symbols, and decodes 4.96 Mb/s at
+1.35 GHz. The block is one hardened level, ``bugloss_vd``, in ASAP7. Its
+decoder core is on a switched supply, VDD_SW, which the board removes when no
+link uses the long code, and a small always-on controller on VDD holds the
+APB registers and the power sequence. What is seen at the ports and in the
+registers is specified in the interface document (Bugloss-VD interface), and
+the core's cycle-level plan in the microarchitecture document (Bugloss-VD
+microarchitecture).
+
+Architecture
+------------
+
+A trellis step updates all 16,384 states in butterfly order. P = 64 ACS units
+(32 butterflies) take one row of 64 old metrics a cycle from one copy of the
+metric memory and write 64 new metrics to the other copy, so a step reads 256
+rows and takes 16,384 / 64 + 16 = 272 cycles. The 16 extra cycles cover the
+six-edge metric pipeline (the last write at cycle 261) and the best-state
+tree (the best state by cycle 266), so the next step can read at 272. The
+traceback of the previous step runs in the same 272 cycles, three cycles a
+read, and emits one decoded bit a step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``vd_sym_fifo``
+     - 8-word input buffer with a head register
+   * - ``vd_step_ctrl``
+     - step sequence, stalls at the step start, halt
+   * - ``vd_bm``
+     - 16-entry branch-metric table per step, row codeword term per row
+   * - ``vd_acs_array``
+     - 4 slices of 8 butterflies, local branch-metric selection
+   * - ``vd_pm_mem``
+     - 8 metric macros (copies A and B), read registers, write registers
+   * - ``vd_best``
+     - pipelined 64-input compare tree and running minimum
+   * - ``vd_dec_mem``
+     - decision packer, write bus, 20 decision macros with local selects
+   * - ``vd_traceback``
+     - pointer loop, 79 reads a step
+   * - ``vd_out_pack``
+     - byte packer and 4-byte output buffer
+   * - ``vd_aon``
+     - APB registers, power sequencer, core-side power control, reset
+       synchronizers, core clock gate
+
+Two points of the reference paper on long-constraint-length Viterbi decoders
+with folded ACS arrays apply. Its section on processor clustering and
+interconnections groups states into clusters that exchange metrics with only
+two others per step: here a slice of 8 butterflies reads one metric macro and
+writes two positions only, its own channel and the other metric channel one
+pitch away. Its section on folding the global topology leaves a whole trellis
+step for traceback, which the 272-cycle step gives the pointer loop. The
+paper's rate-k/n decomposition does not apply to a rate-1/4 code.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - ACS units P
+     - 64 (the top of the accepted range 32 to 64)
+     - plan
+   * - Trellis step
+     - 272 cycles, 4.96 Mb/s at 1.35 GHz
+     - 16,384 / 64 + 16
+   * - Metric macros
+     - 8 x ``fakeram7_256x256``, 1,024 bits each way a cycle
+     - two copies of 16,384 x 16 bits
+   * - Decision macros
+     - 20 x ``fakeram7_256x256``, 80 steps, 4 steps a macro
+     - 16,384 decisions a step
+   * - Macro area
+     - 28 x 33.25 x 84.0 um = 78,204 um2
+     - LEF
+   * - First synthesis
+     - 51,224 cells, 10,355 registers; standard cells 6,047 um2 (7,953
+       um2 once every flop is a scan flop)
+     - runs/ (first synthesis)
+   * - Planned size, corrected
+     - about 51,000 synthesized cells, 60,000 to 65,000 instances with taps
+       and end caps, about 70,000 after clock tree and repair
+     - the 75,000 of the plan assumed 12,000 um2 of cells; P = 64 is the
+       largest accepted P and nothing is padded
+
+Registers by unit at the first synthesis: ``u_acs`` 3,922, ``u_pm`` 2,605,
+``u_dec`` 2,148, ``u_best`` 1,226, ``u_fifo`` 155, ``u_bm`` 100, ``u_out``
+46, ``u_ctrl`` 35, ``u_tb`` 31, ``u_aon`` 103.
+
+Floorplan
+---------
+
+The outline is 3:1 with the long side east-west, between two receiver blocks
+on the north and south edges, which carry no pins. The core is sized so that
+standard cells (after the scan swap), taps and macros fill 62% of it:
+
+* core area = (78,204 + 7,973) / 0.62 = 138,990 um2
+* core height = sqrt(138,990 / 3) = 216.0 um (a multiple of 2.16 um, the
+  common step of rows and M4 tracks)
+* core width = 643.5 um; die 645.6 x 218.2 um with a 1.08 um margin
+
+::
+
+  north: receiver block, no pins
+  +-----+--------------------------------------------------------------+----+
+  | AON | A0> <A1 A2> <A3 | D0> <D1  D2> <D3  D4> <D5  D6> <D7  D8> <D9 |AON |
+  | 40  |  ACS slices, best tree  |  packer, write bus, traceback      |east|
+  | um  | B0> <B1 B2> <B3 | D10><D11 D12><D13 D14><D15 D16><D17 D18><D19|    |
+  +-----+--------------------- AON band (south, 4.3 um) ------------------+----+
+  west pins: clocks, APB, symbols, power, test           east pins: decoded
+
+Macros stand in a north row and a south row in R0 or MY, never rotated. A
+pair faces its pin edges (M4, on the macro's R0 west edge) across an 18 um
+channel: the west macro of a pair is mirrored (MY), the east one is R0.
+Neighbouring pairs abut back to back. The pair pitch is 2 x 33.25 + 18 =
+84.5 um, rounded up to 84.564 um on the 0.108 um grid, and seven pairs take
+591.9 um. Copy A runs along the north and copy B along the south, A_k above
+B_k, so the slices of a channel sit between the macros that they read. The
+decision macros fill five channel columns east of the metric block, D0 to D9
+north and D10 to D19 south. The middle band between the rows is 216.0 - 2 x
+84.0 - 6.5 = about 41 um high.
+
+The west always-on strip is 40 um wide, so that the bump column at x = 25 um
+lies over it, and holds the controller, both synchronizers, the west clamp
+bank and the pins. The always-on area reaches the east edge through a south
+band of 16 rows (4.3 um) and an east strip of about 10 um, which holds the
+east clamp bank and its handshake register beside the decoded-stream pins.
+The switched region ``PD_CORE`` is one rectangle: the core area less the west
+strip, the south band and the east strip. It is a fence, so every core cell
+stays inside it and every always-on cell, buffers included, stays outside.
+
+Pins: the clocks, resets, symbol stream, APB, power handshake and test ports
+are on the west edge, next to the demodulator, and the decoded stream on the
+east edge, toward the frame processor. Pins use M4 and M6.
+
+Power
+-----
+
+UPF (``constraints/bugloss_vd.upf``) defines ``PD_AON`` on VDD and ``PD_CORE``
+(``u_core``) on VDD_SW, both at the same voltage and sharing VSS. The
+library has no isolation cells, so every core output passes an AND2 clamp
+(``vd_clamp``) in ``u_clamp_west`` or ``u_clamp_east``, in always-on rows,
+with an always-on active-low enable. No always-on net is buffered inside the
+switched region: the fence keeps its buffers out, and the isolation enable
+reaches the east strip along the south band.
+
+Each domain has its own grid: M1 and M2 rails on the rows, M5 and M6 straps in
+its region, and M8 and M9 straps under the bumps. Bumps stand at (25 + 50i,
+25 + 50j) um, VDD and VSS over the always-on area and VDD_SW and VSS over the
+switched region, checkerboarded. VSS is one net joined in metal across both
+regions. Signals use M1 to M7.
+
+The static drop limit is 3% at 1.25 times the peak workload, so 2.4% at the
+workload itself, since the drop is linear in current. The block is one level,
+so it has the whole of that share. Macro power for the drop is Liberty's
+figure plus the clock: at least 5 mW a metric macro and 1.5 mW a decision
+macro. Figures that rest on the macros' abstract, typical-only model are
+estimates.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Serves
+   * - ``clk``
+     - 0.7407 ns (1.35 GHz)
+     - the core through the always-on clock gate ``u_aon/u_core_clk_gate``
+       in the west strip, the always-on ``clk`` registers, and the east
+       handshake register
+   * - ``pclk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - the APB registers and the sequencer, in the west strip
+
+Every decision macro has its own clock gate, enabled only in a cycle where it
+is written or read. The 28 macro clock pins are to hang on an early branch of
+the core tree, about 70 ps ahead of the registers at the slow corner, so that
+their 50 ps hold needs few delay cells and the read path gains the same time.
+Crossings between the clocks go through two-stage synchronizers, or are held
+data qualified by one (the polynomials, which change only while the core is
+off and its clock stopped), and are bounded to one ``clk`` period.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Setup at SS, 0.63 V, 100 C
+     - 740.7 ps less 22 ps uncertainty, 5% OCV on cells and nets, 10% on
+       the macros, whose views are typical only
+   * - Hold at FF
+     - 8 ps uncertainty, 5% OCV
+   * - Stream ports
+     - 300 ps input and 330 ps output delay against the mean clock arrival
+   * - APB and power handshake
+     - 4.5 ns each way against ``pclk``
+   * - Shift mode
+     - every clock at 10 ns, 4.5 ns on every port
+   * - SLVT share
+     - at most 28% of cells
+   * - Utilization at the floorplan
+     - 62%
+   * - Static drop
+     - 2.4% of each rail at the workload
+
+Metric path budget, from the read edge E0 of a metric macro to its write
+edges (the microarchitecture document gives the registers): the macro's
+clock-to-output is 218 ps, 240 ps with the 10% derate, which leaves about 420
+ps of the 718.7 ps setup budget for the escape to the read register beside
+the macro pins. The sum, compare and transport stages each have a whole
+cycle. Of the seven edges that the architecture allows, the pipeline uses
+six.
+
+Verification
+------------
+
+The specification and the reference model (``model/vd_model.py``) came first.
+The self-checking testbench was written from the specification by another
+engineer than the RTL's authors, and compares every decoded byte with the
+model's cases. The project's own four-state runs cover what the sign-off
+command cannot: the power cycle with the core's outputs forced unknown while
+it is off, and a reset run from unknown state. Scan shift through every chain
+is run on the routed netlist.

@@ -1,0 +1,62 @@
+include = "signoff/bugloss_vd.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/bugloss_vd.synth.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "off"
+sdc = ["constraints/off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by location; the RTL has the scan ports but no chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "off"]
+reason = "both resets are asserted asynchronously and released through two-stage synchronizers in vd_aon"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_ack"]
+reason = "the board drives pwr_ack with no relation to pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon/u_power_seq.seq_power*", "u_aon/u_power_seq.seq_run*"]
+reason = "sequencer levels into the clk-side power control"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon/u_power_ctrl.core_on*", "u_aon/u_power_ctrl.core_off*"]
+reason = "power-control levels back to the sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/*"]
+to = ["u_aon/u_apb_regs.u_sync_halted*", "u_aon/u_apb_regs.u_sync_decoding*"]
+reason = "core status levels, through their clamps, into the APB status register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon/u_apb_regs.poly*"]
+reason = "the polynomials change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels"
