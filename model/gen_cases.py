@@ -205,10 +205,13 @@ def case_taps(rng):
     polys = random_polys(rng)
     polys[1] &= ~0x0001
     polys[2] &= ~0x4000
-    # at the noisy channel's Es/N0 the decoder errs, so its output hangs on every metric
+    # near-erasures first, as in the ties case, where the decoded bits hang on every
+    # metric and tie, then the noisy channel
     bits, codewords, words = noisy_stream(rng, 240, NOISY_ESN0_DB, polys)
+    signs = vd.soft_symbols(codewords[:120], NEAR_ERASURE_ESN0_DB, rng)
+    words[:120] = [near_erasure(word) for word in signs]
     return dict(bits=bits, codewords=codewords, words=words, polys=polys,
-                channel=f"{NOISY_ESN0_DB} dB")
+                channel=f"7/8 from {NEAR_ERASURE_ESN0_DB} dB, then {NOISY_ESN0_DB} dB")
 
 
 CASES = [
@@ -311,8 +314,9 @@ def readme(seed, results):
     descriptions.append(("``taps``", f"""Polynomials {taps}: the second has no tap on
         the oldest bit (bit 0) and the third none on the input bit (bit 14), so the
         codeword terms of the odd predecessor and of the input bit are zero for one
-        symbol each. The channel is as noisy as in ``noisy``, so that the decoded
-        bits depend on every path metric."""))
+        symbol each. The first 120 steps are near-erasures (7 and 8), as in ``ties``,
+        and the rest as noisy as in ``noisy``, so that the decoded bits depend on
+        every path metric and tie."""))
     for term, text in descriptions:
         lines += [term] + paragraph(text, "    ")
     return "\n".join(lines)
