@@ -38,7 +38,7 @@ if {$vd_mode eq "shift"} {
 }
 if {$vd_mode eq "off"} {
   # core clock stopped, as the sequencer leaves it before VDD_SW goes down
-  set_case_analysis 0 [get_pins u_aon/u_core_clk_gate/u_icg/ENA]
+  set_case_analysis 0 [get_pins u_aon/u_core_clk_gate.u_icg/ENA]
   # every clamp closed, as isolation and the handshake enables stand while the core is off
   set_case_analysis 0 [get_pins -of_objects [get_cells u_clamp_*/*/u_and] -filter "lib_pin_name == B"]
 }

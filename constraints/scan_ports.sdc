@@ -13,6 +13,11 @@ if {$vd_mode eq "shift"} {
   set_output_delay {*}$pclk_outside -max 4500 $pclk_scan_out
   set_output_delay {*}$pclk_outside -min 0 $pclk_scan_out
 } else {
+  # the tester holds scan_in steady outside the shift mode; it reaches only scan inputs
+  set_input_delay {*}$clk_outside -max 100 $clk_scan_in
+  set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+  set_input_delay {*}$pclk_outside -max 100 $pclk_scan_in
+  set_input_delay {*}$pclk_outside -min 0 $pclk_scan_in
   # scan_out carries only shift data; outside the shift mode it is held to that mode's budget, 10 ns less the 4.5 ns port delay
   set_max_delay 5500 -to [concat $clk_scan_out $pclk_scan_out]
 }

@@ -19,6 +19,13 @@ sdc = ["constraints/off.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the tester holds scan_in steady outside the shift mode, so its functional budget is a
+# nominal 100 ps after the clock; the shift mode keeps the specification's 4.5 ns on every port
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "off"]
+input_ns = [0.0, 0.1]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
