@@ -56,3 +56,11 @@ ordered by rows and ran from the east strip's register back to the west
 strip. The always-on chains are now ordered west to east, so the east
 register comes last and only the chain's scan output crosses the block, under
 the 5.5 ns bound that scan outputs carry outside the shift mode.
+
+The early sign-off run then found scan_in without a functional input delay;
+with a nominal 100 ps budget outside the shift mode (3e, then 3f in ``make
+ci`` at commit a3702ac) the scan-input paths to the first flop of each chain
+are timed too, and the placement ended at -15.5 ps WNS and -46 ps TNS, inside
+the -37 ps that placement was held to. The worst endpoints are the output
+buffer's registers, from ``dec_ready`` at the east edge to the packer in the
+middle of the core.
