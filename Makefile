@@ -13,7 +13,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.upf)
 SYNTH_NETLIST := $(BUILD)/synth/bugloss_vd.synth.v
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan place ci model-test function early check-floorplan FORCE
+.PHONY: all synth floorplan place cts route gds ci model-test function early check-floorplan FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -26,6 +26,9 @@ $(BUILD)/stamps/%.sha: FORCE
 STAMP_synth = $(RTL) $(CONSTRAINTS) tools/synth.tcl
 STAMP_floorplan = $(SYNTH_NETLIST) $(CONSTRAINTS) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/domains.tcl flow/pdn.tcl flow/supplies.tcl
 STAMP_place = $(PNR)/1_floorplan.odb $(CONSTRAINTS) flow/setup.tcl flow/place.tcl flow/domain_cells.tcl flow/scan_stitch.tcl flow/supplies.tcl
+STAMP_cts = $(PNR)/2_place.odb $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl flow/domain_cells.tcl flow/supplies.tcl
+STAMP_route = $(PNR)/3_cts.odb $(CONSTRAINTS) flow/setup.tcl flow/route.tcl flow/domain_cells.tcl flow/supplies.tcl flow/fill.tcl
+STAMP_gds = $(PNR)/5_route.odb flow/gds.py
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha
@@ -39,13 +42,33 @@ $(PNR)/1_floorplan.odb: $(BUILD)/stamps/floorplan.sha
 	@mkdir -p $(@D)
 	NETLIST=$(SYNTH_NETLIST) BUILD_DIR=$(PNR) $(PNR_RUN) flow/floorplan.tcl > $(PNR)/1_floorplan.log 2>&1 || (tail -30 $(PNR)/1_floorplan.log; exit 1)
 
+# from the clock tree on, hold is repaired at the fast corner as well
+cts: $(PNR)/3_cts.odb
+$(BUILD)/stamps/cts.sha: $(PNR)/2_place.odb
+$(PNR)/3_cts.odb: $(BUILD)/stamps/cts.sha
+	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/cts.tcl > $(PNR)/3_cts.log 2>&1 || (tail -30 $(PNR)/3_cts.log; exit 1)
+
+route: $(PNR)/5_route.odb
+$(BUILD)/stamps/route.sha: $(PNR)/3_cts.odb
+$(PNR)/5_route.odb: $(BUILD)/stamps/route.sha
+	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/route.tcl > $(PNR)/5_route.log 2>&1 || (tail -30 $(PNR)/5_route.log; exit 1)
+
+gds: $(PNR)/bugloss_vd.gds
+$(BUILD)/stamps/gds.sha: $(PNR)/5_route.odb
+$(PNR)/bugloss_vd.gds: $(BUILD)/stamps/gds.sha
+	klayout -zz -r flow/gds.py -rd def_file=$(PNR)/5_route.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(PNR)/gds.log 2>&1 || (tail -20 $(PNR)/gds.log; exit 1)
+
 place: $(PNR)/2_place.odb
 $(BUILD)/stamps/place.sha: $(PNR)/1_floorplan.odb
 $(PNR)/2_place.odb: $(BUILD)/stamps/place.sha
 	BUILD_DIR=$(PNR) $(PNR_RUN) flow/place.tcl > $(PNR)/2_place.log 2>&1 || (tail -30 $(PNR)/2_place.log; exit 1)
 
-# four-state runs of our own: power cycle against the model, reset from unknown state
-.PHONY: powercycle reset-x
+# four-state runs of our own: power cycle against the model, reset from unknown state,
+# scan shift through every chain of the routed netlist
+.PHONY: powercycle reset-x scan-shift
+scan-shift: $(PNR)/5_route.odb
+	$(SCAN_SHIFT_RUN)
+
 powercycle:
 	$(POWERCYCLE_RUN)
 

@@ -7,17 +7,12 @@ source flow/domain_cells.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_thread_count $::env(PNR_THREADS)
 
-source flow/macro_clocks.tcl
-set detached [detach_macro_clocks]
-
 # clock wires on M5 and above, where the resistance is a third of the platform's mean
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -useful_skew 60
 join_domains
 detailed_placement
-estimate_parasitics -placement
-attach_macro_clocks $detached
 
 # port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1

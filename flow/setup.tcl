@@ -9,13 +9,24 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram7_256x256.lef
 
-foreach vt {R L SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+# the slow corner alone until the clock tree; from then on the fast corner too, for hold
+proc read_corner_libraries {corner tag} {
+  foreach vt {R L SL} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${release}.lib.gz
+    }
+    read_liberty -corner $corner $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
   }
-  read_liberty {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+  read_liberty -corner $corner $::lib_dir/fakeram7_256x256.lib
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
+if {[info exists ::env(PNR_CORNERS)] && $::env(PNR_CORNERS) eq "slow fast"} {
+  define_corners slow fast
+  read_corner_libraries slow SS
+  read_corner_libraries fast FF
+} else {
+  define_corners slow
+  read_corner_libraries slow SS
+}
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
 

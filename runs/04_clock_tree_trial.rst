@@ -25,5 +25,41 @@ within 60 um of the pin, with each micron counted as a picosecond.
 The east handshake register also missed its setup by 206 to 292 ps after the
 tree, on its 600 um input from the west strip.
 
-These trials did not reach routing. The clock tree, routing and sign-off
-remain open.
+A third trial searched only the buffers behind the core clock gate (the
+second had also offered buffers of the always-on branch and of other gated
+branches, which would have changed the function), widening the search to 120
+and 240 um where nothing nearer was early enough. Near the decision macros no
+buffer of the tree is 70 ps ahead of the registers, so eighteen bank gates
+went onto one early net in the middle of the core and the read paths missed
+by up to 262 ps (WNS -262 ps, TNS -2,401 ps). An early branch needs buffers
+of its own, which the stage does not build yet.
+
+The fourth trial left the macros on the tree as ordinary sinks and let the
+tree spend up to 60 ps of useful skew: latency 489 to 540 ps, skew 51 ps, WNS
+-35.7 ps, TNS -768 ps and hold +6.4 ps at the slow corner. That is the stage
+as it stands. The early macro branch of the plan stays open, and the macros'
+hold is left to the fast-corner repair after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Latency (ps)
+     - WNS (ps)
+     - TNS (ps)
+   * - macros on the tree
+     - 478 to 512
+     - -259.7
+     - -6,995
+   * - early branch, far buffers of any branch
+     - 347 to 382
+     - -467.6
+     - -7,497
+   * - early branch, core tree only
+     - 369 to 394
+     - -261.9
+     - -2,401
+   * - macros on the tree, 60 ps useful skew
+     - 489 to 540
+     - -35.7
+     - -768

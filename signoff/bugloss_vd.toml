@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/bugloss_vd.synth.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/5_route.def"
+gds = "build/pnr/bugloss_vd.gds"
 
 [[mode]]
 name = "func"
@@ -67,3 +67,60 @@ reason = "core status levels, through their clamps, into the APB status register
 scheme = "qualified"
 from = ["u_aon/u_apb_regs.poly*"]
 reason = "the polynomials change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels"
+
+# bump feed points, written by flow/bumps.py --def build/pnr/1_floorplan.def
+[power]
+sources.VDD = [
+  ["M9", 25.000, 75.000],
+  ["M9", 25.000, 175.000],
+]
+sources.VDD_SW = [
+  ["M9", 75.000, 25.000],
+  ["M9", 75.000, 125.000],
+  ["M9", 125.000, 75.000],
+  ["M9", 125.000, 175.000],
+  ["M9", 175.000, 25.000],
+  ["M9", 175.000, 125.000],
+  ["M9", 225.000, 75.000],
+  ["M9", 225.000, 175.000],
+  ["M9", 275.000, 25.000],
+  ["M9", 275.000, 125.000],
+  ["M9", 325.000, 75.000],
+  ["M9", 325.000, 175.000],
+  ["M9", 375.000, 25.000],
+  ["M9", 375.000, 125.000],
+  ["M9", 425.000, 75.000],
+  ["M9", 425.000, 175.000],
+  ["M9", 475.000, 25.000],
+  ["M9", 475.000, 125.000],
+  ["M9", 525.000, 75.000],
+  ["M9", 525.000, 175.000],
+  ["M9", 575.000, 25.000],
+  ["M9", 575.000, 125.000],
+]
+sources.VSS = [
+  ["M9", 25.000, 25.000],
+  ["M9", 25.000, 125.000],
+  ["M9", 75.000, 75.000],
+  ["M9", 75.000, 175.000],
+  ["M9", 125.000, 25.000],
+  ["M9", 125.000, 125.000],
+  ["M9", 175.000, 75.000],
+  ["M9", 175.000, 175.000],
+  ["M9", 225.000, 25.000],
+  ["M9", 225.000, 125.000],
+  ["M9", 275.000, 75.000],
+  ["M9", 275.000, 175.000],
+  ["M9", 325.000, 25.000],
+  ["M9", 325.000, 125.000],
+  ["M9", 375.000, 75.000],
+  ["M9", 375.000, 175.000],
+  ["M9", 425.000, 25.000],
+  ["M9", 425.000, 125.000],
+  ["M9", 475.000, 75.000],
+  ["M9", 475.000, 175.000],
+  ["M9", 525.000, 25.000],
+  ["M9", 525.000, 125.000],
+  ["M9", 575.000, 75.000],
+  ["M9", 575.000, 175.000],
+]
