@@ -54,3 +54,28 @@ define RESET_X_RUN
 	if [ $$status -eq 0 ]; then echo "reset-x: PASS"; else echo "reset-x: FAIL"; fi; \
 	exit $$status
 endef
+
+# scan shift through every chain of the layout netlist
+SCAN_SHIFT_NETLIST ?= $(BUILD)/pnr/5_route.v
+SCAN_SHIFT_FILES ?= tests/scan_shift/files.f
+SCAN_SHIFT_DIR = $(SIM_DIR)/scan_shift
+SCAN_SHIFT_SEED ?= $(SIM_SEED)
+
+# the kit has models of the RVT cells only, so the LVT and SLVT cells get wrappers
+SCAN_SHIFT_OPTIONS = $(SIM_OPTIONS) $(foreach group,AO OA INVBUF,-v $(SIM_CELLS)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+	-v $(SIM_CELLS)/empty.v -v $(SCAN_SHIFT_DIR)/vt_alias.v
+
+define SCAN_SHIFT_RUN
+@mkdir -p $(SCAN_SHIFT_DIR)
+@rm -f $(SCAN_SHIFT_DIR)/vt_alias.v $(SCAN_SHIFT_DIR)/chains.txt
+@status=0; \
+	python3 tests/scan_shift/vt_alias.py $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/vt_alias.v $(wildcard $(SIM_CELLS)/asap7sc7p5t_*.v) && \
+	python3 tests/scan_shift/chain_trace.py $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/chains.txt || status=1; \
+	if [ $$status -eq 0 ]; then \
+		$(SIM_RUN) -f $(SCAN_SHIFT_FILES) $(SCAN_SHIFT_NETLIST) --top scan_shift_tb $(SCAN_SHIFT_OPTIONS) \
+			+stream_seed=$(SCAN_SHIFT_SEED) +chains=$(SCAN_SHIFT_DIR)/chains.txt > $(SCAN_SHIFT_DIR)/sim.log 2>&1 || status=1; \
+		cat $(SCAN_SHIFT_DIR)/sim.log; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "scan-shift: PASS"; else echo "scan-shift: FAIL"; fi; \
+	exit $$status
+endef
