@@ -87,16 +87,24 @@ Sizes
    * - First synthesis
      - 51,224 cells, 10,355 registers; standard cells 6,047 um2 (7,953
        um2 once every flop is a scan flop)
-     - runs/ (first synthesis)
+     - run record "First synthesis and floorplan"
+   * - Synthesis of the frozen RTL
+     - 52,169 cells, 11,069 registers, 84,442 um2 with the macros; 8,196 um2
+       of standard cells after the scan swap
+     - ``make synth``
    * - Planned size, corrected
-     - about 51,000 synthesized cells, 60,000 to 65,000 instances with taps
-       and end caps, about 70,000 after clock tree and repair
+     - about 52,000 synthesized cells and about 60,500 placed instances with
+       taps, end caps and repair buffers
      - the 75,000 of the plan assumed 12,000 um2 of cells; P = 64 is the
        largest accepted P and nothing is padded
 
 Registers by unit at the first synthesis: ``u_acs`` 3,922, ``u_pm`` 2,605,
 ``u_dec`` 2,148, ``u_best`` 1,226, ``u_fifo`` 155, ``u_bm`` 100, ``u_out``
-46, ``u_ctrl`` 35, ``u_tb`` 31, ``u_aon`` 103.
+46, ``u_ctrl`` 35, ``u_tb`` 31, ``u_aon`` 103. The timing fixes that
+followed added 237 registers: a reset register per core unit, the registered
+polynomials, the branch-metric pair sums and each ACS unit's constant codeword
+term. The combinational cells carry no unit name after synthesis, so the
+breakdown is by registers.
 
 Floorplan
 ---------
@@ -105,10 +113,11 @@ The outline is 3:1 with the long side east-west, between two receiver blocks
 on the north and south edges, which carry no pins. The core is sized so that
 standard cells (after the scan swap), taps and macros fill 62% of it:
 
-* core area = (78,204 + 7,973) / 0.62 = 138,990 um2
-* core height = sqrt(138,990 / 3) = 216.0 um (a multiple of 2.16 um, the
-  common step of rows and M4 tracks)
-* core width = 643.5 um; die 645.6 x 218.2 um with a 1.08 um margin
+* core area = (78,204 + 8,196) / 0.62 = 139,360 um2
+* core height = sqrt(139,360 / 3) = 215.5 um, rounded to 216.0 um (a
+  multiple of 2.16 um, the common step of rows and M4 tracks)
+* core width = 139,360 / 216.0 = 645.2 um; die 647.4 x 218.2 um with a
+  1.08 um margin
 
 ::
 
@@ -131,10 +140,10 @@ decision macros fill five channel columns east of the metric block, D0 to D9
 north and D10 to D19 south. The middle band between the rows is 216.0 - 2 x
 84.0 - 6.5 = about 41 um high.
 
-The west always-on strip is 40 um wide, so that the bump column at x = 25 um
-lies over it, and holds the controller, both synchronizers, the west clamp
+The west always-on strip is 40 um wide (41.08 um from the die edge to the
+switched region), so that the bump column at x = 25 um lies over it, and holds the controller, both synchronizers, the west clamp
 bank and the pins. The always-on area reaches the east edge through a south
-band of 16 rows (4.3 um) and an east strip of about 10 um, which holds the
+band of 16 rows (4.3 um) and an east strip of 12.2 um, which holds the
 east clamp bank and its handshake register beside the decoded-stream pins.
 The switched region ``PD_CORE`` is one rectangle: the core area less the west
 strip, the south band and the east strip. It is a fence, so every core cell
@@ -237,4 +246,19 @@ engineer than the RTL's authors, and compares every decoded byte with the
 model's cases. The project's own four-state runs cover what the sign-off
 command cannot: the power cycle with the core's outputs forced unknown while
 it is off, and a reset run from unknown state. Scan shift through every chain
-is run on the routed netlist.
+is to run on the routed netlist.
+
+Known weaknesses of the verification:
+
+* One drawn mutant survives the bench: a constant bit shifted into the top
+  byte of the output buffer on a pop. No byte reaches that slot before a push
+  overwrites it, so no port shows the change, but the mutant check could not
+  prove that.
+* From a random or all-ones start, assertions in ``vd_traceback`` and
+  ``vd_dec_mem`` can fire at the first core clock edge, before the unit has
+  seen its reset. The sign-off command runs the RTL bench from zeros and the
+  netlists without assertions, so this shows only in our own random-start
+  runs.
+* The input buffer is held at the west end of the core by the placement script
+  rather than by a region, since every core cell belongs to the switched
+  region's group.
