@@ -13,7 +13,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.upf)
 SYNTH_NETLIST := $(BUILD)/synth/bugloss_vd.synth.v
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan place cts route gds ci model-test function early check-floorplan FORCE
+.PHONY: all synth floorplan place cts route route-report gds ci model-test function early check-floorplan FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -53,6 +53,12 @@ $(BUILD)/stamps/route.sha: $(PNR)/3_cts.odb
 $(PNR)/5_route.odb: $(BUILD)/stamps/route.sha
 	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/route.tcl > $(PNR)/5_route.log 2>&1 || (tail -30 $(PNR)/5_route.log; exit 1)
 
+# routed timing on extracted parasitics, router markers and unconstrained endpoints
+route-report: $(PNR)/5_route_summary.txt
+$(PNR)/5_route_summary.txt: $(PNR)/5_route.odb flow/report.tcl
+	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/report.tcl > $(PNR)/5_route_report.log 2>&1 || (tail -30 $(PNR)/5_route_report.log; exit 1)
+	python3 scripts/check_route.py $@ $(PNR)/5_route_drc.rpt
+
 gds: $(PNR)/bugloss_vd.gds
 $(BUILD)/stamps/gds.sha: $(PNR)/5_route.odb
 $(PNR)/bugloss_vd.gds: $(BUILD)/stamps/gds.sha
@@ -81,7 +87,7 @@ model-test:
 
 # bench, mutants and the locked limits, from the sources alone
 function:
-	signoff run signoff/bugloss_vd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/bugloss_vd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed design
 early: $(PNR)/2_place.odb
@@ -91,10 +97,10 @@ early: $(PNR)/2_place.odb
 check-floorplan: $(PNR)/2_place.odb
 	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(PNR)/2_place.def
 
-ci: model-test function place equiv early check-floorplan powercycle reset-x
+ci: model-test function route route-report equiv early check-floorplan powercycle reset-x scan-shift
 
-# the placed netlist proved equal to the RTL, in functional mode
+# the routed netlist proved equal to the RTL, in functional mode
 .PHONY: equiv
 equiv: $(BUILD)/equiv/equiv.ok
-$(BUILD)/equiv/equiv.ok: $(PNR)/2_place.odb $(SYNTH_NETLIST) $(RTL) tools/equiv.sh
-	$(EQUIV_RUN) $(@D) $(PNR)/2_place.v $(EQUIV_HINTS) $(RTL)
+$(BUILD)/equiv/equiv.ok: $(PNR)/5_route.odb $(SYNTH_NETLIST) $(RTL) tools/equiv.sh
+	$(EQUIV_RUN) $(@D) $(PNR)/5_route.v $(EQUIV_HINTS) $(RTL)

@@ -248,6 +248,11 @@ command cannot: the power cycle with the core's outputs forced unknown while
 it is off, and a reset run from unknown state. Scan shift through every chain
 is to run on the routed netlist.
 
+The RTL is frozen at commit 85d8168, the last change to ``rtl/``, with 98.1%
+of its lines and 98.2% of its branches covered by the bench. From there an RTL
+change names, in its commit message, the report, review or failing test that
+calls for it.
+
 Known weaknesses of the verification:
 
 * One drawn mutant survives the bench: a constant bit shifted into the top

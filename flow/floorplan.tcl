@@ -48,7 +48,7 @@ source $platform/openRoad/make_tracks.tcl
 set macro_width 33.25
 set macro_height 84.0
 set channel 18.0
-set pair_gap 0.0
+set pair_gap 0.54
 set pair_pitch [expr {ceil((2 * $macro_width + $channel) / 0.108) * 0.108 + $pair_gap}]
 set west_strip 40.0
 set south_band 5.4

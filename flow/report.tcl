@@ -1,0 +1,21 @@
+source flow/setup.tcl
+load_stage 5_route
+set ::clock_tree_built 1
+read_mode_constraints func
+set_thread_count $::env(PNR_THREADS)
+
+# routed timing on extracted parasitics, at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set summary [open $build/5_route_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "setup_ps %s %.1f" $corner [worst_slack -max -scene $corner]]
+  puts $summary [format "hold_ps %s %.1f" $corner [worst_slack -min -scene $corner]]
+}
+with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
+puts $summary "unconstrained [llength [regexp -all -inline {\n\s+\S} $unconstrained]]"
+close $summary
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end

@@ -75,8 +75,8 @@ link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, bench and mutants through the sign-off command, synthesis, floorplan and placement at full size, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, the floorplan and scan check, and the four-state power-cycle and reset runs |
-| `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when the content of its inputs changes |
-| `make powercycle`, `make reset-x` | the project's own four-state runs |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stage by stage; a stage is redone when the content of its inputs changes |
+| `make powercycle`, `make reset-x`, `make scan-shift` | the project's own four-state runs |
 | `make model-test` | the reference model's own tests |
 
 `.ci/run` installs pytest and runs `make ci`.
