@@ -134,6 +134,11 @@ foreach {chain flops} [list 14 $aon_clk_flops 15 $aon_pclk_flops] {
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $tail
+  # the tie net that the RTL gave the port keeps other constant loads; it must not keep
+  # the port's name, or a netlist written from the layout joins it to the chain's end
+  if {[$old getName] eq [$bterm getName]} {
+    $old rename "scan_out_tie_$chain"
+  }
 }
 
 # tie cells left without loads

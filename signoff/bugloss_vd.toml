@@ -30,6 +30,11 @@ input_ns = [0.0, 0.1]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "every register is at most 15 bits wide, and writes ignore the upper data bits"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -39,8 +44,14 @@ reason = "the layout swaps every flop for its scan twin and stitches the chains 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func", "off"]
+modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronizers in vd_aon"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["off"]
+reason = "off holds the core clock gate's enable and every clamp enable by case analysis, which hides the synchronizers' structure from the search; the same netlist is checked under the reset scheme in func"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -61,7 +72,8 @@ reason = "power-control levels back to the sequencer"
 scheme = "synchroniser"
 from = ["u_core/*"]
 to = ["u_aon/u_apb_regs.u_sync_halted*", "u_aon/u_apb_regs.u_sync_decoding*"]
-reason = "core status levels, through their clamps, into the APB status register"
+gated_by = ["u_aon/u_power_ctrl.isolation_open"]
+reason = "core status levels into the APB status register, each through its isolation clamp, whose enable changes only while the core holds that status steady, so the clamp output changes once"
 
 [[crossing]]
 scheme = "qualified"
