@@ -143,7 +143,7 @@ module vd_aon (
   // clock edge; the handshake enables stay plain registers, timed in one cycle to both edges
   assign isolation_enable = test_mode || (isolation_open && rst_n);
   assign handshake_enable_west = test_mode || handshake_open_west;
-  assign handshake_enable_east = test_mode || handshake_open_east;
+  assign handshake_enable_east = handshake_open_east;
 
   // the reset ports hold pwr_req low from power-on, before either clock runs
   assign pwr_req = test_mode || (pwr_req_q && (rst_n || presetn));

@@ -10,6 +10,12 @@ module vd_clamp_east (
   output logic [7:0] dec_data
 );
 
+  logic handshake_open;
+
+  // test_mode opens the clamp here, beside it, so that the single-cycle enable from the
+  // east register does not turn back to the west strip
+  assign handshake_open = handshake_enable || test_mode;
+
   logic dec_valid_isolated;
 
   // dec_valid passes the isolation clamp and then the handshake clamp, as
@@ -22,7 +28,7 @@ module vd_clamp_east (
 
   vd_clamp u_hs_dec_valid (
     .data_in  (dec_valid_isolated),
-    .enable   (handshake_enable),
+    .enable   (handshake_open),
     .data_out (dec_valid)
   );
 

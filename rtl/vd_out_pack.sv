@@ -22,9 +22,9 @@ module vd_out_pack (
   logic [7:0]             new_byte;
   logic [2:0]             count;
   logic [2:0]             count_next;
-  logic [1:0]             write_index;
   logic [OUT_BYTES*8-1:0] fifo;
-  logic [OUT_BYTES*8-1:0] fifo_shifted;
+  logic [OUT_BYTES*8-1:0] fifo_kept;
+  logic [OUT_BYTES*8-1:0] fifo_popped;
   logic [OUT_BYTES*8-1:0] fifo_next;
 
   // byte packer, earliest bit ends in bit 7
@@ -45,22 +45,27 @@ module vd_out_pack (
     end
   end
 
-  // output buffer, head in the low byte
+  // output buffer, head in the low byte; both outcomes of a pop are built from registers
+  // and dec_ready picks one last, since it arrives late from the east edge
   assign pop = dec_valid && dec_ready;
   assign count_next = count + 3'(push) - 3'(pop);
-  assign write_index = 2'(count - 3'(pop));
-  assign fifo_shifted = pop ? {8'd0, fifo[OUT_BYTES*8-1:8]} : fifo;
 
   // a loop of constant slices rather than a part-select at a variable base, which one
   // netlist reader takes with a negative base and then writes the wrong byte
   always_comb begin
-    fifo_next = fifo_shifted;
+    fifo_kept = fifo;
+    fifo_popped = {8'd0, fifo[OUT_BYTES*8-1:8]};
     for (int slot = 0; slot < OUT_BYTES; slot++) begin
-      if (push && write_index == 2'(slot)) begin
-        fifo_next[8*slot +: 8] = new_byte;
+      if (push && count == 3'(slot)) begin
+        fifo_kept[8*slot +: 8] = new_byte;
+      end
+      if (push && count == 3'(slot + 1)) begin
+        fifo_popped[8*slot +: 8] = new_byte;
       end
     end
   end
+
+  assign fifo_next = pop ? fifo_popped : fifo_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
