@@ -14,12 +14,25 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_S
 join_domains
 detailed_placement
 
+# in the shift mode the resets reach the synchronizers' clears straight from their ports,
+# with no minimum delay, so four buffers there meet removal after the clock edge
+foreach clear {u_aon/u_clk_reset_sync.stage1*/RESETN u_aon/u_clk_reset_sync.stage2*/RESETN u_aon/u_pclk_reset_sync.stage1*/RESETN u_aon/u_pclk_reset_sync.stage2*/RESETN} {
+  set pin [get_pins $clear]
+  for {set stage 0} {$stage < 4} {incr stage} {
+    set name [regsub -all {[^A-Za-z0-9]} [get_full_name $pin] _]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name ${name}_delay${stage} -net_name ${name}_delayed${stage}
+  }
+}
+join_domains
+detailed_placement
+
 # port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_mode_constraints func
 estimate_parasitics -placement
+repair_design -case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 join_domains
 detailed_placement
 check_placement -verbose

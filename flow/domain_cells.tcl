@@ -1,52 +1,86 @@
-# cells added by the tools join the domain of what they drive; a cell that drives any always-on pin stays outside the fence
+# cells that the tools add join a domain before each legalization: a cell of the core's
+# hierarchy, or one driven from a fenced group, joins that group (a net takes the supply of
+# its driver, so no always-on net gets a buffer in the switched region); a cell on a port's
+# net joins the core when everything it drives is in the core
 set core_group [$block findGroup PD_CORE]
 
-proc in_core {inst} {
+proc group_name {inst} {
   set group [$inst getGroup]
-  if {$group ne "NULL"} {
-    return [expr {[$group getName] eq "PD_CORE"}]
+  if {$group eq "NULL"} {
+    return ""
   }
-  string match "u_core/*" [$inst getName]
+  return [$group getName]
+}
+
+proc in_core {inst} {
+  expr {[group_name $inst] eq "PD_CORE" || [string match "u_core/*" [$inst getName]]}
+}
+
+proc driver_group {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      if {[$source isOutputSignal]} {
+        set driver [$source getInst]
+        if {[in_core $driver]} {
+          return PD_CORE
+        }
+        return [group_name $driver]
+      }
+    }
+  }
+  return ""
+}
+
+proc drives_only_core {inst} {
+  set loads 0
+  set core_loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        incr loads
+        incr core_loads [in_core [$sink getInst]]
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+  }
+  expr {$loads > 0 && $loads == $core_loads}
 }
 
 proc join_domains {} {
-  set joined 0
+  set joined [dict create]
   set changed 1
   while {$changed} {
     set changed 0
     foreach inst [$::block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
         continue
       }
-      if {[string match "u_*" [$inst getName]] || [string match "TAP_*" [$inst getName]] || [string match "PHY_*" [$inst getName]]} {
-        continue
+      if {[string match "u_core/*" [$inst getName]]} {
+        set target PD_CORE
+      } else {
+        set target [driver_group $inst]
+        if {$target eq "" && [drives_only_core $inst]} {
+          set target PD_CORE
+        }
       }
-      set loads 0
-      set core_loads 0
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} {
-          continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-          continue
-        }
-        foreach sink [$net getITerms] {
-          if {[$sink isInputSignal]} {
-            incr loads
-            if {[in_core [$sink getInst]]} {
-              incr core_loads
-            }
-          }
-        }
-        incr loads [llength [$net getBTerms]]
-      }
-      if {$loads > 0 && $loads == $core_loads} {
-        $::core_group addInst $inst
-        incr joined
+      if {$target ne ""} {
+        [$::block findGroup $target] addInst $inst
+        dict incr joined $target
         set changed 1
       }
     }
   }
-  puts "join_domains: $joined added cells in PD_CORE"
+  puts "join_domains: [dict get [dict merge {PD_CORE 0 east_bank 0} $joined] PD_CORE] cells in PD_CORE, [dict get [dict merge {PD_CORE 0 east_bank 0} $joined] east_bank] in the east strip"
 }

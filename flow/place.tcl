@@ -6,6 +6,13 @@ set_dont_use $dont_use_cells
 source flow/domain_cells.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# a buffer on every port that switches; buffer_ports leaves out the test controls, which
+# case analysis holds in func, so they get theirs by hand
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # first placement, for the chain order
 set_thread_count $::env(PNR_THREADS)
 global_placement -density 0.62 -pad_left 1 -pad_right 1
@@ -41,7 +48,7 @@ foreach name $held {
   [$block findInst $name] setPlacementStatus PLACED
 }
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 join_domains
 detailed_placement
 

@@ -16,8 +16,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global-route parasitics, then route the moved cells again
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_design -case_ports
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
 join_domains
 detailed_placement
 source flow/supplies.tcl

@@ -49,6 +49,36 @@ proc location {inst} {
   list $x $y
 }
 
+# a flop behind a clock gate of its own unit
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [expr {![string match "u_aon/u_core_clk_gate*" [[$iterm getInst] getName]]}]
+    }
+  }
+  return 0
+}
+
+# the ends of a chain are port registers, so they must sit on the main tree, not behind a
+# clock gate, whose branch arrives apart from the mean
+proc ungated_ends {ordered} {
+  set first [lsearch -exact [lmap inst $ordered { gated $inst }] 0]
+  if {$first > 0} {
+    set ordered [linsert [lreplace $ordered $first $first] 0 [lindex $ordered $first]]
+  }
+  for {set index [expr {[llength $ordered] - 1}]} {$index > 0} {incr index -1} {
+    set inst [lindex $ordered $index]
+    if {![gated $inst] && ![string match "*stage1*" [$inst getName]]} {
+      break
+    }
+  }
+  if {$index > 0 && $index < [llength $ordered] - 1} {
+    set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+  }
+  return $ordered
+}
+
 # serpentine order in bands of about 10 um
 proc order_chain {insts} {
   set keyed {}
@@ -63,7 +93,7 @@ proc order_chain {insts} {
   if {[string match "*stage1*" [[lindex $ordered end] getName]]} {
     set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
   }
-  return $ordered
+  return [ungated_ends $ordered]
 }
 
 proc stitch {chain insts scan_in} {
