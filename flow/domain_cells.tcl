@@ -1,7 +1,8 @@
-# cells that the tools add join a domain before each legalization: a cell of the core's
-# hierarchy, or one driven from a fenced group, joins that group (a net takes the supply of
-# its driver, so no always-on net gets a buffer in the switched region); a cell on a port's
-# net joins the core when everything it drives is in the core
+# cells that the tools add (buffers, resized and rebuilt logic, clock-tree cells, all of
+# source TIMING) join a domain before each legalization: a cell driven from a
+# fenced group joins that group (a net takes the supply of its driver, so no always-on net
+# gets a buffer in the switched region, whatever hierarchy the tool names the buffer after);
+# a cell on a port's net joins the core when everything it drives is in the core
 set core_group [$block findGroup PD_CORE]
 
 proc group_name {inst} {
@@ -13,7 +14,7 @@ proc group_name {inst} {
 }
 
 proc in_core {inst} {
-  expr {[group_name $inst] eq "PD_CORE" || [string match "u_core/*" [$inst getName]]}
+  expr {[group_name $inst] eq "PD_CORE"}
 }
 
 proc driver_group {inst} {
@@ -63,17 +64,12 @@ proc join_domains {} {
   while {$changed} {
     set changed 0
     foreach inst [$::block getInsts] {
-      set master [$inst getMaster]
-      if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      if {[$inst getGroup] ne "NULL" || [$inst getSourceType] ne "TIMING"} {
         continue
       }
-      if {[string match "u_core/*" [$inst getName]]} {
+      set target [driver_group $inst]
+      if {$target eq "" && [drives_only_core $inst]} {
         set target PD_CORE
-      } else {
-        set target [driver_group $inst]
-        if {$target eq "" && [drives_only_core $inst]} {
-          set target PD_CORE
-        }
       }
       if {$target ne ""} {
         [$::block findGroup $target] addInst $inst

@@ -182,6 +182,31 @@ proc strap_edge {x y area edge inner} {
 }
 
 set m9 [$tech findLayer M9]
+
+# M9 may be at most 2 um wide, so a wide strap is drawn as 1.9 um stripes 1 um apart,
+# upright but for the south band's, one of them centred on the given line (the bump)
+set stripe_width [expr {round(1.9 * $dbu)}]
+set stripe_pitch [expr {round(2.9 * $dbu)}]
+proc m9_stripes {x0 y0 x1 y1 centre {vertical 1}} {
+  set stripes {}
+  lassign [expr {$vertical ? [list $x0 $x1] : [list $y0 $y1]}] low high
+  if {$high - $low <= $::stripe_width} {
+    return [list [list $x0 $y0 $x1 $y1]]
+  }
+  set first [expr {$centre - $::stripe_width / 2}]
+  while {$first - $::stripe_pitch >= $low} {
+    set first [expr {$first - $::stripe_pitch}]
+  }
+  while {$first < $low} {
+    set first [expr {$first + $::stripe_pitch}]
+  }
+  for {set start $first} {$start + $::stripe_width <= $high} {incr start $::stripe_pitch} {
+    set end [expr {$start + $::stripe_width}]
+    lappend stripes [expr {$vertical ? [list $start $y0 $end $y1] : [list $x0 $start $x1 $end]}]
+  }
+  return $stripes
+}
+
 foreach name {VDD VDD_SW VSS} {
   set bump_term($name) [odb::dbBTerm_create [$block findNet $name] $name]
   $bump_term($name) setSigType [expr {$name eq "VSS" ? "GROUND" : "POWER"}]
@@ -196,17 +221,24 @@ foreach {name x y area} $bumps {
   set x1 [strap_edge [expr {$x + $bump_pitch}] $y $area $area_x1 [expr {$x + $reach}]]
   set y0 [strap_edge $x [expr {$y - $bump_pitch}] $area $area_y0 [expr {$y - $reach}]]
   set y1 [strap_edge $x [expr {$y + $bump_pitch}] $area $area_y1 [expr {$y + $reach}]]
-  odb::dbSBox_create $top_wire($name) $m9 $x0 $y0 $x1 $y1 STRIPE
   set pin [odb::dbBPin_create $bump_term($name)]
-  odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+  foreach stripe [m9_stripes $x0 $y0 $x1 $y1 $x] {
+    odb::dbSBox_create $top_wire($name) $m9 {*}$stripe STRIPE
+    odb::dbBox_create $pin $m9 {*}$stripe
+  }
   $pin setPlacementStatus FIRM
   dict incr bump_count $name
 }
 set west_edge [expr {min($core_x0 + $edge_strap, $region_x0 - $domain_gap)}]
 set east_edge [expr {max($core_x1 - $edge_strap, $region_x1 + $domain_gap)}]
-odb::dbSBox_create $top_wire(VDD) $m9 $core_x0 $core_y0 $west_edge $core_y1 STRIPE
-odb::dbSBox_create $top_wire(VDD) $m9 $core_x0 $core_y0 $core_x1 $band_top STRIPE
-odb::dbSBox_create $top_wire(VDD) $m9 $east_edge $core_y0 $core_x1 $core_y1 STRIPE
+foreach box [list [list $core_x0 $core_y0 $west_edge $core_y1] [list $east_edge $core_y0 $core_x1 $core_y1]] {
+  foreach stripe [m9_stripes {*}$box [lindex $box 0]] {
+    odb::dbSBox_create $top_wire(VDD) $m9 {*}$stripe STRIPE
+  }
+}
+foreach stripe [m9_stripes $core_x0 $core_y0 $core_x1 $band_top $core_y0 0] {
+  odb::dbSBox_create $top_wire(VDD) $m9 {*}$stripe STRIPE
+}
 puts "pdn: bumps VDD [dict get $bump_count VDD], VDD_SW [dict get $bump_count VDD_SW], VSS [dict get $bump_count VSS]"
 if {0 in [dict values $bump_count]} {
   error "pdn: a supply net has no bump"

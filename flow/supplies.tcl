@@ -15,7 +15,7 @@ proc inside_region {inst} {
 proc switched {inst} {
   set master [$inst getMaster]
   set group [$inst getGroup]
-  if {[regexp {^u_core\\?/} [$inst getName]] || ($group ne "NULL" && [$group getName] eq "PD_CORE") || [$master isBlock]} {
+  if {($group ne "NULL" && [$group getName] eq "PD_CORE") || [$master isBlock]} {
     return 1
   }
   if {[$master getType] eq "CORE_WELLTAP" || [string match "FILLER*" [$master getName]] || [string match "DECAP*" [$master getName]]} {
@@ -42,12 +42,20 @@ proc connect_supplies {} {
   puts "supplies: pins on VDD [dict get $counts VDD], VDD_SW [dict get $counts VDD_SW], VSS [dict get $counts VSS]"
 }
 
-# every supply pin on the net of its domain, no placed cell across the region edge
+# every supply pin on the net of its domain, no placed cell across the region edge, and
+# every cell of the netlist in the domain of its hierarchy
 proc check_supplies {} {
   set block [ord::get_db_block]
   set wrong 0
   foreach inst [$block getInsts] {
     set power [expr {[switched $inst] ? "VDD_SW" : "VDD"}]
+    if {[$inst getSourceType] in {NONE NETLIST} && ![[$inst getMaster] isBlock]} {
+      set core_cell [regexp {^u_core\\?/} [$inst getName]]
+      if {$core_cell != ($power eq "VDD_SW")} {
+        puts "supplies: [$inst getName] of the netlist is on $power"
+        incr wrong
+      }
+    }
     if {[$inst isPlaced]} {
       set box [$inst getBBox]
       set apart [expr {[$box xMax] <= $::region_x0 || [$box xMin] >= $::region_x1 || [$box yMax] <= $::region_y0 || [$box yMin] >= $::region_y1}]
