@@ -13,7 +13,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.upf)
 SYNTH_NETLIST := $(BUILD)/synth/bugloss_vd.synth.v
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan place cts route route-report gds ci model-test function early check-floorplan FORCE
+.PHONY: all synth floorplan place cts route eco route-report gds ci model-test function early check-floorplan FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -28,7 +28,8 @@ STAMP_floorplan = $(SYNTH_NETLIST) $(CONSTRAINTS) flow/setup.tcl flow/floorplan.
 STAMP_place = $(PNR)/1_floorplan.odb $(CONSTRAINTS) flow/setup.tcl flow/place.tcl flow/domain_cells.tcl flow/scan_stitch.tcl flow/supplies.tcl
 STAMP_cts = $(PNR)/2_place.odb $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl flow/domain_cells.tcl flow/supplies.tcl
 STAMP_route = $(PNR)/3_cts.odb $(CONSTRAINTS) flow/setup.tcl flow/route.tcl flow/domain_cells.tcl flow/supplies.tcl flow/fill.tcl
-STAMP_gds = $(PNR)/5_route.odb flow/gds.py
+STAMP_eco = $(PNR)/5_route.odb $(CONSTRAINTS) flow/setup.tcl flow/eco.tcl flow/domain_cells.tcl flow/supplies.tcl flow/fill.tcl
+STAMP_gds = $(PNR)/6_eco.odb flow/gds.py
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha
@@ -53,16 +54,22 @@ $(BUILD)/stamps/route.sha: $(PNR)/3_cts.odb
 $(PNR)/5_route.odb: $(BUILD)/stamps/route.sha
 	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/route.tcl > $(PNR)/5_route.log 2>&1 || (tail -30 $(PNR)/5_route.log; exit 1)
 
+# the last repairs as an ECO on the routed database
+eco: $(PNR)/6_eco.odb
+$(BUILD)/stamps/eco.sha: $(PNR)/5_route.odb
+$(PNR)/6_eco.odb: $(BUILD)/stamps/eco.sha
+	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/eco.tcl > $(PNR)/6_eco.log 2>&1 || (tail -30 $(PNR)/6_eco.log; exit 1)
+
 # routed timing on extracted parasitics, router markers and unconstrained endpoints
-route-report: $(PNR)/5_route_summary.txt
-$(PNR)/5_route_summary.txt: $(PNR)/5_route.odb flow/report.tcl
-	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/report.tcl > $(PNR)/5_route_report.log 2>&1 || (tail -30 $(PNR)/5_route_report.log; exit 1)
-	python3 scripts/check_route.py $@ $(PNR)/5_route_drc.rpt
+route-report: $(PNR)/6_eco_summary.txt
+$(PNR)/6_eco_summary.txt: $(PNR)/6_eco.odb flow/report.tcl
+	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/report.tcl > $(PNR)/6_eco_report.log 2>&1 || (tail -30 $(PNR)/6_eco_report.log; exit 1)
+	python3 scripts/check_route.py $@ $(PNR)/6_eco_drc.rpt
 
 gds: $(PNR)/bugloss_vd.gds
-$(BUILD)/stamps/gds.sha: $(PNR)/5_route.odb
+$(BUILD)/stamps/gds.sha: $(PNR)/6_eco.odb
 $(PNR)/bugloss_vd.gds: $(BUILD)/stamps/gds.sha
-	klayout -zz -r flow/gds.py -rd def_file=$(PNR)/5_route.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(PNR)/gds.log 2>&1 || (tail -20 $(PNR)/gds.log; exit 1)
+	klayout -zz -r flow/gds.py -rd def_file=$(PNR)/6_eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(PNR)/gds.log 2>&1 || (tail -20 $(PNR)/gds.log; exit 1)
 
 place: $(PNR)/2_place.odb
 $(BUILD)/stamps/place.sha: $(PNR)/1_floorplan.odb
@@ -72,7 +79,7 @@ $(PNR)/2_place.odb: $(BUILD)/stamps/place.sha
 # four-state runs of our own: power cycle against the model, reset from unknown state,
 # scan shift through every chain of the routed netlist
 .PHONY: powercycle reset-x scan-shift
-scan-shift: $(PNR)/5_route.odb
+scan-shift: $(PNR)/6_eco.odb
 	$(SCAN_SHIFT_RUN)
 
 powercycle:
@@ -97,10 +104,10 @@ early: $(PNR)/2_place.odb
 check-floorplan: $(PNR)/2_place.odb
 	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(PNR)/2_place.def
 
-ci: model-test function route route-report equiv early check-floorplan powercycle reset-x scan-shift
+ci: model-test function eco route-report equiv early check-floorplan powercycle reset-x scan-shift
 
 # the routed netlist proved equal to the RTL, in functional mode
 .PHONY: equiv
 equiv: $(BUILD)/equiv/equiv.ok
-$(BUILD)/equiv/equiv.ok: $(PNR)/5_route.odb $(SYNTH_NETLIST) $(RTL) tools/equiv.sh
-	$(EQUIV_RUN) $(@D) $(PNR)/5_route.v $(EQUIV_HINTS) $(RTL)
+$(BUILD)/equiv/equiv.ok: $(PNR)/6_eco.odb $(SYNTH_NETLIST) $(RTL) tools/equiv.sh
+	$(EQUIV_RUN) $(@D) $(PNR)/6_eco.v $(EQUIV_HINTS) $(RTL)

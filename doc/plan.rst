@@ -164,8 +164,12 @@ with an always-on active-low enable. No always-on net is buffered inside the
 switched region: the fence keeps its buffers out, and the isolation enable
 reaches the east strip along the south band.
 
-Each domain has its own grid: M1 and M2 rails on the rows, M5 and M6 straps in
-its region, and M8 and M9 straps under the bumps. Bumps stand at (25 + 50i,
+Each domain has its own grid: M1 and M2 rails on the rows, M5 (0.216 um every
+4.32 um a pair) and M6 (0.288 um every 10.8 um a pair) straps in its region,
+M8 straps 1.6 um wide, power and VSS taking turns every 5.4 um, and M9 under
+the bumps. M9 may be at most 2 um wide, so each bump's strap is a set of
+1.9 um stripes 1 um apart over its 48 um cell, one of them centred on the
+bump. Bumps stand at (25 + 50i,
 25 + 50j) um, VDD and VSS over the always-on area and VDD_SW and VSS over the
 switched region, checkerboarded. VSS is one net joined in metal across both
 regions. Signals use M1 to M7.

@@ -15,10 +15,10 @@ join_domains
 detailed_placement
 
 # in the shift mode the resets reach the synchronizers' clears straight from their ports,
-# with no minimum delay, so four buffers there meet removal after the clock edge
+# with no minimum delay, so six buffers there meet removal after the clock edge
 foreach clear {u_aon/u_clk_reset_sync.stage1*/RESETN u_aon/u_clk_reset_sync.stage2*/RESETN u_aon/u_pclk_reset_sync.stage1*/RESETN u_aon/u_pclk_reset_sync.stage2*/RESETN} {
   set pin [get_pins $clear]
-  for {set stage 0} {$stage < 4} {incr stage} {
+  for {set stage 0} {$stage < 6} {incr stage} {
     set name [regsub -all {[^A-Za-z0-9]} [get_full_name $pin] _]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name ${name}_delay${stage} -net_name ${name}_delayed${stage}
   }

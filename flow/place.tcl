@@ -6,11 +6,15 @@ set_dont_use $dont_use_cells
 source flow/domain_cells.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# a buffer on every port that switches; buffer_ports leaves out the test controls, which
-# case analysis holds in func, so they get theirs by hand
+# a buffer on every port that switches; buffer_ports leaves out the ports that case analysis
+# holds and those behind the kept clamps: scan_en and the core chains' outputs get theirs by
+# hand, while test_mode, static in every mode, keeps none, so that case analysis reaches the
+# test muxes of the resets
 buffer_ports -inputs -outputs
-foreach port {scan_en test_mode} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_en] -buffer_name scan_en_buffer -net_name scan_en_buffered
+for {set chain 0} {$chain < 14} {incr chain} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
+    -buffer_name scan_out_${chain}_buffer -net_name scan_out_${chain}_buffered
 }
 
 # first placement, for the chain order

@@ -1,12 +1,12 @@
 source flow/setup.tcl
-load_stage 5_route
+load_stage 6_eco
 set ::clock_tree_built 1
 read_mode_constraints func
 set_thread_count $::env(PNR_THREADS)
 
 # routed timing on extracted parasitics, at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set summary [open $build/5_route_summary.txt w]
+set summary [open $build/6_eco_summary.txt w]
 foreach corner {slow fast} {
   puts $summary [format "setup_ps %s %.1f" $corner [worst_slack -max -scene $corner]]
   puts $summary [format "hold_ps %s %.1f" $corner [worst_slack -min -scene $corner]]

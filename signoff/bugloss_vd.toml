@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/bugloss_vd.synth.v"
-def = "build/pnr/5_route.def"
+def = "build/pnr/6_eco.def"
 gds = "build/pnr/bugloss_vd.gds"
 
 [[mode]]
@@ -34,6 +34,11 @@ model = ["tb/models/fakeram7_256x256.sv"]
 what = "unread_input"
 names = ["pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "every register is at most 15 bits wide, and writes ignore the upper data bits"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[15]", "prdata[16]", "prdata[17]", "prdata[18]", "prdata[19]", "prdata[20]", "prdata[21]", "prdata[22]", "prdata[23]", "prdata[24]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
+reason = "every register is at most 15 bits wide, and reads return 0 in the upper data bits"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -74,6 +79,12 @@ from = ["u_core/*"]
 to = ["u_aon/u_apb_regs.u_sync_halted*", "u_aon/u_apb_regs.u_sync_decoding*"]
 gated_by = ["u_aon/u_power_ctrl.isolation_open"]
 reason = "core status levels into the APB status register, each through its isolation clamp, whose enable changes only while the core holds that status steady, so the clamp output changes once"
+
+[[crossing]]
+scheme = "other"
+from = ["u_aon/u_power_ctrl.isolation_open"]
+to = ["u_aon/u_apb_regs.u_sync_halted*", "u_aon/u_apb_regs.u_sync_decoding*"]
+reason = "the isolation enable reaches the status synchronizers only through the clamps of the two status bits, and changes only while the core holds those bits steady, so each clamp output changes once per event"
 
 [[crossing]]
 scheme = "qualified"

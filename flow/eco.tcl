@@ -1,0 +1,32 @@
+source flow/setup.tcl
+load_stage 5_route
+set ::clock_tree_built 1
+read_mode_constraints func
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source flow/domain_cells.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_thread_count $::env(PNR_THREADS)
+
+# the last repairs on the routed wires: slew, then setup and hold at both corners with margin,
+# since the routes take more than the global routes foretold
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+remove_fillers
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 20
+join_domains
+detailed_placement
+source flow/supplies.tcl
+connect_supplies
+check_supplies
+global_route -end_incremental
+
+# route the nets that changed, then fill again
+detailed_route -output_drc $build/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+source flow/fill.tcl
+check_placement -verbose
+save_stage 6_eco
