@@ -56,7 +56,7 @@ define RESET_X_RUN
 endef
 
 # scan shift through every chain of the layout netlist
-SCAN_SHIFT_NETLIST ?= $(BUILD)/pnr/5_route.v
+SCAN_SHIFT_NETLIST ?= $(BUILD)/pnr/6_eco.v
 SCAN_SHIFT_FILES ?= tests/scan_shift/files.f
 SCAN_SHIFT_DIR = $(SIM_DIR)/scan_shift
 SCAN_SHIFT_SEED ?= $(SIM_SEED)
