@@ -26,6 +26,7 @@
   "rtl/vd_step_ctrl.sv",
   "rtl/vd_sym_fifo.sv",
   "rtl/vd_sync.sv",
+  "rtl/vd_test_mux.sv",
   "rtl/vd_traceback.sv"
  ],
  "inc": [],

@@ -137,7 +137,12 @@ module vd_aon (
     .gated_clk   (core_clk)
   );
 
-  assign core_rst_n = test_mode ? rst_n : core_reset_n;
+  vd_test_mux u_core_reset_bypass (
+    .test_mode        (test_mode),
+    .test_value       (rst_n),
+    .functional_value (core_reset_n),
+    .selected         (core_rst_n)
+  );
 
   // rst_n itself gates isolation, so rst_n low closes every clamp at once without a
   // clock edge; the handshake enables stay plain registers, timed in one cycle to both edges

@@ -19,6 +19,11 @@ module vd_reset_sync (
     end
   end
 
-  assign reset_sync_n = test_mode ? reset_n : stage2;
+  vd_test_mux u_bypass (
+    .test_mode        (test_mode),
+    .test_value       (reset_n),
+    .functional_value (stage2),
+    .selected         (reset_sync_n)
+  );
 
 endmodule

@@ -23,6 +23,7 @@ rtl/vd_sram_256x256.sv
 rtl/vd_step_ctrl.sv
 rtl/vd_sym_fifo.sv
 rtl/vd_sync.sv
+rtl/vd_test_mux.sv
 rtl/vd_traceback.sv
 tb/models/fakeram7_256x256.sv
 tests/reset_x/reset_x_tb.sv
