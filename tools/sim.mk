@@ -3,7 +3,8 @@ SIM_DIR = $(BUILD)/sim
 SIM_SEED ?= 1
 SIM_CELLS = $(PLATFORM_DIR)/verilog/stdcell
 SIM_OPTIONS = --seed $(SIM_SEED) --threads 4 --build-threads 4 --timescale 1ns/1ps \
-	-v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(SIM_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+	-v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(SIM_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	-v $(SIM_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 XSCAN = python3 tests/powercycle/vcd_xscan.py
 
 # the kit's clock gate model keeps its timing-check notifier unknown for good

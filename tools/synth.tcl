@@ -23,7 +23,7 @@ set files [concat rtl/vd_pkg.sv [lsearch -all -inline -not -exact [lsort [glob r
 read_slang -top bugloss_vd {*}$files
 
 # the domains and the clamps keep their borders
-set_keep_hierarchy -ports vd_core vd_aon vd_clamp_west vd_clamp_east vd_clamp
+set_keep_hierarchy -ports vd_core vd_aon vd_clamp_west vd_clamp_east vd_clamp vd_test_mux
 set_register_policy keep
 set_keep_registers
 
