@@ -10,7 +10,7 @@ set_thread_count $::env(PNR_THREADS)
 
 # the last repairs on the routed wires: slew, then setup and hold at both corners with margin,
 # since the routes take more than the global routes foretold
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed 5_route
 report_worst_slack -max
 report_worst_slack -min
 remove_fillers

@@ -5,7 +5,7 @@ read_mode_constraints func
 set_thread_count $::env(PNR_THREADS)
 
 # routed timing on extracted parasitics, at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed 6_eco
 set summary [open $build/6_eco_summary.txt w]
 foreach corner {slow fast} {
   puts $summary [format "setup_ps %s %.1f" $corner [worst_slack -max -scene $corner]]

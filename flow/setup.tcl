@@ -48,3 +48,12 @@ proc save_stage {name} {
   write_def $build/$name.def
   write_verilog $build/$name.v
 }
+
+# extraction of the routed wires; timing sees them only once they are read back as SPEF,
+# one file for every corner (the kit has one extraction rule set)
+proc extract_routed {name} {
+  global build
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}
