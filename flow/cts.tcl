@@ -15,12 +15,18 @@ join_domains
 detailed_placement
 
 # in the shift mode the resets reach the synchronizers' clears straight from their ports,
-# with no minimum delay, so six buffers there meet removal after the clock edge
+# with no minimum delay, so six buffers there meet removal after the clock edge; kept from the repairs
 foreach clear {u_aon/u_clk_reset_sync.stage1*/RESETN u_aon/u_clk_reset_sync.stage2*/RESETN u_aon/u_pclk_reset_sync.stage1*/RESETN u_aon/u_pclk_reset_sync.stage2*/RESETN} {
   set pin [get_pins $clear]
+  set name [regsub -all {[^A-Za-z0-9]} [get_full_name $pin] _]
+  set buffers {}
   for {set stage 0} {$stage < 6} {incr stage} {
-    set name [regsub -all {[^A-Za-z0-9]} [get_full_name $pin] _]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name ${name}_delay${stage} -net_name ${name}_delayed${stage}
+    lappend buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name ${name}_delay${stage} -net_name ${name}_delayed${stage}]
+  }
+  # the later repairs see only the functional mode, where these buffers are pure delay
+  # on a false hold path, and would otherwise take them out again
+  foreach buffer $buffers {
+    set_dont_touch [list [get_full_name $buffer] [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]]
   }
 }
 join_domains

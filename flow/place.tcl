@@ -7,20 +7,23 @@ source flow/domain_cells.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # a buffer on every port that switches; buffer_ports leaves out the ports that case analysis
-# holds and those behind the kept clamps: scan_en and the core chains' outputs get theirs by
-# hand, while test_mode, static in every mode, keeps none, so that case analysis reaches the
-# test muxes of the resets
+# holds and those behind the kept clamps: scan_en and the scan outputs get theirs by hand
+# (the outputs once the chains are stitched), while test_mode, static in every mode, keeps
+# none, so that case analysis reaches the test muxes of the resets
 buffer_ports -inputs -outputs
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_en] -buffer_name scan_en_buffer -net_name scan_en_buffered
-for {set chain 0} {$chain < 14} {incr chain} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
-    -buffer_name scan_out_${chain}_buffer -net_name scan_out_${chain}_buffered
-}
 
 # first placement, for the chain order
 set_thread_count $::env(PNR_THREADS)
 global_placement -density 0.62 -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
+# the scan output buffers go in after the stitch, which joins each core chain's end to the
+# data pin of its clamp's AND and each always-on chain's end to its port, so that each buffer
+# stands between the clamp or the last flop and the port, and drives the port alone
+for {set chain 0} {$chain < 16} {incr chain} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports "scan_out\[$chain\]"] \
+    -buffer_name scan_out_${chain}_buffer -net_name scan_out_${chain}_buffered
+}
 
 # the input buffer belongs by the symbol pins, and is held there through the timing-driven
 # placement, since its wires to the branch-metric unit outweigh the few port nets

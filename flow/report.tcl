@@ -12,8 +12,10 @@ foreach corner {slow fast} {
   puts $summary [format "hold_ps %s %.1f" $corner [worst_slack -min -scene $corner]]
 }
 with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
+puts $summary "slew_violations [sta::max_slew_violation_count]"
 puts $summary "unconstrained [llength [regexp -all -inline {\n\s+\S} $unconstrained]]"
 close $summary
+report_check_types -max_slew -max_capacitance -violators -max_count 20
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -144,7 +144,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
       set clamp [$iterm getInst]
     }
   }
-  if {$clamp eq "" || ![string match "u_clamp_west/*" [$clamp getName]]} {
+  if {$clamp eq "" || ![string match "u_clamp_west/*u_and" [$clamp getName]]} {
     error "scan_stitch: scan_out\[$chain\] is not driven by a west clamp"
   }
   set data_pin [$clamp findITerm A]

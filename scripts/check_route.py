@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Fails on a router DRC marker, an unconstrained endpoint or negative routed slack that
-signoff/pending does not list."""
+"""Fails on a router DRC marker, an unconstrained endpoint, a pin over its slew limit or
+negative routed slack that signoff/pending does not list."""
 import argparse
 import re
 import sys
@@ -27,7 +27,8 @@ def main():
             figures[(words[0], words[1])] = float(words[2])
         elif len(words) == 2:
             figures[(words[0], "")] = float(words[1])
-    expected = [("setup_ps", "slow"), ("setup_ps", "fast"), ("hold_ps", "slow"), ("hold_ps", "fast"), ("unconstrained", "")]
+    expected = [("setup_ps", "slow"), ("setup_ps", "fast"), ("hold_ps", "slow"), ("hold_ps", "fast"), ("slew_violations", ""),
+                ("unconstrained", "")]
     for key in expected:
         if key not in figures:
             print(f"FAIL  {key[0]} {key[1]}: missing from {args.summary}")
@@ -35,6 +36,8 @@ def main():
     for (name, corner), value in sorted(figures.items()):
         if name == "unconstrained":
             ok = value == 0
+        elif name == "slew_violations":
+            ok = value == 0 or any(key.startswith("bugloss_vd:electrical") for key in pending)
         else:
             ok = value >= 0 or any(re.fullmatch(r"bugloss_vd:slack(:.*)?", key) for key in pending)
         print(f"{'PASS' if ok else 'FAIL'}  {name} {corner} {value:g}")
