@@ -200,6 +200,18 @@ module scan_shift_tb;
 
   int length_found [CHAINS];
   int polarity_found [CHAINS];
+
+  // the bits that stand at the clamps' data inputs after the last edge, from the fitted
+  // length and polarity of each core chain (0 for a chain that fits none)
+  localparam int CORE_CHAINS = 14;
+  function automatic logic [CORE_CHAINS-1:0] chain_ends();
+    logic [CORE_CHAINS-1:0] ends;
+    for (int chain = 0; chain < CORE_CHAINS; chain++)
+      ends[chain] = length_found[chain] == 0 ? 1'b0
+                  : in_bits[chain][CYCLES - length_found[chain]] ^ 1'(polarity_found[chain]);
+    return ends;
+  endfunction
+
   string counts_file = "";
 
   initial begin
@@ -247,6 +259,20 @@ module scan_shift_tb;
         fail($sformatf("chain %0d shifts as length %0d polarity %0d, the netlist holds %0d flops and polarity %0d",
                        chain, length_found[chain], polarity_found[chain], netlist_length[chain], netlist_polarity[chain]));
     end
+
+    // out of test mode with rst_n low, isolation closes at once: the core chains' outputs,
+    // whose last flops still hold random shifted bits, must read 0 through their clamps
+    pwr_req_watched = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    rst_n = 1'b0;
+    #2;
+    $display("core chain ends before the clamps: %0d ones of %0d; scan_out[13:0] with isolation closed: %b",
+             $countones(chain_ends()), CORE_CHAINS, scan_out[CORE_CHAINS-1:0]);
+    if (scan_out[CORE_CHAINS-1:0] !== '0)
+      fail($sformatf("scan_out[13:0] %b with test_mode and rst_n low, where the clamps hold 0", scan_out[CORE_CHAINS-1:0]));
+    if (chain_ends() === '0)
+      fail("every core chain ends on 0, so the isolation check shows nothing");
 
     $display("%0d cycles of each clock, %0d checks of pwr_req", CYCLES, pwr_req_checks);
     if (error_count == 0) begin
