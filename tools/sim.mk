@@ -70,7 +70,7 @@ define SCAN_SHIFT_RUN
 @mkdir -p $(SCAN_SHIFT_DIR)
 @rm -f $(SCAN_SHIFT_DIR)/vt_alias.v $(SCAN_SHIFT_DIR)/chains.txt
 @status=0; \
-	python3 tests/scan_shift/vt_alias.py $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/vt_alias.v $(wildcard $(SIM_CELLS)/asap7sc7p5t_*.v) && \
+	python3 tests/scan_shift/vt_alias.py $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/vt_alias.v $(wildcard $(SIM_CELLS)/asap7sc7p5t_*.v) $(SIM_CELLS)/empty.v && \
 	python3 tests/scan_shift/chain_trace.py $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/chains.txt || status=1; \
 	if [ $$status -eq 0 ]; then \
 		$(SIM_RUN) -f $(SCAN_SHIFT_FILES) $(SCAN_SHIFT_NETLIST) --top scan_shift_tb $(SCAN_SHIFT_OPTIONS) \
