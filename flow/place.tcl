@@ -6,6 +6,16 @@ set_dont_use $dont_use_cells
 source flow/domain_cells.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# the reset test multiplexers stay as synthesis kept them, one inverter and one AO22 with
+# their pins in order: the repairs would otherwise swap the AO22's pin pairs and hang other
+# loads on the inverter, which hides the bypass from case analysis in the crossing search
+set muxes [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] *bypass/u_*]
+set_dont_touch $muxes
+foreach name [lsearch -all -inline -glob $muxes */u_inv] {
+  set_dont_touch [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+}
+puts "reset test multiplexers kept: [llength $muxes] cells"
+
 # a buffer on every port that switches; buffer_ports leaves out the ports that case analysis
 # holds and those behind the kept clamps: scan_en and the scan outputs get theirs by hand
 # (the outputs once the chains are stitched), while test_mode, static in every mode, keeps
@@ -24,6 +34,27 @@ for {set chain 0} {$chain < 16} {incr chain} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports "scan_out\[$chain\]"] \
     -buffer_name scan_out_${chain}_buffer -net_name scan_out_${chain}_buffered
 }
+
+# test_mode reaches the east clamp bank across the whole switched region, where no always-on
+# buffer may stand and the repairs leave a 600 um wire (1.7 ns slew): a chain of always-on
+# repeaters in the south band carries it, from the east strip westwards every 120 um
+set core_box [lindex [[$block findRegion PD_CORE] getBoundaries] 0]
+set band_y [expr {[$core_box yMin] / 1000.0 - 2.7}]
+set loads [lsearch -all -inline -glob [lmap pin [get_pins -of_objects [get_nets test_mode] -filter "direction == input"] { get_full_name $pin }] u_clamp_east/*]
+set repeaters {}
+set x [expr {[$core_box xMax] / 1000.0 + 4.0}]
+while {$x > [$core_box xMin] / 1000.0 + 60.0} {
+  set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $loads] -location [list $x $band_y] \
+    -buffer_name test_mode_east_repeater -net_name test_mode_east]
+  lappend repeaters [get_full_name $repeater]
+  set loads [list [get_full_name [get_pins -of_objects $repeater -filter "direction == input"]]]
+  set x [expr {$x - 120.0}]
+}
+foreach name $repeaters {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch $repeaters
+puts "test_mode: [llength $repeaters] repeaters in the south band"
 
 # the input buffer belongs by the symbol pins, and is held there through the timing-driven
 # placement, since its wires to the branch-metric unit outweigh the few port nets
@@ -51,7 +82,7 @@ set held [hold_cells "u_core/u_fifo.*" $west_x $band_low [expr {$west_x + 16.0}]
 
 # timing-driven placement with the chains in
 global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
-foreach name $held {
+foreach name [concat $held $repeaters] {
   [$block findInst $name] setPlacementStatus PLACED
 }
 estimate_parasitics -placement

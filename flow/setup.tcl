@@ -39,6 +39,9 @@ proc read_mode_constraints {mode} {
   global vd_mode
   set vd_mode $mode
   read_sdc constraints/$mode.sdc
+  # the specification's slew limit at the output ports too, which no library limits,
+  # so that the repairs see the long scan output wires
+  set_max_transition 320 [all_outputs]
   source $::platform/setRC.tcl
 }
 
