@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again when cases were raised against the
-specification. Each finding below was worked through on a concrete case. The
-table gives the fix that the specification and the design carry, and the
-bench run, simulation or layout run that covers it. Bench runs are named as in
-``design.json`` (``test=NAME``).
+Faults were found in the plan before design work, and more when cases were
+raised against the specification and during design and layout. Each finding
+below was worked through on a concrete case. The table gives the fix that the
+specification and the design carry, and the bench run, simulation or layout
+run that covers it. Bench runs are named as in ``design.json``
+(``test=NAME``).
 
 Findings on the plan
 --------------------
@@ -189,3 +189,41 @@ Faults found during design
      - The west strip is 40 um (still under the bump column at x = 25 um)
        and the backs of neighbouring pairs abut.
      - Floorplan and scan check
+   * - D5
+     - The scan output buffers went in before the chains were stitched,
+       inside the clamps' hierarchy; the stitch took a buffer for the clamp
+       and joined each core chain's end past the clamp's AND, so the core's
+       scan outputs followed the chains while the core was isolated.
+       Equivalence, run with ``scan_en`` and ``test_mode`` at 0 and without
+       the scan outputs, did not see it.
+     - serious
+     - The buffers go in after the stitch, and the stitch accepts only a
+       clamp's AND as the driver of a core scan output.
+     - Sign-off gate simulation of the final netlist (third full run,
+       ``runs/08_third_signoff.rst``); the scan-shift run now closes
+       isolation after the shift and checks ``scan_out[13:0]`` at 0
+   * - D6
+     - Synthesis wrote the reset bypass multiplexer with its consensus term
+       (test input AND functional input), so ``presetn`` reached the APB
+       registers whatever ``test_mode`` held; later the layout repairs
+       swapped the AO22's pin pairs and hung other loads on its inverter,
+       with the same effect for ``rst_n``.
+     - moderate
+     - ``vd_test_mux``: one kept inverter and one AO22, left untouched by
+       the layout repairs.
+     - Sign-off crossing check
+   * - D7
+     - The layout's own timing of the routed design saw no wires, since the
+       extraction reached the timer only when written and read back as
+       SPEF; the ECO stage repaired against that timing.
+     - moderate
+     - The ECO stage and the route report read the extraction back as SPEF.
+     - Route report; sign-off slack and slew
+   * - D8
+     - Always-on nets that cross the switched region (``test_mode`` and
+       ``scan_en`` to the east strip, ``scan_out[14]`` from it) kept 600 um
+       wires, since no always-on buffer may stand in the switched region:
+       slews up to 1.7 ns.
+     - moderate
+     - Always-on repeaters every 120 um in the south band.
+     - Route report slew count; sign-off electrical check

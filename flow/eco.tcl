@@ -9,7 +9,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_thread_count $::env(PNR_THREADS)
 
 # the last repairs on the routed wires: slew, then setup and hold at both corners with margin,
-# since the routes take more than the global routes foretold
+# since the routes take more than the global routes foretold; the timer reads the extraction,
+# so 10 ps of hold margin covers the re-routed nets
 extract_routed 5_route
 report_worst_slack -max
 report_worst_slack -min
@@ -17,7 +18,9 @@ remove_fillers
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
+# the hold buffers take setup slack back on paths that were close
+repair_timing -setup -setup_margin 5
 join_domains
 detailed_placement
 source flow/supplies.tcl

@@ -6,22 +6,23 @@ set_dont_use $dont_use_cells
 source flow/domain_cells.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# the reset test multiplexers stay as synthesis kept them, one inverter and one AO22 with
-# their pins in order: the repairs would otherwise swap the AO22's pin pairs and hang other
-# loads on the inverter, which hides the bypass from case analysis in the crossing search
+# a buffer on every port that switches; buffer_ports leaves out the ports that case analysis
+# holds and those behind the kept clamps: scan_en and the scan outputs get theirs by hand
+# (the outputs once the chains are stitched), while test_mode, static in every mode, keeps
+# none, so that case analysis reaches the test muxes of the resets
+buffer_ports -inputs -outputs
+set scan_en_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_en] -buffer_name scan_en_buffer -net_name scan_en_buffered]
+
+# once the ports have their buffers, the reset test multiplexers stay as synthesis kept
+# them, one inverter and one AO22 with their pins in order: the repairs would otherwise swap
+# the AO22's pin pairs and hang other loads on the inverter, which hides the bypass from
+# case analysis in the crossing search
 set muxes [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] *bypass/u_*]
 set_dont_touch $muxes
 foreach name [lsearch -all -inline -glob $muxes */u_inv] {
   set_dont_touch [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
 }
 puts "reset test multiplexers kept: [llength $muxes] cells"
-
-# a buffer on every port that switches; buffer_ports leaves out the ports that case analysis
-# holds and those behind the kept clamps: scan_en and the scan outputs get theirs by hand
-# (the outputs once the chains are stitched), while test_mode, static in every mode, keeps
-# none, so that case analysis reaches the test muxes of the resets
-buffer_ports -inputs -outputs
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_en] -buffer_name scan_en_buffer -net_name scan_en_buffered
 
 # first placement, for the chain order
 set_thread_count $::env(PNR_THREADS)
@@ -35,26 +36,49 @@ for {set chain 0} {$chain < 16} {incr chain} {
     -buffer_name scan_out_${chain}_buffer -net_name scan_out_${chain}_buffered
 }
 
-# test_mode reaches the east clamp bank across the whole switched region, where no always-on
-# buffer may stand and the repairs leave a 600 um wire (1.7 ns slew): a chain of always-on
-# repeaters in the south band carries it, from the east strip westwards every 120 um
+# always-on nets that cross the whole switched region, where no always-on buffer may stand,
+# would keep 600 um wires (1.7 ns slew on test_mode to the east clamp bank in an earlier run):
+# chains of always-on repeaters in the south band carry them, one every 120 um, fixed through
+# placement and kept from the repairs
 set core_box [lindex [[$block findRegion PD_CORE] getBoundaries] 0]
 set band_y [expr {[$core_box yMin] / 1000.0 - 2.7}]
-set loads [lsearch -all -inline -glob [lmap pin [get_pins -of_objects [get_nets test_mode] -filter "direction == input"] { get_full_name $pin }] u_clamp_east/*]
+set core_west [expr {[$core_box xMin] / 1000.0}]
+set core_east [expr {[$core_box xMax] / 1000.0}]
 set repeaters {}
-set x [expr {[$core_box xMax] / 1000.0 + 4.0}]
-while {$x > [$core_box xMin] / 1000.0 + 60.0} {
-  set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $loads] -location [list $x $band_y] \
-    -buffer_name test_mode_east_repeater -net_name test_mode_east]
-  lappend repeaters [get_full_name $repeater]
-  set loads [list [get_full_name [get_pins -of_objects $repeater -filter "direction == input"]]]
-  set x [expr {$x - 120.0}]
+# loads: the pins or ports to drive; from x towards the driver in steps, while inside the span
+proc band_repeaters {loads x step name} {
+  global band_y core_west core_east repeaters
+  set count 0
+  while {$x > $core_west + 60.0 && $x < $core_east - 60.0 || $count == 0} {
+    set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $band_y] \
+      -buffer_name ${name}_repeater -net_name ${name}_repeated]
+    lappend repeaters [get_full_name $repeater]
+    set loads [get_pins -of_objects $repeater -filter "direction == input"]
+    set x [expr {$x + $step}]
+    incr count
+  }
+  puts "$name: $count repeaters in the south band"
 }
+proc east_loads {net} {
+  set pins {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set group [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getGroup]
+    if {$group ne "NULL" && [$group getName] eq "east_bank"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+# test_mode to the east clamp bank, scan_en to the east strip's flops, and the always-on
+# clk chain's output from its last flop in the east strip to its port in the west
+band_repeaters [get_pins [lsearch -all -inline -glob [lmap pin [get_pins -of_objects [get_nets test_mode] -filter "direction == input"] { get_full_name $pin }] u_clamp_east/*]] \
+  [expr {$core_east + 4.0}] -120.0 test_mode_east
+band_repeaters [east_loads [get_nets -of_objects [get_pins -of_objects $scan_en_buffer -filter "direction == output"]]] [expr {$core_east + 4.0}] -120.0 scan_en_east
+band_repeaters [get_ports {scan_out[14]}] [expr {$core_west - 8.0}] 120.0 scan_out_14
 foreach name $repeaters {
   [$block findInst $name] setPlacementStatus FIRM
 }
 set_dont_touch $repeaters
-puts "test_mode: [llength $repeaters] repeaters in the south band"
 
 # the input buffer belongs by the symbol pins, and is held there through the timing-driven
 # placement, since its wires to the branch-metric unit outweigh the few port nets
