@@ -4,8 +4,12 @@ Runs
 Every run that decided something, in order. Figures are at the slow corner in
 ``func`` with the stage's own parasitic estimate (placement parasitics before
 the tree, ideal clocks before the tree), in ps. Areas are cells and macros.
-No run has reached routing yet, so overflow and router DRC counts are not
-measured. The records give the paths and the fixes.
+From run 5 on the rows are routed layouts: WNS and hold are the whole
+sign-off's worst over every mode and corner where a sign-off ran, else the
+route report on extracted parasitics; overflow is global routing's count of
+gcell edges over their adjusted capacity (all with free tracks, so detailed
+routing resolved them); DRC is the router's markers, or the sign-off deck's
+count where it ran. The records give the paths and the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +131,57 @@ measured. The records give the paths and the fixes.
      - not run
      - not run
      - 87,533
+   * - 5
+     - First full sign-off run
+     - routed (cec520d), whole sign-off: FAIL, 20 pass, 8 fail
+     - -3.4
+     - 
+     - -5.2
+     - not recorded
+     - 0 router, 46 deck (M9 width)
+     - 
+   * - 6
+     - Second sign-off run and the ECO stage
+     - routed (4688e47), sign-off stopped after 1,250 s
+     - met
+     - 
+     - -9.5
+     - not recorded
+     - 0 router
+     - 
+   * - 7
+     - Second sign-off run and the ECO stage
+     - ECO on the routed database (3c74a02); tree +9.3, global route +0.5
+     - +7.5
+     - 0
+     - +13.4
+     - 587 edges
+     - 0 router
+     - 87,511
+   * - 8
+     - Third full sign-off run
+     - whole sign-off on run 7's layout: FAIL, 21 pass, 7 fail
+     - +21.5
+     - 0
+     - -35.0 (removal, ``shift``)
+     - 587 edges
+     - 0 deck
+     - 
+   * - 9
+     - Fourth full sign-off run and the last layout
+     - whole sign-off on the layout of 9fb92a5: FAIL, 25 pass, 3 fail
+     - +11.4
+     - 0
+     - +12.4
+     - 1,819 edges
+     - 0 deck
+     - 87,557
+   * - 10
+     - Fourth full sign-off run and the last layout
+     - ``make ci`` at 1f31d93; partial sign-off
+     - +17.5
+     - 0
+     - +11.5
+     - 2,063 edges
+     - 0 router
+     - 87,557
