@@ -8,8 +8,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # a buffer on every port that switches; buffer_ports leaves out the ports that case analysis
 # holds and those behind the kept clamps: scan_en and the scan outputs get theirs by hand
-# (the outputs once the chains are stitched), while test_mode, static in every mode, keeps
-# none, so that case analysis reaches the test muxes of the resets
+# (the outputs once the chains are stitched); test_mode, static in every mode, gets none
+# here, and its long branches get repeaters below
 buffer_ports -inputs -outputs
 set scan_en_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_en] -buffer_name scan_en_buffer -net_name scan_en_buffered]
 
@@ -98,7 +98,6 @@ proc hold_cells {pattern llx lly urx ury} {
   puts "hold_cells: $count cells of $pattern"
   return $insts
 }
-set core_box [lindex [[$block findRegion PD_CORE] getBoundaries] 0]
 set band_low [expr {([$core_box yMin] + [$core_box yMax]) / 2000.0 - 12.0}]
 set band_high [expr {$band_low + 24.0}]
 set west_x [expr {[$core_box xMin] / 1000.0 + 1.0}]
