@@ -50,6 +50,21 @@ Diagnosis:
   into the south band; the maps are ``runs/ir_vdd.png``, ``runs/ir_vdd_sw.png``
   and ``runs/ir_vss.png`` (estimates, from the macros' abstract power model).
 
+Two trials between the runs decided fixes and are recorded here:
+
+* Run 9a, layout of commit 7db279e (``signoff run --only crossings,structure``):
+  structure passed, crossings failed with ``rst_n`` reaching the power
+  controller's registers. The repairs had swapped the reset multiplexer's AO22
+  pin pairs and hung other loads on its inverter; commit 9fb92a5 keeps those
+  cells. Its route report read +29.4 ps setup, +20.9 ps hold and 6 pins over
+  the slew limit (``test_mode`` at 1.7 ns into the east clamp bank), which led
+  to the south-band repeaters.
+* Run 10a, the flow of 9fb92a5 with repeaters added for ``scan_en`` and
+  ``scan_out[14]`` (not committed as such): route report 0 pins over the slew
+  limit, but -2.6 ps setup at the slow corner on ``u_core/u_fifo.words[57]``
+  after the ECO's 4,596 hold buffers (20 ps margin). That led to the 10 ps
+  margin and the second setup pass of commit 1f31d93.
+
 Run 10: the flow of commit 1f31d93, built by ``make ci`` on a clean checkout
 (8 threads; the same layout as ``make eco route-report gds`` with the same
 inputs). Always-on repeaters in the south band for ``test_mode``, ``scan_en``

@@ -176,6 +176,15 @@ count where it ran. The records give the paths and the fixes.
      - 1,819 edges
      - 0 deck
      - 87,557
+   * - 9a
+     - Fourth full sign-off run and the last layout
+     - ECO (63d3b3a flow, 7db279e); crossings and structure only: crossings FAIL
+     - +29.4
+     - 0
+     - +20.9
+     - 1,634 edges
+     - 0 router
+     - 87,567
    * - 10
      - Fourth full sign-off run and the last layout
      - ``make ci`` at 1f31d93; partial sign-off
@@ -185,3 +194,12 @@ count where it ran. The records give the paths and the fixes.
      - 2,063 edges
      - 0 router
      - 87,557
+   * - 10a
+     - Fourth full sign-off run and the last layout
+     - ECO, trial of the repeaters (not committed as such)
+     - -2.6
+     - -2.6
+     - +20.1
+     - not recorded
+     - 0 router
+     - 

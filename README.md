@@ -52,7 +52,8 @@ Open:
   abstract, typical-only power model).
 - Slew: 76 pins over 0.32 ns at SS in the partial run on run 10's layout
   (worst 0.458 ns), and `scan_out[14]` at 1.24 ns in the route report.
-- Port buffers: `rst_n` meets logic with no buffer on run 10's layout.
+- Port buffers: `rst_n` meets logic with no buffer on run 10's layout (the
+  `pwr_req` gate sits on the port net beside the port buffer; not yet traced).
 - The whole sign-off on the final layout (run 10).
 - The early macro clock branch of the plan (trials in
   `runs/04_clock_tree_trial.rst`), dropped for a tree with useful skew.
