@@ -62,8 +62,7 @@ proc band_repeaters {loads x step name} {
 proc east_loads {net} {
   set pins {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set group [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getGroup]
-    if {$group ne "NULL" && [$group getName] eq "east_bank"} {
+    if {[group_name [$::block findInst [get_full_name [get_cells -of_objects $pin]]]] eq "east_bank"} {
       lappend pins $pin
     }
   }
