@@ -36,7 +36,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_mode_constraints func
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_test_free
 repair_timing -setup
 repair_timing -hold -hold_margin 15
 join_domains

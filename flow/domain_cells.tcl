@@ -64,7 +64,10 @@ proc join_domains {} {
   while {$changed} {
     set changed 0
     foreach inst [$::block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst getSourceType] ne "TIMING"} {
+      # the south band's repeaters are kept from the repairs and stay where they were put:
+      # the scan_out[14] chain, driven from the east strip, would otherwise join the east
+      # strip's group and be legalized there, 600 um from its port
+      if {[$inst getGroup] ne "NULL" || [$inst getSourceType] ne "TIMING" || [$inst isDoNotTouch]} {
         continue
       }
       set target [driver_group $inst]

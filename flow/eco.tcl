@@ -16,11 +16,13 @@ report_worst_slack -max
 report_worst_slack -min
 remove_fillers
 global_route -start_incremental
-repair_design -case_ports
+repair_design_test_free
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
-# the hold buffers take setup slack back on paths that were close
+# the hold buffers take setup slack back on paths that were close, and can load a net past
+# the slew limit
 repair_timing -setup -setup_margin 5
+repair_design_test_free
 join_domains
 detailed_placement
 source flow/supplies.tcl

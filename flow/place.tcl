@@ -79,6 +79,22 @@ foreach name $repeaters {
 }
 set_dont_touch $repeaters
 
+# each port net keeps its one buffer: a repair once hung the pwr_req gate straight on
+# rst_n beside the port's buffer, and sign-off wants a buffer between every port and logic
+set port_nets {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    lappend port_nets [$net getName]
+  }
+}
+set_dont_touch $port_nets
+puts "port nets kept: [llength $port_nets]"
+
 # the input buffer belongs by the symbol pins, and is held there through the timing-driven
 # placement, since its wires to the branch-metric unit outweigh the few port nets
 proc hold_cells {pattern llx lly urx ury} {
@@ -108,7 +124,7 @@ foreach name [concat $held $repeaters] {
   [$block findInst $name] setPlacementStatus PLACED
 }
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_test_free
 join_domains
 detailed_placement
 

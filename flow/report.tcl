@@ -12,10 +12,14 @@ foreach corner {slow fast} {
   puts $summary [format "hold_ps %s %.1f" $corner [worst_slack -min -scene $corner]]
 }
 with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
+# slew counted as sign-off counts it, on the test ports' trees too
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 puts $summary "slew_violations [sta::max_slew_violation_count]"
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+set_case_analysis 0 $test_ports
 puts $summary "unconstrained [llength [regexp -all -inline {\n\s+\S} $unconstrained]]"
 close $summary
-report_check_types -max_slew -max_capacitance -violators -max_count 20
 report_worst_slack -max
 report_worst_slack -min
 report_tns

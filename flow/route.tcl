@@ -16,7 +16,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global-route parasitics, then route the moved cells again
-repair_design -case_ports
+repair_design_test_free
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 join_domains

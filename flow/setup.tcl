@@ -45,6 +45,15 @@ proc read_mode_constraints {mode} {
   source $::platform/setRC.tcl
 }
 
+# slew and load repair with the test ports free: case analysis holds them in every mode,
+# which leaves their trees without slew for the timer, but sign-off judges those nets too
+proc repair_design_test_free {} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design -case_ports
+  set_case_analysis 0 $test_ports
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb
