@@ -76,6 +76,55 @@ $(BUILD)/stamps/place.sha: $(PNR)/1_floorplan.odb
 $(PNR)/2_place.odb: $(BUILD)/stamps/place.sha
 	BUILD_DIR=$(PNR) $(PNR_RUN) flow/place.tcl > $(PNR)/2_place.log 2>&1 || (tail -30 $(PNR)/2_place.log; exit 1)
 
+# hand-off views of the routed block
+VIEWS := $(BUILD)/views
+VIEW_CORNER_SS = slow
+VIEW_CORNER_TT = typical
+VIEW_CORNER_FF = fast
+VIEW_RUN = BUILD_DIR=$(PNR) VIEW_SPEF=$(VIEWS)/bugloss_vd.spef $(PNR_RUN) flow/views.tcl
+STAMP_views = $(PNR)/6_eco.odb flow/setup.tcl flow/views.tcl
+STAMP_views_timing = $(PNR)/6_eco.odb $(VIEWS)/bugloss_vd.spef $(CONSTRAINTS) flow/setup.tcl flow/views.tcl
+
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-upf
+views: views-gds views-lef views-lib views-netlist views-spef views-sdc views-upf
+views-gds: $(VIEWS)/bugloss_vd.gds
+views-lef: $(VIEWS)/bugloss_vd.lef
+views-lib: $(foreach corner,SS TT FF,$(VIEWS)/bugloss_vd_$(corner).lib)
+views-netlist: $(VIEWS)/bugloss_vd.v
+views-spef: $(VIEWS)/bugloss_vd.spef
+views-sdc: $(foreach mode,func off shift,$(VIEWS)/bugloss_vd_$(mode).sdc)
+views-upf: $(VIEWS)/bugloss_vd.upf
+
+$(VIEWS)/bugloss_vd.gds: $(PNR)/bugloss_vd.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/bugloss_vd.upf: constraints/bugloss_vd.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/stamps/views.sha: $(PNR)/6_eco.odb
+$(VIEWS)/bugloss_vd.lef: $(BUILD)/stamps/views.sha
+	@mkdir -p $(@D)
+	VIEW=lef VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/lef.log 2>&1 || (tail -30 $(VIEWS)/lef.log; exit 1)
+	@grep '^views:' $(VIEWS)/lef.log
+
+$(VIEWS)/bugloss_vd.v: $(BUILD)/stamps/views.sha
+	@mkdir -p $(@D)
+	VIEW=netlist VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/netlist.log 2>&1 || (tail -30 $(VIEWS)/netlist.log; exit 1)
+
+$(VIEWS)/bugloss_vd.spef: $(BUILD)/stamps/views.sha
+	@mkdir -p $(@D)
+	VIEW=spef VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/spef.log 2>&1 || (tail -30 $(VIEWS)/spef.log; exit 1)
+
+$(BUILD)/stamps/views_timing.sha: $(PNR)/6_eco.odb $(VIEWS)/bugloss_vd.spef
+$(VIEWS)/bugloss_vd_%.lib: $(BUILD)/stamps/views_timing.sha
+	PNR_CORNERS=$(VIEW_CORNER_$*) VIEW=lib VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/lib_$*.log 2>&1 || (tail -30 $(VIEWS)/lib_$*.log; exit 1)
+
+# each mode's constraints as the timer writes them out
+$(VIEWS)/bugloss_vd_%.sdc: $(BUILD)/stamps/views_timing.sha
+	VIEW=sdc VIEW_MODE=$* VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/sdc_$*.log 2>&1 || (tail -30 $(VIEWS)/sdc_$*.log; exit 1)
+
 # four-state runs of our own: power cycle against the model, reset from unknown state,
 # scan shift through every chain of the routed netlist
 .PHONY: powercycle reset-x scan-shift

@@ -72,7 +72,9 @@ The block's port budgets count from the mean clock arrival at its registers:
 APB and the power handshake, 4.5 ns on every port in the shift mode, each
 input driven by ``BUFx2_ASAP7_75t_R`` and each output loading 10 fF. The reset
 inputs are bounded to one ``clk`` period from the port to the synchronizers.
-Abstract timing views are not written yet (see the README's status).
+``make views`` writes the abstract, a timing model for each of SS, TT and FF,
+the routed netlist, its parasitics, each mode's constraints and the power
+intent (see the README's hand-off views).
 
 Test
 ----

@@ -19,13 +19,13 @@ proc read_corner_libraries {corner tag} {
   }
   read_liberty -corner $corner $::lib_dir/fakeram7_256x256.lib
 }
-if {[info exists ::env(PNR_CORNERS)] && $::env(PNR_CORNERS) eq "slow fast"} {
-  define_corners slow fast
-  read_corner_libraries slow SS
-  read_corner_libraries fast FF
-} else {
-  define_corners slow
-  read_corner_libraries slow SS
+set corners slow
+if {[info exists ::env(PNR_CORNERS)]} {
+  set corners $::env(PNR_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  read_corner_libraries $corner [dict get {slow SS typical TT fast FF} $corner]
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}

@@ -1,0 +1,69 @@
+source flow/setup.tcl
+load_stage 6_eco
+set_thread_count $::env(PNR_THREADS)
+set view_file $::env(VIEW_FILE)
+
+switch $::env(VIEW) {
+  lef {
+    write_abstract_lef $view_file
+
+    # every port, the three supplies and the obstructions
+    set lef [open $view_file]
+    set text [read $lef]
+    close $lef
+    set pins [lsort [lmap {line name} [regexp -all -inline -line {^  PIN (\S+)$} $text] { set name }]]
+    set ports [lsort [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]]
+    if {$pins ne $ports} {
+      error "views: the abstract has [llength $pins] pins, the block [llength $ports] ports"
+    }
+    foreach supply {VDD VDD_SW VSS} {
+      if {$supply ni $pins} {
+        error "views: the abstract has no $supply pin"
+      }
+    }
+    if {![regexp -line {^  OBS$} $text]} {
+      error "views: the abstract has no obstructions"
+    }
+    puts "views: [llength $pins] pins in $view_file"
+  }
+
+  netlist {
+    # taps, fill and decaps stay out
+    set physical_cells {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+          lappend physical_cells [$master getName]
+        }
+      }
+    }
+    write_verilog -remove_cells $physical_cells $view_file
+  }
+
+  spef {
+    # the kit has one extraction rule set, so this one file serves every corner
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $view_file
+  }
+
+  lib {
+    # PNR_CORNERS names one corner, since with several loaded the fast model takes the slow
+    # clock-to-output and hides hold misses at the next level
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    set ::vd_timing_model 1
+    read_sdc constraints/func.sdc
+    write_timing_model -corner $::env(PNR_CORNERS) -library_name [file rootname [file tail $view_file]] $view_file
+  }
+
+  sdc {
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc constraints/$::env(VIEW_MODE).sdc
+    write_sdc $view_file
+  }
+
+  default {
+    error "views: no view named $::env(VIEW)"
+  }
+}

@@ -125,7 +125,37 @@ link to a cache folder.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | the flow stage by stage; a stage is redone when the content of its inputs changes |
 | `make powercycle`, `make reset-x`, `make scan-shift` | the project's own four-state runs |
 | `make model-test` | the reference model's own tests |
+| `make views` | the hand-off views of the routed block (below) |
 | `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` (about 40 minutes with `-j 8`); `--record` writes `runs/signoff.csv` |
 | `python3 scripts/ir_map.py`, `python3 scripts/check_macro_power.py` | drop maps and macro power against the plan, from a sign-off run's reports |
 
 `.ci/run` installs pytest and runs `make ci`.
+
+## Hand-off views
+
+`make views` writes the views of the routed block into `build/views/`, from
+the ECO stage's database (`build/pnr/6_eco.odb`) and the merged GDS. Like the
+stages, a view is redone when the content of its inputs changes.
+
+| Target | Files in `build/views/` | Contents |
+|---|---|---|
+| `make views-gds` | `bugloss_vd.gds` | the merged GDS of `make gds` |
+| `make views-lef` | `bugloss_vd.lef` | the abstract: every port, the `VDD`, `VDD_SW` and `VSS` pins on M9, and the obstructions |
+| `make views-lib` | `bugloss_vd_SS.lib`, `bugloss_vd_TT.lib`, `bugloss_vd_FF.lib` | the timing model at each corner, functional mode, on the routed parasitics |
+| `make views-netlist` | `bugloss_vd.v` | the routed netlist without taps, fill and decaps |
+| `make views-spef` | `bugloss_vd.spef` | the extracted parasitics, for every corner (the kit has one rule set) |
+| `make views-sdc` | `bugloss_vd_func.sdc`, `bugloss_vd_off.sdc`, `bugloss_vd_shift.sdc` | each mode's constraints as the timer writes them out, with no procs of the project |
+| `make views-upf` | `bugloss_vd.upf` | the power intent |
+
+Each timing model is written with only its own corner's libraries loaded,
+because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses at the next level. The models are
+written without the input driving cells, which `constraints/bugloss_vd.sdc`
+leaves out when `vd_timing_model` is set, so that no driver is counted into
+their arcs. The SDC views keep the driving cells, as sign-off has them.
+
+The models leave out exceptions with a `-through` or `-to` point, so the late
+clock-to-output of `dec_valid` and `dec_data` is that of the two-cycle path
+from the isolation register (`constraints/isolation.sdc`), which the next
+level then times in one cycle. This is pessimistic, since at SS the one-cycle
+paths to those ports arrive about 260 ps earlier.
