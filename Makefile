@@ -160,3 +160,24 @@ ci: model-test function eco route-report equiv early check-floorplan powercycle 
 equiv: $(BUILD)/equiv/equiv.ok
 $(BUILD)/equiv/equiv.ok: $(PNR)/6_eco.odb $(SYNTH_NETLIST) $(RTL) tools/equiv.sh
 	$(EQUIV_RUN) $(@D) $(PNR)/6_eco.v $(EQUIV_HINTS) $(RTL)
+
+# every stage, the views and our own checks, then the whole sign-off. The macro power check
+# reads the sign-off's power report, so it also runs after a failed verdict whenever that
+# report exists, and the target keeps the sign-off's status.
+.PHONY: signoff
+SIGNOFF_POWER = build/signoff/bugloss_vd/power/instances.tsv
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build)
+$(error make signoff needs BUILD=build, the folder that signoff/bugloss_vd.toml reads)
+endif
+endif
+signoff: synth floorplan place cts route eco route-report gds views \
+		model-test equiv early check-floorplan powercycle reset-x scan-shift
+	@rm -f $(SIGNOFF_POWER)
+	@status=0; check=0; \
+	signoff run signoff/bugloss_vd.toml -j $(THREADS) || status=$$?; \
+	if [ $$status -eq 0 ] || [ -f $(SIGNOFF_POWER) ]; then \
+		python3 scripts/check_macro_power.py $(SIGNOFF_POWER) || check=$$?; \
+	fi; \
+	if [ $$status -eq 0 ]; then status=$$check; fi; \
+	exit $$status

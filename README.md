@@ -126,10 +126,15 @@ link to a cache folder.
 | `make powercycle`, `make reset-x`, `make scan-shift` | the project's own four-state runs |
 | `make model-test` | the reference model's own tests |
 | `make views` | the hand-off views of the routed block (below) |
+| `make signoff` | every stage to the GDS, the views, the model tests, equivalence, the early run, the floorplan check and the four-state runs, then the whole sign-off and the macro power check on its power report; outside CI, and only with the default `BUILD=build` |
 | `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` (about 40 minutes with `-j 8`); `--record` writes `runs/signoff.csv` |
 | `python3 scripts/ir_map.py`, `python3 scripts/check_macro_power.py` | drop maps and macro power against the plan, from a sign-off run's reports |
 
 `.ci/run` installs pytest and runs `make ci`.
+
+`make signoff` fails when any step fails. The macro power check still runs
+after a failed verdict whenever the sign-off wrote its power report, and the
+target then exits with the sign-off's status.
 
 ## Hand-off views
 
