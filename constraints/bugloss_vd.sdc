@@ -21,11 +21,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 
 # drivers and loads
-# the block's timing models are written with vd_timing_model set and no input drivers, since a
-# model can count the clock port's driver into every arc and show the next level too much hold
-if {![info exists ::vd_timing_model]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # mode

@@ -51,7 +51,6 @@ switch $::env(VIEW) {
     # clock-to-output and hides hold misses at the next level
     read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
-    set ::vd_timing_model 1
     read_sdc constraints/func.sdc
     write_timing_model -corner $::env(PNR_CORNERS) -library_name [file rootname [file tail $view_file]] $view_file
   }

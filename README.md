@@ -154,10 +154,10 @@ stages, a view is redone when the content of its inputs changes.
 
 Each timing model is written with only its own corner's libraries loaded,
 because with several corners loaded the fast model takes the slow
-clock-to-output and hides hold misses at the next level. The models are
-written without the input driving cells, which `constraints/bugloss_vd.sdc`
-leaves out when `vd_timing_model` is set, so that no driver is counted into
-their arcs. The SDC views keep the driving cells, as sign-off has them.
+clock-to-output and hides hold misses at the next level. They are written
+from the sign-off constraints, input driving cells included: on the layout of
+run 10 the fast model came out byte-identical with and without those drivers,
+so this timer counts no driver into the arcs.
 
 The models leave out exceptions with a `-through` or `-to` point, so the late
 clock-to-output of `dec_valid` and `dec_data` is that of the two-cycle path
