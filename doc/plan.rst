@@ -174,6 +174,17 @@ bump. Bumps stand at (25 + 50i,
 switched region, checkerboarded. VSS is one net joined in metal across both
 regions. Signals use M1 to M7.
 
+Each bump lands on a 16 um square pad, which touches the five M9 stripes under
+it. The drop analysis feeds a rail at points 2 um apart along those stripes
+inside each pad (``flow/bumps.py`` writes them from the floorplan).
+
+No bump stands over the south band, so the band's own current and the east
+strip's flow about 600 um from the west bumps. The band therefore has two VDD
+M8 straps, 2.0 um wide (the most that M8 allows) and 1.6 um wide, 1 um apart,
+the second one over the switched region's first rows. The band's M5 straps are
+too short for a via stack up to M8, so an M7 stub at each of them joins the
+band's M6 strap to both M8 straps.
+
 The static drop limit is 3% at 1.25 times the peak workload, so 2.4% at the
 workload itself, since the drop is linear in current. The block is one level,
 so it has the whole of that share. Macro power for the drop is Liberty's

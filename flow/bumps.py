@@ -8,6 +8,11 @@ PITCH = 50.0
 FIRST = 25.0
 TOP_LAYER = "M9"
 
+# each bump lands on a square pad, which touches the M9 stripes under it; the drop
+# analysis feeds a rail at points this far apart along those stripes, inside the pad
+PAD = 16.0
+FEED_STEP = 2.0
+
 # switched region as floorplanned, without the west strip, the south band and the east strip
 MARGIN = 1.08
 REGION_WEST = 41.04
@@ -43,7 +48,7 @@ def bump_map(width, height, region):
 
 
 def read_def(path):
-    """Die size and switched region (um) from a floorplan DEF."""
+    """Die size, switched region and top-layer supply stripes (um) from a DEF."""
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -51,13 +56,68 @@ def read_def(path):
     if not die or not region:
         raise SystemExit(f"{path}: no DIEAREA or PD_CORE region")
     x0, y0, x1, y1 = (float(v) / units for v in die.groups())
-    return x1 - x0, y1 - y0, tuple(float(v) / units for v in region.groups())
+    return x1 - x0, y1 - y0, tuple(float(v) / units for v in region.groups()), \
+        read_stripes(text, units)
+
+
+def read_stripes(text, units):
+    """Straight top-layer wires of each supply net: {net: [(x0, y0, x1, y1)]}."""
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not special:
+        raise SystemExit("DEF has no SPECIALNETS")
+    stripes = {}
+    net = None
+    wire = re.compile(rf"(?:ROUTED|NEW) {TOP_LAYER} (\d+) .*?\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
+    for line in special.group(1).splitlines():
+        head = re.match(r"\s*- (\S+)", line)
+        if head:
+            net = head.group(1)
+        found = wire.search(line)
+        if not found or net is None:
+            continue
+        width, xa, ya, xb, yb = found.groups()
+        half = int(width) / 2
+        xa, ya = int(xa), int(ya)
+        xb = xa if xb == "*" else int(xb)
+        yb = ya if yb == "*" else int(yb)
+        if xa == xb:
+            box = (xa - half, min(ya, yb), xa + half, max(ya, yb))
+        elif ya == yb:
+            box = (min(xa, xb), ya - half, max(xa, xb), ya + half)
+        else:
+            raise SystemExit(f"DEF: {TOP_LAYER} wire of {net} is not straight: {line.strip()}")
+        stripes.setdefault(net, []).append(tuple(v / units for v in box))
+    return stripes
+
+
+def feed_points(bumps, stripes):
+    """Points on each bump's own stripes inside its pad, FEED_STEP apart along them."""
+    points = []
+    half = PAD / 2
+    for net, x, y in bumps:
+        found = []
+        for x0, y0, x1, y1 in stripes.get(net, []):
+            if x1 - x0 > y1 - y0:
+                continue
+            if x0 < x - half or x1 > x + half or y1 < y - half or y0 > y + half:
+                continue
+            centre = (x0 + x1) / 2
+            width = x1 - x0
+            steps = int(PAD // FEED_STEP)
+            for k in range(steps):
+                along = y - half + FEED_STEP * (k + 0.5)
+                if y0 + width / 2 <= along <= y1 - width / 2:
+                    found.append((net, round(centre, 3), round(along, 3)))
+        if not any(abs(px - x) < 1e-3 for _, px, _ in found):
+            raise SystemExit(f"bump {net} at ({x}, {y}) has no {TOP_LAYER} stripe of its own under it")
+        points += found
+    return points
 
 
 def toml_lines(bumps):
     lines = []
     for net in ("VDD", "VDD_SW", "VSS"):
-        points = [(x, y) for name, x, y in bumps if name == net]
+        points = sorted((x, y) for name, x, y in bumps if name == net)
         if not points:
             continue
         lines.append(f"sources.{net} = [")
@@ -74,10 +134,13 @@ def main():
                         help="switched region in um (default: as floorplanned)")
     parser.add_argument("--def", dest="def_file", metavar="DEF",
                         help="take the die and the region from a floorplan DEF instead")
+    parser.add_argument("--toml", metavar="FILE",
+                        help="with --def, write the feed points for the signoff configuration to FILE")
     args = parser.parse_args()
 
+    stripes = None
     if args.def_file:
-        width, height, region = read_def(args.def_file)
+        width, height, region, stripes = read_def(args.def_file)
     elif args.width is None or args.height is None:
         parser.error("give the die width and height, or --def")
     else:
@@ -88,9 +151,15 @@ def main():
     for net, x, y in bumps:
         print(f"{net} {x:.3f} {y:.3f}")
     print()
-    print("# under [power] of the signoff configuration")
-    for line in toml_lines(bumps):
-        print(line)
+    if stripes is None or not args.toml:
+        return
+    lines = [
+        f"# written by: python3 flow/bumps.py --def {args.def_file} --toml {args.toml}",
+        f"# each bump's {PAD:g} um pad feeds its rail at the M9 stripes under it, every {FEED_STEP:g} um",
+        "[power]",
+    ]
+    with open(args.toml, "w") as out:
+        out.write("\n".join(lines + toml_lines(feed_points(bumps, stripes))) + "\n")
 
 
 if __name__ == "__main__":

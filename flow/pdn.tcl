@@ -130,7 +130,14 @@ while {$y + $half_m8 <= $core_y1} {
   if {!$power_strap} {
     odb::dbSBox_create $top_wire(VSS) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
   } elseif {$y1 < $region_y0} {
-    odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
+    # the band carries the east strip's and its own current 600 um from the west bumps:
+    # its strap is 2 um wide, the most that M8 allows, with a second VDD strap above it,
+    # 1 um from each neighbour, over the region's first rows
+    set band_m8 [list [expr {$y - round(1.0 * $dbu)}] [expr {$y + round(1.0 * $dbu)}] \
+      [expr {$y + round(2.0 * $dbu)}] [expr {$y + round(3.6 * $dbu)}]]
+    foreach {y0 y1} $band_m8 {
+      odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
+    }
   } else {
     odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 [expr {$region_x0 - $domain_gap}] $y1 STRIPE
     odb::dbSBox_create $top_wire(VDD_SW) $m8 $region_x0 $y0 $region_x1 $y1 STRIPE
@@ -143,13 +150,11 @@ while {$y + $half_m8 <= $core_y1} {
 # each bump sits on an M9 strap of its own net that fills its 50 um cell less a
 # 2 um gap. A strap stays inside the area of its bump (the region or an always-on
 # strip) and runs on to the edge of that area where no bump of the same area follows.
-# The always-on area keeps 8 um VDD straps along the west and east core edges and one
-# through the south band, since it has few VDD bumps and none over the band or, on a
-# narrow die, over the east strip.
+# The always-on area keeps 8 um VDD straps along the west and east core edges, since it
+# has few VDD bumps and none over the band or, on a narrow die, over the east strip.
 set bump_pitch [expr {round(50.0 * $dbu)}]
 set strap_gap [expr {round(2.0 * $dbu)}]
 set edge_strap [expr {round(8.0 * $dbu)}]
-set band_top [expr {$region_y0 - round(1.0 * $dbu)}]
 set west_area [list [expr {$core_x0 + $edge_strap + $strap_gap}] $region_y0 \
   [expr {$region_x0 - $domain_gap}] $core_y1]
 set east_area [list [expr {$region_x1 + $domain_gap}] $region_y0 \
@@ -184,25 +189,23 @@ proc strap_edge {x y area edge inner} {
 set m9 [$tech findLayer M9]
 
 # M9 may be at most 2 um wide, so a wide strap is drawn as 1.9 um stripes 1 um apart,
-# upright but for the south band's, one of them centred on the given line (the bump)
+# upright, one of them centred on the given line (the bump)
 set stripe_width [expr {round(1.9 * $dbu)}]
 set stripe_pitch [expr {round(2.9 * $dbu)}]
-proc m9_stripes {x0 y0 x1 y1 centre {vertical 1}} {
+proc m9_stripes {x0 y0 x1 y1 centre} {
   set stripes {}
-  lassign [expr {$vertical ? [list $x0 $x1] : [list $y0 $y1]}] low high
-  if {$high - $low <= $::stripe_width} {
+  if {$x1 - $x0 <= $::stripe_width} {
     return [list [list $x0 $y0 $x1 $y1]]
   }
   set first [expr {$centre - $::stripe_width / 2}]
-  while {$first - $::stripe_pitch >= $low} {
+  while {$first - $::stripe_pitch >= $x0} {
     set first [expr {$first - $::stripe_pitch}]
   }
-  while {$first < $low} {
+  while {$first < $x0} {
     set first [expr {$first + $::stripe_pitch}]
   }
-  for {set start $first} {$start + $::stripe_width <= $high} {incr start $::stripe_pitch} {
-    set end [expr {$start + $::stripe_width}]
-    lappend stripes [expr {$vertical ? [list $start $y0 $end $y1] : [list $x0 $start $x1 $end]}]
+  for {set start $first} {$start + $::stripe_width <= $x1} {incr start $::stripe_pitch} {
+    lappend stripes [list $start $y0 [expr {$start + $::stripe_width}] $y1]
   }
   return $stripes
 }
@@ -236,12 +239,33 @@ foreach box [list [list $core_x0 $core_y0 $west_edge $core_y1] [list $east_edge 
     odb::dbSBox_create $top_wire(VDD) $m9 {*}$stripe STRIPE
   }
 }
-foreach stripe [m9_stripes $core_x0 $core_y0 $core_x1 $band_top $core_y0 0] {
-  odb::dbSBox_create $top_wire(VDD) $m9 {*}$stripe STRIPE
-}
 puts "pdn: bumps VDD [dict get $bump_count VDD], VDD_SW [dict get $bump_count VDD_SW], VSS [dict get $bump_count VSS]"
 if {0 in [dict values $bump_count]} {
   error "pdn: a supply net has no bump"
+}
+
+# the band's M5 straps are too short for a stack from M5 to M8 (no via was inserted
+# there), so each gets an M7 stub across both band straps, joined to the M6 strap below
+set m7 [$tech findLayer M7]
+set half_m5 [expr {round(0.108 * $dbu)}]
+set stubs 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    if {[$box yMax] > $region_y0 || [$box xMin] < $region_x0 || [$box xMax] > $region_x1} {
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    odb::dbSBox_create $top_wire(VDD) $m7 [expr {$x - $half_m5}] [lindex $band_m8 0] \
+      [expr {$x + $half_m5}] [lindex $band_m8 3] STRIPE
+    incr stubs
+  }
+}
+puts "pdn: $stubs M7 stubs in the south band"
+if {$stubs == 0} {
+  error "pdn: no VDD M5 strap in the south band"
 }
 
 # vias from M9 down to the M5 straps of both domains, over the wires drawn above. The
@@ -251,6 +275,8 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 define_pdn_grid -name top -existing
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
