@@ -214,9 +214,26 @@ def main():
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", special, re.M | re.S)
     wires = re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+\d+[^\n;]*", special.group(1)) if special else []
     grid_layers = set(wires)
-    m7_straps = len(re.findall(r"(?:ROUTED|NEW)\s+M7\s+\d+[^\n;]*\([^)]*\)\s*\([^)]*\)", special.group(1))) if special else 0
-    result.check({"M8", "M9"} <= grid_layers and m7_straps == 0,
-                 f"supply wires on {sorted(grid_layers)}: M8 and M9 carry power, {m7_straps} supply segments on M7 (vias only)")
+    # M7 stays a signal layer: supply metal there is a via landing, or one of the south
+    # band's stubs, upright and at most 5 um long, that join its M6 strap to its M8 straps
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.placed_def).read()).group(1))
+    band_top = (region[1] if region else 0.0) + 2.0
+    segments = re.findall(r"(?:ROUTED|NEW)\s+M7\s+\d+[^\n;]*?\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)",
+                          special.group(1)) if special else []
+    stubs = 0
+    straps = 0
+    for xa, ya, xb, yb in segments:
+        xb = xa if xb == "*" else xb
+        yb = ya if yb == "*" else yb
+        upright = xa == xb
+        length = abs(float(yb) - float(ya)) / units
+        if upright and length <= 5.0 and max(float(ya), float(yb)) / units <= band_top:
+            stubs += 1
+        else:
+            straps += 1
+    result.check({"M8", "M9"} <= grid_layers and straps == 0,
+                 f"supply wires on {sorted(grid_layers)}: M8 and M9 carry power, "
+                 f"{stubs} band stubs and {straps} other supply segments on M7")
 
     print(f"{result.failures} failed")
     return 1 if result.failures else 0
