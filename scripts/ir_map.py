@@ -19,7 +19,7 @@ def colour(share):
     return stops[-1][1]
 
 
-def write_png(path, width, height, pixels):
+def write_png(path, width, height, pixels, note):
     raw = b"".join(b"\x00" + bytes(v for p in row for v in p) for row in pixels)
 
     def chunk(kind, data):
@@ -28,6 +28,7 @@ def write_png(path, width, height, pixels):
     with open(path, "wb") as out:
         out.write(b"\x89PNG\r\n\x1a\n")
         out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"tEXt", b"Comment\x00" + note.encode("latin-1")))
         out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         out.write(chunk(b"IEND", b""))
 
@@ -59,8 +60,10 @@ def main():
     largest = max(d for line in worst for d in line if d is not None)
     pixels = [[(0, 0, 0) if d is None else colour(d / largest if largest > 0 else 0.0) for d in line]
               for line in reversed(worst)]
-    write_png(args.png, width, height, pixels)
-    print(f"ir_map: {count} pins, largest drop {1000 * largest:.2f} mV ({100 * largest / args.supply:.2f}% of {args.supply} V), map {args.png}")
+    summary = f"largest drop {1000 * largest:.2f} mV ({100 * largest / args.supply:.2f}% of {args.supply} V)"
+    write_png(args.png, width, height, pixels,
+              f"estimate: static drop from {args.voltages}, {summary}, on the macros' abstract power model")
+    print(f"ir_map: {count} pins, {summary}, map {args.png}")
     return 0
 
 
