@@ -227,3 +227,28 @@ Faults found during design
      - moderate
      - Always-on repeaters every 120 um in the south band.
      - Route report slew count; sign-off electrical check
+   * - D9
+     - The south band's M5 straps were too short for a via stack to its M8
+       strap, so the band's and the east strip's current ran 600 um on the
+       band's 0.288 um M6 strap alone (4.31% drop on VDD against 2.4%).
+     - serious
+     - Two VDD M8 straps through the band (2.0 and 1.6 um), joined to its
+       M6 strap by an M7 stub at each M5 strap.
+     - Sign-off static IR
+   * - D10
+     - Case analysis holds ``scan_en`` and ``test_mode`` in every mode, so
+       the timer gave their trees no slew and the repairs left them at up
+       to 0.46 ns at SS, which the sign-off's slew check counts.
+     - moderate
+     - Every slew repair, and the route report's count, runs with those
+       ports free of case analysis.
+     - Route report slew count; sign-off electrical check
+   * - D11
+     - A setup repair hung the ``pwr_req`` gate straight on the ``rst_n``
+       port net beside its buffer, and the ``scan_out[14]`` repeaters, driven
+       from the east strip, joined the east strip's group and were
+       legalized there, 600 um from their port (1.1 ns slew).
+     - moderate
+     - Port nets are kept from the repairs once buffered, and the band's
+       repeaters join no domain group.
+     - Sign-off electrical check (port buffers, slew)

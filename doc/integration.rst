@@ -39,7 +39,8 @@ Supplies
      - both, joined in metal inside the block
      - the other bumps of the checkerboard
 
-Each bump lands on an M9 strap of its own net. Both supplies are at the same
+Each bump lands on a 16 um pad over M9 stripes of its own net, and the
+block's drop figures assume that contact. Both supplies are at the same
 voltage, and the block has no level shifters or power switches. The static
 drop limit of the chip (3% at 1.25 times the peak workload) is held by the
 block alone at 2.4% of the workload, since it is a single level.
