@@ -270,10 +270,11 @@ calls for it.
 
 Known weaknesses of the verification:
 
-* One drawn mutant survives the bench: a constant bit shifted into the top
-  byte of the output buffer on a pop. No byte reaches that slot before a push
-  overwrites it, so no port shows the change, but the mutant check could not
-  prove that.
+* One of the 30 mutants drawn for the frozen RTL survives the bench:
+  ``test_mode`` stuck at 0 at the clk reset synchronizer's bypass, which
+  holds the always-on ``clk`` logic in reset for a whole test-mode run. The
+  test-mode item checks only what test mode overrides, so it cannot see the
+  power controller's state.
 * From a random or all-ones start, assertions in ``vd_traceback`` and
   ``vd_dec_mem`` can fire at the first core clock edge, before the unit has
   seen its reset. The sign-off command runs the RTL bench from zeros and the

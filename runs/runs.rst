@@ -203,3 +203,57 @@ count where it ran. The records give the paths and the fixes.
      - not recorded
      - 0 router
      - 
+   * - 11
+     - Fifth full sign-off run
+     - layout of run 10, IR only, bump pad feed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 12
+     - Fifth full sign-off run
+     - ECO, band straps and free test ports (not committed as such)
+     - +23.2
+     - 0
+     - +14.9
+     - 771 edges
+     - 0 router
+     - not recorded
+   * - 13
+     - Fifth full sign-off run
+     - ECO (42662a0 less the last slew repair); partial sign-off
+     - +31.7
+     - 0
+     - +14.4
+     - 882 edges
+     - 0 router
+     - not recorded
+   * - 14
+     - Fifth full sign-off run
+     - ECO (42662a0); whole sign-off
+     - +31.7
+     - 0
+     - +14.4
+     - 882 edges
+     - 0 deck
+     - 87,754
+   * - 15
+     - Fifth full sign-off run
+     - layout of run 14; whole sign-off, ended by a shutdown without a verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 16
+     - Fifth full sign-off run
+     - ``make signoff`` on a fresh checkout of 92c227b; whole sign-off
+     - +31.7
+     - 0
+     - +14.4
+     - 882 edges
+     - 0 deck
+     - 87,754

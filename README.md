@@ -10,53 +10,55 @@ registers and the four-phase power handshake.
 
 ![routed layout](runs/layout.png)
 
-`runs/layout.png`: the routed layout of commit 1f31d93 (run 10 of
-`runs/runs.rst`), cells and macros; the west always-on strip, the south band
+`runs/layout.png`: the routed layout of commit 42662a0 (run 14 of
+`runs/runs.rst`; run 16 rebuilt it byte for byte from commit 92c227b), cells and macros; the west always-on strip, the south band
 and the east strip frame the switched region.
 
 ## Status
 
-Not signed off. The design is taken to a routed, filled layout and a GDS at
-full size, and the whole sign-off command has run on it four times. The last
-whole run (run 9, layout of commit 9fb92a5) ended SIGNOFF FAIL with 25
-checks passed and 3 failed: crossings, electrical (slew on always-on nets
-across the switched region, two ports without buffers) and static IR. The
-commit after it (1f31d93, run 10) was judged by a partial sign-off run
-(`--only crossings,electrical,slack,structure`): the crossings pass (the
-only item left was the stale pending row, since removed), slack passes in
-all 63 items, structure passes, and electrical stays open with 76 pins over
-the slew limit at SS (worst 0.458 ns, was 1.386 ns) and `rst_n` as the one
-port without a buffer. The whole run has not been repeated on that layout.
-Static IR is open with no fix in the flow yet. `signoff/pending` lists every
-open item with its figures.
+Not yet signed off. The last whole sign-off run (run 16: `make signoff` on
+a fresh checkout of commit 92c227b, 8 threads, after `.ci/run` had passed in
+the same folder) passed 27 checks and failed one, `record`, because the
+committed `runs/signoff.csv` still held run 9's figures. Every other check
+passed: timing in every mode and corner, slew and port buffers, static drop,
+DRC, LVS, routing, crossings, gate simulation, equivalence, bench, coverage
+and mutants. Run 16's figures equal run 14's to the last digit, and its
+layout picture and drop maps are identical to run 14's (commit 42662a0), so
+the flow repeats exactly at 8 threads. `runs/signoff.csv` now holds those
+figures (written by run 14's `--record`), and the whole run is to be
+repeated on them. `runs/10_fifth_signoff.rst` records runs 11 to 16; run 15
+was ended by a machine shutdown before its verdict.
 
-Closed in the last whole run (run 9): setup and hold in every mode
-(`func`, `off`, `shift`) and corner (SS, TT, FF) on extracted parasitics,
-clocks, constraints and exceptions, gate simulation of the final netlist
-(24 of 24), power at the workload, DRC and LVS (the command's trace of the
-GDS's metal to the cells' pins: the kit has no LVS deck), routing, the RTL
-and layout netlist equivalence, the bench (16 of 16 items), coverage and
-mutants. The project's own runs pass on the final commit in `make ci`: the
-scan shift through all 16 chains with the clamp check, the four-state
-power-cycle and reset runs, the floorplan and scan check, the route check.
+The fixes that closed the last open checks: two VDD M8 straps through the
+south band joined to its M6 strap by M7 stubs, the drop analysis fed at each
+bump's 16 um pad, every slew repair run with `scan_en` and `test_mode` free
+of case analysis, the port nets kept from the repairs once buffered, and the
+south band's repeaters kept out of the domain groups.
 
-Open:
+The project's own runs pass on the last layout: the scan shift through all
+16 chains with the clamp check, the four-state power-cycle and reset runs,
+the floorplan and scan check, the route check, and the macro power check on
+run 16's power report.
 
-- Static IR drop: 4.31% on VDD, 2.96% on VDD_SW, 2.68% on VSS at the
-  workload in run 9, against 2.4%. The worst VDD drop is at an always-on
-  clock buffer in the south band, and the M9 stripes, narrowed to 1.9 um for
-  the width rule, carry far less than the straps of run 6 (which read 2.31%
-  on VDD). The grid needs more M9 stripes per bump and a stronger VDD feed
-  into the south band; not started. Maps: `runs/ir_vdd.png`,
-  `runs/ir_vdd_sw.png`, `runs/ir_vss.png` (estimates: the macros have an
-  abstract, typical-only power model).
-- Slew: 76 pins over 0.32 ns at SS in the partial run on run 10's layout
-  (worst 0.458 ns), and `scan_out[14]` at 1.24 ns in the route report.
-- Port buffers: `rst_n` meets logic with no buffer on run 10's layout (the
-  `pwr_req` gate sits on the port net beside the port buffer; not yet traced).
-- The whole sign-off on the final layout (run 10).
+Known limits of these results:
+
+- Power and static drop are estimates: the macros' power rests on their
+  abstract, typical-only model, and the drop figures assume that each bump
+  lands on a 16 um pad over the five M9 stripes under it.
+- Equivalence compares the layout netlist with the RTL with `scan_en` and
+  `test_mode` at 0 and the scan outputs left out; the scan path is not
+  proved equal, only exercised by the scan-shift run on the routed netlist.
+- The `rst_n` path into the power controller's registers is listed in
+  `signoff/bugloss_vd.toml` as a crossing of scheme `other`, with its
+  reason; the sign-off command takes such an entry on the reason alone (see
+  `runs/09_fourth_signoff.rst`).
+- One drawn mutant survives the bench (29 of 30 caught): `test_mode` stuck
+  at 0 at the `clk` reset synchronizer's bypass, which the test-mode bench
+  item cannot see (`doc/plan.rst`, Verification).
 - The early macro clock branch of the plan (trials in
-  `runs/04_clock_tree_trial.rst`), dropped for a tree with useful skew.
+  `runs/04_clock_tree_trial.rst`) was dropped for a tree with useful skew.
+- The hand-off timing models leave out exceptions with a `-through` or
+  `-to` point (see the hand-off views below).
 
 The RTL was frozen at commit 85d8168. Three changes followed, each for a
 sign-off report: dec_ready taken last in the output buffer and the east
@@ -64,39 +66,39 @@ handshake OR moved into the east clamp bank (dce4b6b, first full run), and
 the reset test bypass as kept inverter and AO22 cells (c6bdbe4, crossing
 check of the second and third runs).
 
-The `rst_n` path into the power controller's registers is listed in
-`signoff/bugloss_vd.toml` as a crossing of scheme `other`, with its reason;
-the sign-off command takes such an entry on the reason alone and does not
-verify it (see `runs/09_fourth_signoff.rst`).
+The design is one level, so there is no flat timing across a hierarchy to
+join, and the whole 2.4% drop budget belongs to this block.
 
 ## Targets
 
-Figures from run 9 (whole sign-off, layout of 9fb92a5) unless the source
-says run 10 (`make ci` at commit 1f31d93 on a clean checkout).
+Figures from run 16 (`make signoff` on a fresh checkout of 92c227b), which
+equal run 14's (whole sign-off on the layout of 42662a0), unless the source
+says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at 1.35 GHz | slack >= 0 in every mode and corner, 22 ps uncertainty, 5% OCV | +11.4 ps (`func`, SS); run 10: slack passes 63 of 63 items in the partial run, route report +17.5 ps | sign-off `slack`; `build/pnr/6_eco_summary.txt` |
-| Hold | slack >= 0, 8 ps uncertainty | +12.4 ps (`func`/`shift`, FF); run 10 route report +11.5 ps | sign-off `slack` |
+| Setup at 1.35 GHz | slack >= 0 in every mode and corner, 22 ps uncertainty, 5% OCV | +31.7 ps (`func`, SS); route report +27.8 ps | sign-off `slack`; `build/pnr/6_eco_summary.txt` |
+| Hold | slack >= 0, 8 ps uncertainty | +14.4 ps (FF); route report +14.7 ps | sign-off `slack` |
 | Removal and recovery | slack >= 0 | met in every mode and corner | sign-off `slack` |
-| Slew | at most 0.32 ns | not met: 166 pins over at SS in run 9 (worst 1.386 ns); 76 in the partial run on run 10 (worst 0.458 ns) | sign-off `electrical` |
-| Static IR drop | at most 2.4% on each rail at the workload | VDD 4.31%, VDD_SW 2.96%, VSS 2.68%: not met | sign-off `ir` |
-| Power at the workload | plan | 123.9 mW, of it 78.4 mW in the macros | sign-off `power` |
-| Macro power against its plan | at least 5 mW a metric macro, 1.5 mW a decision macro (Liberty plus the clock figure) | 5.42 to 5.60 mW metric, 1.72 mW decision | `scripts/check_macro_power.py` on run 9's power report |
+| Slew, capacitance | at most 0.32 ns; Liberty's capacitance limits | 0 pins over in every mode and corner | sign-off `electrical` |
+| Port buffers | a buffer between every port and logic | met | sign-off `electrical` |
+| Static IR drop | at most 2.4% on each rail at the workload | VDD 1.24%, VDD_SW 1.25%, VSS 1.87% (estimates) | sign-off `ir` |
+| Power at the workload | plan | 123.2 mW (estimate) | sign-off `power` |
+| Macro power against its plan | at least 5 mW a metric macro, 1.5 mW a decision macro (Liberty plus the clock figure) | 5.43 to 5.61 mW metric, 1.71 to 1.72 mW decision | `scripts/check_macro_power.py` on run 16's power report |
 | Trellis step | at most 16,384/P + 16 = 272 cycles | 272 cycles | sign-off bench |
 | Throughput | 4.96 Mb/s | 4.963 Mb/s | sign-off goal `decoded_mbps` |
 | ACS units P | 32 to 64 | 64 | sign-off bench |
-| SLVT share | at most 28% of cells | 8.1% of 61,085 placed cells (run 10) | `make check-floorplan` |
-| Utilization at the floorplan | 62% | 62.3% (run 10); 63.6% after routing and repairs (run 9) | `make check-floorplan`; sign-off figures |
-| Outline | 3:1, long side east-west | 647.35 x 218.16 um die, 645.19 x 216.0 um core | `make check-floorplan`; sign-off figures |
-| DRC, LVS | clean | 0 DRC markers, LVS pass (metal traced to pins; no device extraction in the kit) | sign-off `drc`, `lvs` |
-| Router | no markers | 0 | route report |
-| Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass: 145 signals free of unknowns over 20,430 ns off | `make powercycle` (run 10) |
-| Reset from unknown state | no control output unknown after reset | pass | `make reset-x` (run 10) |
-| Scan shift | every chain shifts at its length; clamps hold the core chains' outputs with isolation closed | 16 chains pass; `scan_out[13:0]` = 0 with isolation closed | `make scan-shift` (run 10) |
-| Bench, coverage, mutants | every run passes; 26 of 30 and 14 of 20 in control | 16 of 16 items; 98.1% lines, 98.2% branches; 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| Equivalence of the layout netlist | proof | proved, 7,611 points, with `scan_en` and `test_mode` at 0 | `make equiv` (run 10); sign-off `equiv` |
-| Size | planned 75,000 instances | 52,194 synthesized cells (11,069 registers), 71,757 placed cells with fill and taps | sign-off figures |
+| SLVT share | at most 28% of cells | 9.2% of 60,645 placed cells | `make check-floorplan` |
+| Utilization at the floorplan | 62% | 62.3%; 63.0% after routing and repairs (cells 9,550 um2 and macros 78,204 um2 over the core) | `make check-floorplan`; sign-off figures |
+| Outline | 3:1, long side east-west | 647.35 x 218.16 um die (141,226 um2), 645.19 x 216.0 um core (139,361 um2) | `make check-floorplan`; sign-off figures |
+| DRC, LVS | clean | 0 DRC markers in the 286 of the die's 1,430 windows that the deck ran on (the command draws the windows); LVS pass (metal traced to pins; no device extraction in the kit) | sign-off `drc`, `lvs` |
+| Router | no markers | 0 | route report; sign-off `routing` |
+| Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass | `make powercycle` |
+| Reset from unknown state | no control output unknown after reset | pass | `make reset-x` |
+| Scan shift | every chain shifts at its length; clamps hold the core chains' outputs with isolation closed | 16 chains pass | `make scan-shift` |
+| Bench, coverage, mutants | every run passes; coverage 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 29 of 30 mutants caught (96.7%), 20 of 20 in control; one survivor (see Known limits) | sign-off `bench`, `coverage`, `mutants` |
+| Equivalence of the layout netlist | proof | proved, 7,611 points (`make equiv`); 11,090 registers and 45 outputs equal to the synthesized netlist (sign-off), both with `scan_en` and `test_mode` at 0 | `make equiv`; sign-off `equiv` |
+| Size | planned 75,000 instances | 52,194 synthesized cells | sign-off figures |
 
 ## Documents
 
@@ -128,6 +130,7 @@ link to a cache folder.
 | `make views` | the hand-off views of the routed block (below) |
 | `make signoff` | every stage to the GDS, the views, the model tests, equivalence, the early run, the floorplan check and the four-state runs, then the whole sign-off and the macro power check on its power report; outside CI, and only with the default `BUILD=build` |
 | `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` (about 40 minutes with `-j 8`); `--record` writes `runs/signoff.csv` |
+| `python3 flow/bumps.py --def build/pnr/1_floorplan.def --toml signoff/bugloss_vd.bumps.toml` | rewrites the drop analysis's feed points (a generated file, committed) after a floorplan change |
 | `python3 scripts/ir_map.py`, `python3 scripts/check_macro_power.py` | drop maps and macro power against the plan, from a sign-off run's reports |
 
 `.ci/run` installs pytest and runs `make ci`.
