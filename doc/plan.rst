@@ -270,11 +270,16 @@ calls for it.
 
 Known weaknesses of the verification:
 
-* One of the 30 mutants drawn for the frozen RTL survives the bench:
-  ``test_mode`` stuck at 0 at the clk reset synchronizer's bypass, which
-  holds the always-on ``clk`` logic in reset for a whole test-mode run. The
-  test-mode item checks only what test mode overrides, so it cannot see the
-  power controller's state.
+* The test-mode item never pulses ``rst_n`` in test mode, so the reset
+  taken straight from the port is checked only as released: the item powers
+  the core up through the registers and expects ``RUN`` with ``CORE_ON``,
+  which the power controller reaches only out of reset. That check was added
+  for a mutant that had survived the earlier bench (``test_mode`` stuck at 0
+  at the ``clk`` reset synchronizer's bypass).
+* In test mode the item drops ``pwr_ack`` by hand before the power-on
+  request, since the board model follows the forced ``pwr_req`` and would
+  hold the sequencer out of ``OFF``. Power-down in test mode is left
+  unchecked, because the specification does not say whether it completes.
 * From a random or all-ones start, assertions in ``vd_traceback`` and
   ``vd_dec_mem`` can fire at the first core clock edge, before the unit has
   seen its reset. The sign-off command runs the RTL bench from zeros and the

@@ -18,6 +18,7 @@ module bugloss_vd_tb;
   localparam logic [31:0] STATUS_DECODING  = 32'h040;
   localparam logic [31:0] STATUS_SEQ_STATE = 32'h700;
 
+  localparam int SEQ_OFF      = 0;
   localparam int SEQ_REQ      = 1;
   localparam int SEQ_RUN      = 3;
   localparam int SEQ_DOWN     = 4;
@@ -1107,12 +1108,36 @@ module bugloss_vd_tb;
   endtask
 
   task automatic run_testmode();
+    logic [31:0] status;
+    logic [31:0] request_mask = STATUS_PWR_REQ | STATUS_PWR_ACK | STATUS_ACK_LOST | STATUS_SEQ_STATE;
     int words = TRACEBACK_STEPS + 24;
     load_case(CASE_RESTART_A);
     start_stream(CASE_RESTART_A, words, bytes_for_words(words));
     wait_taken(1, 100, "first word in test mode");
     wait_bytes(bytes_for_words(words), 2 * words * STEP_CYCLES, "restart_a in test mode");
     if (pwr_req !== 1'b1) fail("pwr_req low in test mode");
+
+    // power-on request in test mode
+    // drop pwr_ack by hand before the request and raise it after: the board follows the forced
+    // pwr_req, so its pwr_ack stays high and holds the sequencer out of OFF
+    board_auto = 1'b0;
+    @(negedge pclk);
+    pwr_ack = 1'b0;
+    wait_status(STATUS_SEQ_STATE, SEQ_OFF << 8, "OFF in test mode after pwr_ack fell", status);
+    apb_write(ADDR_CTRL, 32'h1);
+    read_status(status);
+    if ((status & request_mask) != (STATUS_PWR_REQ | (SEQ_REQ << 8)))
+      fail($sformatf("STATUS 0x%08h in test mode after the power-on request, expected REQ with PWR_REQ alone", status));
+    @(negedge pclk);
+    pwr_ack = 1'b1;
+
+    // core reported running
+    wait_status(STATUS_SEQ_STATE | STATUS_CORE_ON, STATUS_CORE_ON | (SEQ_RUN << 8),
+                "RUN with CORE_ON in test mode", status);
+    read_status(status);
+    if (status !== (STATUS_RUNNING | STATUS_DECODING))
+      fail($sformatf("STATUS 0x%08h in RUN in test mode, expected 0x%08h", status, STATUS_RUNNING | STATUS_DECODING));
+    apb_check(ADDR_CTRL, 32'h1);
   endtask
 
   // test mode is static, so it is set before time advances

@@ -52,9 +52,12 @@ Known limits of these results:
   `signoff/bugloss_vd.toml` as a crossing of scheme `other`, with its
   reason; the sign-off command takes such an entry on the reason alone (see
   `runs/09_fourth_signoff.rst`).
-- One drawn mutant survives the bench (29 of 30 caught): `test_mode` stuck
-  at 0 at the `clk` reset synchronizer's bypass, which the test-mode bench
-  item cannot see (`doc/plan.rst`, Verification).
+- One drawn mutant survived run 16's bench (29 of 30 caught): `test_mode`
+  stuck at 0 at the `clk` reset synchronizer's bypass. The test-mode bench
+  item now powers the core up through the registers and checks the power
+  controller's state, and `signoff run --only mutants` on that bench caught
+  30 of 30; the whole sign-off has not yet run on it (`doc/plan.rst`,
+  Verification).
 - The early macro clock branch of the plan (trials in
   `runs/04_clock_tree_trial.rst`) was dropped for a tree with useful skew.
 - The hand-off timing models leave out exceptions with a `-through` or
