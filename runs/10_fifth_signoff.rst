@@ -71,8 +71,17 @@ Runs
   three drop maps drawn from run 16 are identical to run 14's, so the flow
   repeats exactly at 8 threads. The macro power check on its power report
   passed for all 28 macros.
+* Run 17: the whole sign-off (``-j 8 --record``) in the same folder after
+  pulling 044a783, which committed run 14's figures. SIGNOFF PASS: 27
+  checks passed; ``record`` not applicable, since ``--record`` wrote the
+  figures (the file came out unchanged), and ``lock`` not applicable, since
+  the locked originals are not beside a fresh checkout (``signoff lock``
+  passed on the working checkout). The mutant check still named survivor 21.
 
 ::
+
+  run 17  SIGNOFF PASS bugloss_vd: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+          levels, faults, record
 
   run 16  FAIL  record       cell_area_um2: 9550, recorded as 9973.6 (within 199)
                              excepted_endpoints: 456, recorded as 444 (within 0.02)

@@ -16,18 +16,21 @@ and the east strip frame the switched region.
 
 ## Status
 
-Not yet signed off. The last whole sign-off run (run 16: `make signoff` on
-a fresh checkout of commit 92c227b, 8 threads, after `.ci/run` had passed in
-the same folder) passed 27 checks and failed one, `record`, because the
-committed `runs/signoff.csv` still held run 9's figures. Every other check
-passed: timing in every mode and corner, slew and port buffers, static drop,
-DRC, LVS, routing, crossings, gate simulation, equivalence, bench, coverage
-and mutants. Run 16's figures equal run 14's to the last digit, and its
-layout picture and drop maps are identical to run 14's (commit 42662a0), so
-the flow repeats exactly at 8 threads. `runs/signoff.csv` now holds those
-figures (written by run 14's `--record`), and the whole run is to be
-repeated on them. `runs/10_fifth_signoff.rst` records runs 11 to 16; run 15
-was ended by a machine shutdown before its verdict.
+Signed off at commit 044a783: the whole sign-off run on it (run 17,
+`signoff run signoff/bugloss_vd.toml -j 8 --record` in a fresh checkout)
+ended SIGNOFF PASS, with 27 checks passed and lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable (`record` because `--record` wrote
+the figures, which came out equal to the committed ones; `lock` because the
+locked originals are not beside a fresh checkout, and `signoff lock` passed
+on the working checkout). The layout is that of run 16, `make signoff` on a
+fresh checkout of 92c227b after `.ci/run` had passed there, which failed
+only `record`, since the committed `runs/signoff.csv` still held run 9's
+figures. Runs 14, 16 and 17 gave the same figures to the last digit, and the
+layout picture and drop maps of runs 14 and 16 are identical, so the flow
+repeats exactly at 8 threads. The bench changed after run 17 (commit
+55a00e7, see Known limits), and the whole run on that commit is run 18.
+`runs/10_fifth_signoff.rst` records runs 11 to 17; run 15 was ended by a
+machine shutdown before its verdict.
 
 The fixes that closed the last open checks: two VDD M8 straps through the
 south band joined to its M6 strap by M7 stubs, the drop analysis fed at each
