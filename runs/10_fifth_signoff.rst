@@ -77,8 +77,21 @@ Runs
   figures (the file came out unchanged), and ``lock`` not applicable, since
   the locked originals are not beside a fresh checkout (``signoff lock``
   passed on the working checkout). The mutant check still named survivor 21.
+* Run 18: the whole sign-off (``-j 8``) in the same folder after pulling
+  55a00e7, whose test-mode bench item requests power-on through the
+  registers and expects ``RUN`` with ``CORE_ON``. SIGNOFF PASS: 28 checks
+  passed, ``record`` among them (20 of 20 figures within their bounds of the
+  committed file), and every mutant caught (30 of 30). The macro power check
+  on its power report gave the same lines as on run 16's.
+* A DRC review run, ``--only drc --seed 1`` on the same GDS, drew 286 other
+  windows and passed them.
 
 ::
+
+  run 18  SIGNOFF PASS bugloss_vd: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+          levels, faults
+          mutants  all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+          record   20 of 20 items passed
 
   run 17  SIGNOFF PASS bugloss_vd: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
           levels, faults, record
@@ -149,5 +162,6 @@ on M7`` and failed.
 Unchecked: the 16 um pad is the project's assumption about the bump; the
 drop figures hold only for a pad that touches the five stripes under it.
 
-The DRC deck ran on 286 of the die's 1,430 windows, which the command draws,
-so the other windows were not checked in runs 14 and 16.
+The DRC deck ran on 286 of the die's 1,430 windows in each run, which the
+command draws. Runs 14, 16, 17 and 18 took the default draw, and the review
+run one more; the other windows were not checked.

@@ -266,3 +266,12 @@ count where it ran. The records give the paths and the fixes.
      - 882 edges
      - 0 deck
      - 87,754
+   * - 18
+     - Fifth full sign-off run
+     - layout of run 16, bench of 55a00e7; whole sign-off, SIGNOFF PASS
+     - +31.7
+     - 0
+     - +14.4
+     - 882 edges
+     - 0 deck
+     - 87,754

@@ -16,21 +16,20 @@ and the east strip frame the switched region.
 
 ## Status
 
-Signed off at commit 044a783: the whole sign-off run on it (run 17,
-`signoff run signoff/bugloss_vd.toml -j 8 --record` in a fresh checkout)
-ended SIGNOFF PASS, with 27 checks passed and lock, frozen, antenna, rebuilt,
-levels, faults and record not applicable (`record` because `--record` wrote
-the figures, which came out equal to the committed ones; `lock` because the
-locked originals are not beside a fresh checkout, and `signoff lock` passed
-on the working checkout). The layout is that of run 16, `make signoff` on a
-fresh checkout of 92c227b after `.ci/run` had passed there, which failed
+Signed off at commit 55a00e7: the whole sign-off run on it (run 18,
+`signoff run signoff/bugloss_vd.toml -j 8` in a fresh checkout) ended
+SIGNOFF PASS, with 28 checks passed, `record` among them, and lock, frozen,
+antenna, rebuilt, levels and faults not applicable (`lock` because the
+locked originals are not beside a fresh checkout; `signoff lock` passed on
+the working checkout). The layout is that of run 16, `make signoff` on a
+fresh checkout of 92c227b after `.ci/run` had passed there. Run 16 failed
 only `record`, since the committed `runs/signoff.csv` still held run 9's
-figures. Runs 14, 16 and 17 gave the same figures to the last digit, and the
-layout picture and drop maps of runs 14 and 16 are identical, so the flow
-repeats exactly at 8 threads. The bench changed after run 17 (commit
-55a00e7, see Known limits), and the whole run on that commit is run 18.
-`runs/10_fifth_signoff.rst` records runs 11 to 17; run 15 was ended by a
-machine shutdown before its verdict.
+figures, and run 17 (commit 044a783, with run 14's figures committed) ended
+SIGNOFF PASS before the bench change of 55a00e7. Runs 14, 16, 17 and 18
+gave the same figures to the last digit, and the layout picture and drop
+maps of runs 14 and 16 are identical, so the flow repeats exactly at 8
+threads. `runs/10_fifth_signoff.rst` records runs 11 to 18; run 15 was
+ended by a machine shutdown before its verdict.
 
 The fixes that closed the last open checks: two VDD M8 straps through the
 south band joined to its M6 strap by M7 stubs, the drop analysis fed at each
@@ -55,12 +54,12 @@ Known limits of these results:
   `signoff/bugloss_vd.toml` as a crossing of scheme `other`, with its
   reason; the sign-off command takes such an entry on the reason alone (see
   `runs/09_fourth_signoff.rst`).
-- One drawn mutant survived run 16's bench (29 of 30 caught): `test_mode`
-  stuck at 0 at the `clk` reset synchronizer's bypass. The test-mode bench
-  item now powers the core up through the registers and checks the power
-  controller's state, and `signoff run --only mutants` on that bench caught
-  30 of 30; the whole sign-off has not yet run on it (`doc/plan.rst`,
-  Verification).
+- The DRC deck judges the windows that the command draws: 286 of the die's
+  1,430 in each run. Runs 16 to 18 used the default draw, and one more
+  `--only drc --seed 1` run on the same GDS passed on its own draw; the
+  other windows were not checked.
+- The test-mode bench item checks the `rst_n` bypass only as released, and
+  leaves power-down in test mode unchecked (`doc/plan.rst`, Verification).
 - The early macro clock branch of the plan (trials in
   `runs/04_clock_tree_trial.rst`) was dropped for a tree with useful skew.
 - The hand-off timing models leave out exceptions with a `-through` or
@@ -77,9 +76,9 @@ join, and the whole 2.4% drop budget belongs to this block.
 
 ## Targets
 
-Figures from run 16 (`make signoff` on a fresh checkout of 92c227b), which
-equal run 14's (whole sign-off on the layout of 42662a0), unless the source
-says otherwise.
+Figures from run 18 (whole sign-off of commit 55a00e7 on the layout that
+run 16's `make signoff` built from 92c227b), unless the source says
+otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -90,7 +89,7 @@ says otherwise.
 | Port buffers | a buffer between every port and logic | met | sign-off `electrical` |
 | Static IR drop | at most 2.4% on each rail at the workload | VDD 1.24%, VDD_SW 1.25%, VSS 1.87% (estimates) | sign-off `ir` |
 | Power at the workload | plan | 123.2 mW (estimate) | sign-off `power` |
-| Macro power against its plan | at least 5 mW a metric macro, 1.5 mW a decision macro (Liberty plus the clock figure) | 5.43 to 5.61 mW metric, 1.71 to 1.72 mW decision | `scripts/check_macro_power.py` on run 16's power report |
+| Macro power against its plan | at least 5 mW a metric macro, 1.5 mW a decision macro (Liberty plus the clock figure) | 5.43 to 5.61 mW metric, 1.71 to 1.72 mW decision | `scripts/check_macro_power.py` on run 18's power report |
 | Trellis step | at most 16,384/P + 16 = 272 cycles | 272 cycles | sign-off bench |
 | Throughput | 4.96 Mb/s | 4.963 Mb/s | sign-off goal `decoded_mbps` |
 | ACS units P | 32 to 64 | 64 | sign-off bench |
@@ -102,7 +101,7 @@ says otherwise.
 | Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass | `make powercycle` |
 | Reset from unknown state | no control output unknown after reset | pass | `make reset-x` |
 | Scan shift | every chain shifts at its length; clamps hold the core chains' outputs with isolation closed | 16 chains pass | `make scan-shift` |
-| Bench, coverage, mutants | every run passes; coverage 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 29 of 30 mutants caught (96.7%), 20 of 20 in control; one survivor (see Known limits) | sign-off `bench`, `coverage`, `mutants` |
+| Bench, coverage, mutants | every run passes; coverage 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 30 of 30 mutants caught, 20 of 20 in control (run 18; run 16's bench left one survivor, since caught by the test-mode item) | sign-off `bench`, `coverage`, `mutants` |
 | Equivalence of the layout netlist | proof | proved, 7,611 points (`make equiv`); 11,090 registers and 45 outputs equal to the synthesized netlist (sign-off), both with `scan_en` and `test_mode` at 0 | `make equiv`; sign-off `equiv` |
 | Size | planned 75,000 instances | 52,194 synthesized cells | sign-off figures |
 
