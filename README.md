@@ -37,10 +37,11 @@ bump's 16 um pad, every slew repair run with `scan_en` and `test_mode` free
 of case analysis, the port nets kept from the repairs once buffered, and the
 south band's repeaters kept out of the domain groups.
 
-The project's own runs pass on the last layout: the scan shift through all
-16 chains with the clamp check, the four-state power-cycle and reset runs,
-the floorplan and scan check, the route check, and the macro power check on
-run 16's power report.
+The project's own runs pass on the last layout (run 16's `make signoff`,
+and `.ci/run` on a fresh checkout of the final commit): the scan shift
+through all 16 chains with the clamp check, the four-state power-cycle and
+reset runs, the floorplan and scan check, the route check, and the macro
+power check on the power reports of runs 16 and 18.
 
 Known limits of these results:
 
