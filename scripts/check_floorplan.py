@@ -33,9 +33,13 @@ def lef_sizes(platform):
     return sizes
 
 
+def def_units(text):
+    return float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
 def read_def(path):
     text = open(path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    units = def_units(text)
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     rows = [(float(x) / units, float(y) / units, int(n), float(step) / units)
             for x, y, n, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0", text, re.M)]
@@ -210,13 +214,13 @@ def main():
     text = "".join(open(path).read() for path in glob.glob(os.path.join(args.flow, "*.tcl")))
     signal = re.findall(r"set_routing_layers\s+-signal\s+(\S+)", text)
     result.check(bool(signal) and all(s.split("-")[-1] == "M7" for s in signal), f"signal routing layers {sorted(set(signal))} end at M7")
-    special = open(args.placed_def).read()
-    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", special, re.M | re.S)
+    placed_text = open(args.placed_def).read()
+    units = def_units(placed_text)
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", placed_text, re.M | re.S)
     wires = re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+\d+[^\n;]*", special.group(1)) if special else []
     grid_layers = set(wires)
     # M7 stays a signal layer: supply metal there is a via landing, or one of the south
     # band's stubs, upright and at most 5 um long, that join its M6 strap to its M8 straps
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.placed_def).read()).group(1))
     band_top = (region[1] if region else 0.0) + 2.0
     segments = re.findall(r"(?:ROUTED|NEW)\s+M7\s+\d+[^\n;]*?\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)",
                           special.group(1)) if special else []
