@@ -17,7 +17,8 @@ and the east strip frame the switched region.
 ## Status
 
 Signed off at commit 55a00e7: the whole sign-off run on it (run 18,
-`signoff run signoff/bugloss_vd.toml -j 8` in a fresh checkout) ended
+`signoff run signoff/bugloss_vd.toml -j 8` in the checkout that run 16
+built, pulled to 55a00e7) ended
 SIGNOFF PASS, with 28 checks passed, `record` among them, and lock, frozen,
 antenna, rebuilt, levels and faults not applicable (`lock` because the
 locked originals are not beside a fresh checkout; `signoff lock` passed on
@@ -38,7 +39,7 @@ of case analysis, the port nets kept from the repairs once buffered, and the
 south band's repeaters kept out of the domain groups.
 
 The project's own runs pass on the last layout (run 16's `make signoff`,
-and `.ci/run` on a fresh checkout of the final commit): the scan shift
+and `.ci/run` on a fresh checkout of commit 3b77fc9): the scan shift
 through all 16 chains with the clamp check, the four-state power-cycle and
 reset runs, the floorplan and scan check, the route check, and the macro
 power check on the power reports of runs 16 and 18.
@@ -79,7 +80,9 @@ join, and the whole 2.4% drop budget belongs to this block.
 
 Figures from run 18 (whole sign-off of commit 55a00e7 on the layout that
 run 16's `make signoff` built from 92c227b), unless the source says
-otherwise.
+otherwise. Rows whose source is a `make` target come from run 16's `make
+signoff` and from `.ci/run` on a fresh checkout of 3b77fc9, which gave the
+same results.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -104,7 +107,7 @@ otherwise.
 | Scan shift | every chain shifts at its length; clamps hold the core chains' outputs with isolation closed | 16 chains pass | `make scan-shift` |
 | Bench, coverage, mutants | every run passes; coverage 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 30 of 30 mutants caught, 20 of 20 in control (run 18; run 16's bench left one survivor, since caught by the test-mode item) | sign-off `bench`, `coverage`, `mutants` |
 | Equivalence of the layout netlist | proof | proved, 7,611 points (`make equiv`); 11,090 registers and 45 outputs equal to the synthesized netlist (sign-off), both with `scan_en` and `test_mode` at 0 | `make equiv`; sign-off `equiv` |
-| Size | planned 75,000 instances | 52,194 synthesized cells | sign-off figures |
+| Size | planned 75,000 instances | 52,194 synthesized cells; 60,645 placed cells before fill and decap | sign-off figures |
 
 ## Documents
 
