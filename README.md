@@ -107,7 +107,7 @@ same results.
 | Scan shift | every chain shifts at its length; clamps hold the core chains' outputs with isolation closed | 16 chains pass | `make scan-shift` |
 | Bench, coverage, mutants | every run passes; coverage 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 30 of 30 mutants caught, 20 of 20 in control (run 18; run 16's bench left one survivor, since caught by the test-mode item) | sign-off `bench`, `coverage`, `mutants` |
 | Equivalence of the layout netlist | proof | proved, 7,611 points (`make equiv`); 11,090 registers and 45 outputs equal to the synthesized netlist (sign-off), both with `scan_en` and `test_mode` at 0 | `make equiv`; sign-off `equiv` |
-| Size | planned 75,000 instances | 52,194 synthesized cells; 60,645 placed cells before fill and decap | sign-off figures |
+| Size | planned 75,000 instances | 52,194 synthesized cells; 60,645 cells in the placed design (before the clock tree, fill and decap) | sign-off figures |
 
 ## Documents
 
