@@ -26,13 +26,13 @@ uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
@@ -70,3 +70,7 @@ max = 64
 [[goal]]
 figure = "decoded_mbps"
 value = "1350.0 / bench_step_cycles"
+
+[[goal]]
+figure = "die_area_um2"
+max = 141300
