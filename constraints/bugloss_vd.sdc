@@ -1,8 +1,11 @@
 # times in ps, loads in fF; the mode comes from the file that sources this one
 source /opt/signoff/sdc.tcl
 
+# the tester's modes run every clock at 10 ns
+set vd_test_mode [expr {$vd_mode in {shift capture}}]
+
 # clocks
-if {$vd_mode eq "shift"} {
+if {$vd_test_mode} {
   set clk_period 10000.0
 } else {
   set clk_period 740.7
@@ -30,6 +33,10 @@ if {$vd_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   # every scan flop takes its scan input
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$vd_mode eq "capture"} {
+  # scan capture: test logic as in the shift mode, and every scan flop takes its functional input
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 } else {
   # functional modes run with test logic idle
   set_case_analysis 0 [get_ports test_mode]
@@ -46,7 +53,7 @@ if {$vd_mode eq "off"} {
 # port budgets against the mean clock arrival
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
-if {$vd_mode eq "shift"} {
+if {$vd_test_mode} {
   set stream_in_max 4500
   set stream_out_max 4500
 } else {
@@ -73,8 +80,8 @@ set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 # test ports
 source constraints/scan_ports.sdc
 
-# resets
-if {$vd_mode eq "shift"} {
+# resets, which the tester drives as data in its modes
+if {$vd_test_mode} {
   set_input_delay {*}$clk_outside -max 4500 [get_ports rst_n]
   set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
   set_input_delay {*}$pclk_outside -max 4500 [get_ports presetn]

@@ -19,6 +19,10 @@ sdc = ["constraints/off.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # the tester holds scan_in steady outside the shift mode, so its functional budget is a
 # nominal 100 ps after the clock; the shift mode keeps the specification's 4.5 ns on every port
 [[timing.port]]
@@ -96,4 +100,11 @@ reason = "the isolation enable reaches the status synchronizers only through the
 [[crossing]]
 scheme = "qualified"
 from = ["u_aon/u_apb_regs.poly*"]
+modes = ["func", "off"]
 reason = "the polynomials change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels"
+
+[[crossing]]
+scheme = "other"
+from = ["u_aon/u_apb_regs.poly*"]
+modes = ["capture"]
+reason = "test_mode holds the core clock gate open in the capture mode, and the tester pulses one clock in each capture cycle, so the polynomials, which only pclk writes, stand still at every clk capture edge"

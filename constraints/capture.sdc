@@ -1,0 +1,2 @@
+set vd_mode capture
+source constraints/bugloss_vd.sdc
