@@ -36,6 +36,7 @@ module bugloss_vd (
   logic        decoding;
   logic        clk_reset_n;
   logic        isolation_enable;
+  logic        status_enable;
   logic        handshake_enable_west;
   logic        handshake_enable_east;
   logic        core_sym_valid;
@@ -76,6 +77,7 @@ module bugloss_vd (
     .decoding              (decoding),
     .clk_reset_n           (clk_reset_n),
     .isolation_enable      (isolation_enable),
+    .status_enable         (status_enable),
     .handshake_enable_west (handshake_enable_west),
     .handshake_enable_east (handshake_enable_east)
   );
@@ -85,6 +87,7 @@ module bugloss_vd (
     .reset_n          (clk_reset_n),
     .test_mode        (test_mode),
     .isolation_enable (isolation_enable),
+    .status_enable    (status_enable),
     .handshake_enable (handshake_enable_west),
     .sym_valid        (sym_valid),
     .core_sym_ready   (core_sym_ready),

@@ -30,6 +30,7 @@ module vd_aon (
   input  logic        decoding,
   output logic        clk_reset_n,
   output logic        isolation_enable,
+  output logic        status_enable,
   output logic        handshake_enable_west,
   output logic        handshake_enable_east
 );
@@ -147,6 +148,10 @@ module vd_aon (
   // rst_n itself gates isolation, so rst_n low closes every clamp at once without a
   // clock edge; the handshake enables stay plain registers, timed in one cycle to both edges
   assign isolation_enable = test_mode || (isolation_open && rst_n);
+
+  // the status clamps take the register alone, so that the status bits change only at a clk
+  // edge and rst_n reaches the power controller only through its reset synchronizer
+  assign status_enable = test_mode || isolation_open;
   assign handshake_enable_west = test_mode || handshake_open_west;
   assign handshake_enable_east = handshake_open_east;
 

@@ -3,6 +3,7 @@ module vd_clamp_west (
   input  logic        reset_n,
   input  logic        test_mode,
   input  logic        isolation_enable,
+  input  logic        status_enable,
   input  logic        handshake_enable,
   input  logic        sym_valid,
   input  logic        core_sym_ready,
@@ -42,16 +43,17 @@ module vd_clamp_west (
     .data_out (core_sym_valid)
   );
 
-  // status
+  // status, clamped by the isolation register alone: the power controller reads halted, and
+  // an enable that fell with rst_n would change it between clk edges
   vd_clamp u_iso_halted (
     .data_in  (core_halted),
-    .enable   (isolation_enable),
+    .enable   (status_enable),
     .data_out (halted)
   );
 
   vd_clamp u_iso_decoding (
     .data_in  (core_decoding),
-    .enable   (isolation_enable),
+    .enable   (status_enable),
     .data_out (decoding)
   );
 
