@@ -12,6 +12,7 @@
   "rtl/vd_bm.sv",
   "rtl/vd_clamp.sv",
   "rtl/vd_clamp_east.sv",
+  "rtl/vd_clamp_hold.sv",
   "rtl/vd_clamp_west.sv",
   "rtl/vd_clk_gate.sv",
   "rtl/vd_core.sv",

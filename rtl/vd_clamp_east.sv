@@ -32,14 +32,35 @@ module vd_clamp_east (
     .data_out (dec_valid)
   );
 
-  // data
+  // data. rst_n closes isolation with no clock edge, and dec_valid passes one clamp more than
+  // the data. Each data clamp is therefore held open by the clamped dec_valid, so an offered
+  // byte stays whole until dec_valid has fallen and only then clamps to 0.
+  logic [7:0] data_enable;
+
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_data
+    vd_clamp_hold u_hold_dec_data (
+      .enable_in  (isolation_enable),
+      .hold       (dec_valid),
+      .enable_out (data_enable[bit_index])
+    );
+
     vd_clamp u_iso_dec_data (
       .data_in  (core_dec_data[bit_index]),
-      .enable   (isolation_enable),
+      .enable   (data_enable[bit_index]),
       .data_out (dec_data[bit_index])
     );
   end
+
+  // an offered byte passes whole, and the data reads 0 behind a closed isolation and a low dec_valid
+  data_passes_while_valid : assert property (
+    @(posedge clk) disable iff (test_mode)
+    dec_valid |-> dec_data == core_dec_data
+  );
+
+  data_clamped_behind_valid : assert property (
+    @(posedge clk) disable iff (test_mode)
+    !isolation_enable && !dec_valid |-> dec_data == '0
+  );
 
   // isolation switches only after dec_valid has been low for a whole cycle
   isolation_behind_dec_valid : assert property (
