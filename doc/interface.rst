@@ -377,3 +377,26 @@ open two edges after it. So isolation switches only at an edge at which
 ``sym_ready`` and ``dec_valid`` have been low for a whole cycle, and the
 two-cycle path from the isolation register to the east edge never decides the
 value of a handshake signal. The testbench asserts this on every clamp.
+
+Reset during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fall of ``rst_n`` closes isolation without a ``clk`` edge, so both streams
+stop between edges and a receiving edge can come while their ports change.
+The clamps order the change so that such an edge sees either a whole
+transfer or none.
+
+* At the west edge ``sym_ready`` falls. A symbol word offered in that cycle
+  is lost with the buffered symbols, whether or not the source sees it taken.
+* At the east edge ``dec_valid`` falls first. Each ``dec_data`` bit keeps the
+  offered byte until ``dec_valid`` is low, and only then clamps to 0. An edge
+  that sees ``dec_valid`` and ``dec_ready`` high takes the whole byte on
+  offer, and no edge sees ``dec_valid`` high with a cleared data bit.
+
+Each ``dec_data`` clamp is held open by the clamped ``dec_valid`` through a
+kept OR gate, so it can close only after ``dec_valid`` has fallen. While the
+core is off both inputs of the gate are low. In a power-down or an abort
+``dec_valid`` is low a cycle before isolation closes, so the hold changes
+nothing there. On the routed layout, at every corner, the earliest change of
+any ``dec_data`` bit that follows the fall of ``rst_n`` must come later than
+the latest fall of ``dec_valid``.
