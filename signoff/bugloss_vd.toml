@@ -47,13 +47,6 @@ stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains by location; the RTL has the scan ports but no chains"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_aon/u_power_ctrl.*"]
-modes = ["func"]
-reason = "rst_n gates isolation at once, so its assertion changes the clamped core status bits that the power controller's state logic reads; the same assertion clears the clk reset synchronizer, whose output holds those registers' synchronous reset term and masks the status inputs, and at release isolation_open is 0, so the clamps stay closed and the status bits do not change"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
