@@ -153,6 +153,18 @@ early: $(PNR)/2_place.odb
 check-floorplan: $(PNR)/2_place.odb
 	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(PNR)/2_place.def
 
+# order of dec_valid and dec_data at the falling rst_n on the routed layout, one corner per run
+STREAM_ORDER_CORNERS ?= slow typical fast
+STREAM_ORDER_DIR = $(BUILD)/stream_order
+.PHONY: stream-order
+stream-order:
+	@mkdir -p $(STREAM_ORDER_DIR)
+	@status=0; for corner in $(STREAM_ORDER_CORNERS); do \
+		log=$(STREAM_ORDER_DIR)/$$corner.log; \
+		PNR_CORNERS=$$corner BUILD_DIR=$(PNR) $(PNR_RUN) scripts/check_stream_order.tcl > $$log 2>&1 || status=1; \
+		grep '^stream-order' $$log || { tail -20 $$log; status=1; }; \
+	done; exit $$status
+
 ci: model-test function eco route-report equiv early check-floorplan powercycle reset-x scan-shift
 
 # the routed netlist proved equal to the RTL, in functional mode
