@@ -181,3 +181,21 @@ signoff: synth floorplan place cts route eco route-report gds views \
 	fi; \
 	if [ $$status -eq 0 ]; then status=$$check; fi; \
 	exit $$status
+
+# pictures of a build, written into runs/: each rail's drop map from a sign-off run's drop
+# analysis. The caption names the run or build, for example
+# PICTURE_CAPTION="run 18 (commit 55a00e7)".
+.PHONY: pictures picture-caption ir-maps
+PICTURES := $(BUILD)/pictures
+PICTURE_DIR ?= runs
+SIGNOFF_IR ?= $(BUILD)/signoff/bugloss_vd/ir
+pictures: ir-maps
+
+picture-caption:
+	@test -n "$(PICTURE_CAPTION)" || (echo "pictures: give PICTURE_CAPTION, the run or build they come from"; exit 1)
+
+ir-maps: picture-caption
+	python3 scripts/ir_map.py $(SIGNOFF_IR)/VDD.voltage.csv $(PICTURE_DIR)/ir_vdd.png --net VDD $(IR_MAP_ARGS)
+	python3 scripts/ir_map.py $(SIGNOFF_IR)/VDD_SW.voltage.csv $(PICTURE_DIR)/ir_vdd_sw.png --net VDD_SW $(IR_MAP_ARGS)
+	python3 scripts/ir_map.py $(SIGNOFF_IR)/VSS.voltage.csv $(PICTURE_DIR)/ir_vss.png --net VSS --ground $(IR_MAP_ARGS)
+IR_MAP_ARGS = --def $(PNR)/6_eco.def --bumps signoff/bugloss_vd.bumps.toml --limits signoff/bugloss_vd.limits.toml --caption "$(PICTURE_CAPTION)"
