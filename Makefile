@@ -182,17 +182,23 @@ signoff: synth floorplan place cts route eco route-report gds views \
 	if [ $$status -eq 0 ]; then status=$$check; fi; \
 	exit $$status
 
-# pictures of a build, written into runs/: each rail's drop map from a sign-off run's drop
-# analysis. The caption names the run or build, for example
+# pictures of a build, written into runs/: the layout by domain and unit, and each rail's drop
+# map from a sign-off run's drop analysis. The caption names the run or build, for example
 # PICTURE_CAPTION="run 18 (commit 55a00e7)".
-.PHONY: pictures picture-caption ir-maps
+.PHONY: pictures picture-caption layout-picture ir-maps
 PICTURES := $(BUILD)/pictures
 PICTURE_DIR ?= runs
+PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 SIGNOFF_IR ?= $(BUILD)/signoff/bugloss_vd/ir
-pictures: ir-maps
+pictures: layout-picture ir-maps
 
 picture-caption:
 	@test -n "$(PICTURE_CAPTION)" || (echo "pictures: give PICTURE_CAPTION, the run or build they come from"; exit 1)
+
+layout-picture: picture-caption
+	@mkdir -p $(PICTURES)
+	PICTURE_DEF=$(PNR)/6_eco.def PICTURE_CELLS=$(PICTURES)/layout_cells.txt $(PICTURE_RUN) flow/picture.tcl > $(PICTURES)/layout.log 2>&1 || (tail -20 $(PICTURES)/layout.log; exit 1)
+	python3 scripts/layout_map.py $(PICTURES)/layout_cells.txt $(PICTURE_DIR)/layout.png --small $(PICTURE_DIR)/layout_small.png --caption "$(PICTURE_CAPTION)"
 
 ir-maps: picture-caption
 	python3 scripts/ir_map.py $(SIGNOFF_IR)/VDD.voltage.csv $(PICTURE_DIR)/ir_vdd.png --net VDD $(IR_MAP_ARGS)
