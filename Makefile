@@ -182,15 +182,15 @@ signoff: synth floorplan place cts route eco route-report gds views \
 	if [ $$status -eq 0 ]; then status=$$check; fi; \
 	exit $$status
 
-# pictures of a build, written into runs/: the layout by domain and unit, and each rail's drop
-# map from a sign-off run's drop analysis. The caption names the run or build, for example
-# PICTURE_CAPTION="run 18 (commit 55a00e7)".
-.PHONY: pictures picture-caption layout-picture ir-maps
+# pictures of a build, written into runs/: the layout by domain and unit, each rail's drop map
+# from a sign-off run's drop analysis, and the congestion of the saved global route. The caption
+# names the run or build, for example PICTURE_CAPTION="run 18 (commit 55a00e7)".
+.PHONY: pictures picture-caption layout-picture ir-maps congestion-map
 PICTURES := $(BUILD)/pictures
 PICTURE_DIR ?= runs
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 SIGNOFF_IR ?= $(BUILD)/signoff/bugloss_vd/ir
-pictures: layout-picture ir-maps
+pictures: layout-picture ir-maps congestion-map
 
 picture-caption:
 	@test -n "$(PICTURE_CAPTION)" || (echo "pictures: give PICTURE_CAPTION, the run or build they come from"; exit 1)
@@ -205,3 +205,9 @@ ir-maps: picture-caption
 	python3 scripts/ir_map.py $(SIGNOFF_IR)/VDD_SW.voltage.csv $(PICTURE_DIR)/ir_vdd_sw.png --net VDD_SW $(IR_MAP_ARGS)
 	python3 scripts/ir_map.py $(SIGNOFF_IR)/VSS.voltage.csv $(PICTURE_DIR)/ir_vss.png --net VSS --ground $(IR_MAP_ARGS)
 IR_MAP_ARGS = --def $(PNR)/6_eco.def --bumps signoff/bugloss_vd.bumps.toml --limits signoff/bugloss_vd.limits.toml --caption "$(PICTURE_CAPTION)"
+
+# the global route's own database, so the router reads it
+congestion-map: picture-caption
+	@mkdir -p $(PICTURES)
+	CONGESTION_DB=$(PNR)/4_groute.odb CONGESTION_DUMP=$(PICTURES)/congestion.txt $(PNR_RUN) flow/congestion.tcl > $(PICTURES)/congestion.log 2>&1 || (tail -20 $(PICTURES)/congestion.log; exit 1)
+	python3 scripts/congestion_map.py $(PICTURES)/congestion.txt $(PICTURE_DIR)/congestion.png --caption "$(PICTURE_CAPTION)"
