@@ -8,11 +8,13 @@ of decisions) and about 52,000 synthesized cells. Its decoder core is on a
 switched supply, VDD_SW, and a small always-on controller on VDD holds the APB
 registers and the four-phase power handshake.
 
-![routed layout](runs/layout.png)
+![routed layout](runs/layout_small.png)
 
-`runs/layout.png`: the routed layout of commit 42662a0 (run 14 of
-`runs/runs.rst`; run 16 rebuilt it byte for byte from commit 92c227b), cells and macros; the west always-on strip, the south band
-and the east strip frame the switched region.
+The routed layout of commit 42662a0 (run 14 of `runs/runs.rst`; run 16
+rebuilt it byte for byte from commit 92c227b), drawn from run 16, with each
+cell coloured by power domain and unit; the west always-on strip, the south
+band and the east strip frame the switched region. `runs/layout.png` is the
+full-size picture with its legend.
 
 ## Status
 
@@ -124,8 +126,8 @@ same results.
 ## Building and testing
 
 The build needs the installed synthesis, place-and-route, simulation and
-equivalence tools named in `tools/README.rst`, Verilator, OpenROAD for
-pictures, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
+equivalence tools named in `tools/README.rst`, Verilator, OpenROAD and
+Python's matplotlib for pictures, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. `build/` holds every result; it may be a
 link to a cache folder.
@@ -140,7 +142,8 @@ link to a cache folder.
 | `make signoff` | every stage to the GDS, the views, the model tests, equivalence, the early run, the floorplan check and the four-state runs, then the whole sign-off and the macro power check on its power report; outside CI, and only with the default `BUILD=build` |
 | `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` (about 40 minutes with `-j 8`); `--record` writes `runs/signoff.csv` |
 | `python3 flow/bumps.py --def build/pnr/1_floorplan.def --toml signoff/bugloss_vd.bumps.toml` | rewrites the drop analysis's feed points (a generated file, committed) after a floorplan change |
-| `python3 scripts/ir_map.py`, `python3 scripts/check_macro_power.py` | drop maps and macro power against the plan, from a sign-off run's reports |
+| `make pictures PICTURE_CAPTION="..."` | redraws `runs/layout.png`, `runs/layout_small.png`, the drop maps `runs/ir_*.png` (from the sign-off run in `build/signoff/bugloss_vd`) and `runs/congestion.png` (from the saved global route) of a build, each captioned with the run or build named; `make layout-picture`, `make ir-maps` and `make congestion-map` draw one kind |
+| `python3 scripts/check_macro_power.py` | macro power against the plan, from a sign-off run's power report |
 
 `.ci/run` installs pytest and runs `make ci`.
 
