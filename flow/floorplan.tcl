@@ -27,14 +27,23 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d macros, %.0f um2; standard cells %.0f um2" [llength $macros] $macro_area $cell_area]
 
-# outline: 3:1, cells and macros at 62% of the core
-set site_width 0.054
-set row_height 0.270
-set margin 1.08
+# outline: 3:1, cells and macros at 62% of the core; the core height is a whole number of
+# row pairs that also falls on the M4 track grid, and the width a whole number of site pairs
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set site_pair [expr {2 * $site_width}]
+set height_step [expr {8 * $row_height}]
+set margin [expr {4 * $row_height}]
 set utilization 0.62
 set core_area [expr {($macro_area + $cell_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 3.0) / 2.16) * 2.16}]
-set core_width [expr {round($core_area / $core_height / 0.108) * 0.108}]
+set core_height [expr {round(sqrt($core_area / 3.0) / $height_step) * $height_step}]
+set core_width [expr {round($core_area / $core_height / $site_pair) * $site_pair}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
@@ -44,17 +53,24 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# macro rows: metric pairs west, decision pairs east, pins facing across 18 um channels
-set macro_width 33.25
-set macro_height 84.0
-set channel 18.0
-set pair_gap 0.54
-set pair_pitch [expr {ceil((2 * $macro_width + $channel) / 0.108) * 0.108 + $pair_gap}]
+# macro rows: metric pairs west, decision pairs east, each pair's pins facing across its channel.
+# A metric channel carries both macros' full read and write buses to the ACS slices and takes the
+# slices' cross writes, so it is wider; a decision channel holds only the bank's read multiplexer
+# and the shared write bus. The channels together keep the width of seven 18 um channels.
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+set metric_channel 30.0
+set decision_channel [expr {(7 * 18.0 - 2 * $metric_channel) / 5.0}]
+# back-to-back pairs stand two rows apart
+set pair_gap [expr {2 * $row_height}]
 set west_strip 40.0
 set south_band 5.4
-set core_left [expr {$margin + $west_strip + 1.08}]
-set south_y [expr {ceil(($margin + $south_band) / 2.16) * 2.16}]
-set north_y [expr {floor(($margin + $core_height - $macro_height) / 2.16) * 2.16}]
+# macros stand a tap halo inside the switched region
+set macro_halo [expr {4 * $row_height}]
+set core_left [expr {$margin + $west_strip + $macro_halo}]
+set south_y [expr {ceil(($margin + $south_band) / $height_step) * $height_step}]
+set north_y [expr {floor(($margin + $core_height - $macro_height) / $height_step) * $height_step}]
 
 proc macro_by_name {pattern} {
   set found {}
@@ -69,9 +85,18 @@ proc macro_by_name {pattern} {
   return [lindex $found 0]
 }
 
+# pair columns from west to east, each as wide as its two macros and its channel
+set column_x {}
+set x $core_left
+foreach channel [list $metric_channel $metric_channel {*}[lrepeat 5 $decision_channel]] {
+  set x [expr {ceil($x / $site_pair) * $site_pair}]
+  lappend column_x [list $x $channel]
+  set x [expr {$x + 2 * $macro_width + $channel + $pair_gap}]
+}
+
 proc place_pair {west east column y} {
-  set x [expr {ceil(($::core_left + $column * $::pair_pitch) / 0.108) * 0.108}]
-  set x_east [expr {ceil(($x + $::macro_width + $::channel) / 0.108) * 0.108}]
+  lassign [lindex $::column_x $column] x channel
+  set x_east [expr {ceil(($x + $::macro_width + $channel) / $::site_pair) * $::site_pair}]
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   place_macro -macro_name [$east getName] -location [list $x_east $y] -orientation R0
 }
@@ -105,7 +130,7 @@ foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
 
-set macro_east [expr {$core_left + 7 * $pair_pitch - $pair_gap}]
+set macro_east [expr {$x - $pair_gap}]
 set east_strip [expr {$margin + $core_width - $macro_east}]
 puts [format "floorplan: macros end at x = %.3f um, east strip %.3f um" $macro_east $east_strip]
 if {$east_strip < 5.0} {
@@ -113,12 +138,12 @@ if {$east_strip < 5.0} {
 }
 
 # switched region: the core area less the west strip, the south band and the east strip
-set region_llx [expr {$core_left - 1.08}]
-set region_lly [expr {$south_y - 1.08}]
-set region_urx [expr {$macro_east + 1.08}]
+set region_llx [expr {$core_left - $macro_halo}]
+set region_lly [expr {$south_y - $macro_halo}]
+set region_urx [expr {$macro_east + $macro_halo}]
 set region_ury [expr {$margin + $core_height}]
-set region_llx [expr {round($region_llx / 0.108) * 0.108}]
-set region_urx [expr {round($region_urx / 0.108) * 0.108}]
+set region_llx [expr {round($region_llx / $site_pair) * $site_pair}]
+set region_urx [expr {round($region_urx / $site_pair) * $site_pair}]
 source flow/domains.tcl
 
 # the east clamps and their handshake register stand in the east strip, beside the decoded-stream pins,
@@ -137,27 +162,48 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $east_cells cells in the east strip"
 
-# pins: control, symbols and test on the west edge, decoded stream on the east edge
-set west_pins {}
-foreach port {clk pclk rst_n presetn sym_valid sym_ready sym_data psel penable pwrite paddr pwdata prdata pready pslverr pwr_req pwr_ack scan_en test_mode scan_in scan_out} {
-  lappend west_pins {*}[lmap term [$block getBTerms] {
-    if {[regexp "^${port}(\\\[\\d+\\\])?\$" [$term getName]]} { $term getName } else { continue }
-  }]
+# pins by interface. West edge, south to north: the scan ports; clk and rst_n where the clock
+# gate and the reset synchronizers stand, at the foot of the central channel; the symbol stream
+# beside the input buffer, which the placement holds at the channel's middle; pclk, presetn, the
+# power handshake and APB beside the always-on controller. East edge: the decoded stream at the
+# channel, beside the output packer and the east clamp bank.
+proc port_pins {ports} {
+  set names {}
+  foreach port $ports {
+    foreach term [$::block getBTerms] {
+      if {[regexp "^${port}(\\\[\\d+\\\])?\$" [$term getName]]} {
+        lappend names [$term getName]
+      }
+    }
+  }
+  return $names
 }
-set east_pins {}
-foreach port {dec_valid dec_ready dec_data} {
-  lappend east_pins {*}[lmap term [$block getBTerms] {
-    if {[regexp "^${port}(\\\[\\d+\\\])?\$" [$term getName]]} { $term getName } else { continue }
-  }]
+set channel_low [expr {$south_y + $macro_height}]
+set channel_high $north_y
+set channel_middle [expr {($channel_low + $channel_high) / 2.0}]
+set stream_half_span 12.0
+set pin_groups [list \
+  left [list $margin $channel_low] {scan_en test_mode scan_in scan_out} \
+  left [list $channel_low [expr {$channel_middle - $stream_half_span}]] {clk rst_n} \
+  left [list [expr {$channel_middle - $stream_half_span}] [expr {$channel_middle + $stream_half_span}]] {sym_valid sym_ready sym_data} \
+  left [list [expr {$channel_middle + $stream_half_span}] [expr {$margin + $core_height}]] {pclk presetn pwr_req pwr_ack psel penable pwrite paddr pwdata prdata pready pslverr} \
+  right [list $channel_low $channel_high] {dec_valid dec_ready dec_data}]
+set placed_pins 0
+foreach {edge span ports} $pin_groups {
+  set names [port_pins $ports]
+  lassign $span low high
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $low $high]
+  puts [format "floorplan: %d pins on the %s edge from %.1f to %.1f um" [llength $names] $edge $low $high]
+  incr placed_pins [llength $names]
 }
-puts "floorplan: [llength $west_pins] west pins, [llength $east_pins] east pins"
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
+if {$placed_pins != [llength [$block getBTerms]]} {
+  error "floorplan: $placed_pins of [llength [$block getBTerms]] ports have a pin group"
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.5
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 1.08 -halo_width_y 1.08
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/pdn.tcl
 

@@ -11,7 +11,12 @@ WEST_PORTS = ("clk", "pclk", "rst_n", "presetn", "sym_valid", "sym_ready", "sym_
               "test_mode", "scan_in", "scan_out")
 EAST_PORTS = ("dec_valid", "dec_ready", "dec_data")
 MACRO = "fakeram7_256x256"
-CHANNEL_UM = 18.0
+METRIC_CHANNEL_UM = 30.0
+DECISION_CHANNEL_UM = (7 * 18.0 - 2 * METRIC_CHANNEL_UM) / 5
+# west pin groups from south to north
+WEST_GROUPS = (("scan_en", "test_mode", "scan_in", "scan_out"), ("clk", "rst_n"), ("sym_valid", "sym_ready", "sym_data"),
+               ("pclk", "presetn", "pwr_req", "pwr_ack", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready",
+                "pslverr"))
 WEST_STRIP_MIN_UM = 40.0
 UTILIZATION = 0.62
 CORE_CHAINS = 14
@@ -110,7 +115,7 @@ def main():
     result.check(abs(utilization - UTILIZATION) <= 0.01,
                  f"utilization at the floorplan {100 * utilization:.1f}% (cells, taps and macros over the core; target 62%)")
 
-    # macros: two rows, R0 or MY, pins facing across 18 um channels
+    # macros: two rows, R0 or MY, pins facing across their channels
     macros = {name: c for name, c in components.items() if c[0] == MACRO}
     result.check(len(macros) == 28, f"{len(macros)} macros (28)")
     result.check(all(c[3] in ("N", "FN") for c in macros.values()),
@@ -120,9 +125,11 @@ def main():
     for name, (master, x, y, orient) in macros.items():
         if orient != "FN":
             continue
-        partner = [n for n, c in macros.items() if c[3] == "N" and abs(c[2] - y) < 0.01 and abs(c[1] - (x + mw + CHANNEL_UM)) < 0.2]
+        channel = METRIC_CHANNEL_UM if "u_pm_" in name else DECISION_CHANNEL_UM
+        partner = [n for n, c in macros.items() if c[3] == "N" and abs(c[2] - y) < 0.01 and abs(c[1] - (x + mw + channel)) < 0.2]
         faced += len(partner) == 1
-    result.check(faced == 14, f"{faced} of 14 macro pairs face across an {CHANNEL_UM:.0f} um channel")
+    result.check(faced == 14, f"{faced} of 14 macro pairs face across their channels ({METRIC_CHANNEL_UM:.1f} um metric, "
+                 f"{DECISION_CHANNEL_UM:.1f} um decision)")
     north = [c for c in macros.values() if c[2] > height / 2]
     result.check(len(north) == 14, f"{len(north)} macros in the north row (14)")
     copy_a = [n for n in macros if re.search(r"u_pm_a\d", n)]
@@ -148,6 +155,17 @@ def main():
     result.check(len(west) + len(east) == len(pins), f"{len(pins)} pins, all named in the pin plan")
     result.check(all(abs(pins[p][0] - die[0]) < 1.0 for p in west), f"{len(west)} pins on the west edge")
     result.check(all(abs(pins[p][0] - die[2]) < 1.0 for p in east), f"{len(east)} pins on the east edge")
+    spans = []
+    for group in WEST_GROUPS:
+        heights = [pins[p][1] for p in west if port_base(p) in group]
+        spans.append((min(heights), max(heights)) if heights else None)
+    ordered = all(spans) and all(spans[i][1] < spans[i + 1][0] for i in range(len(spans) - 1))
+    result.check(ordered, "west pins from south to north: scan, clk and rst_n, symbol stream, APB and power: " +
+                 ", ".join(f"{low:.1f}-{high:.1f}" for low, high in filter(None, spans)) + " um")
+    channel_low = max(c[2] + mh for c in macros.values() if c[2] < height / 2)
+    channel_high = min(c[2] for c in macros.values() if c[2] > height / 2)
+    result.check(all(channel_low <= pins[p][1] <= channel_high for p in east),
+                 f"decoded-stream pins between the macro rows ({channel_low:.1f} to {channel_high:.1f} um)")
 
     # scan chains in the placed design
     die, rows, components, pins, nets, region = read_def(args.placed_def)
