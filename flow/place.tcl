@@ -24,9 +24,17 @@ foreach name [lsearch -all -inline -glob $muxes */u_inv] {
 }
 puts "reset test multiplexers kept: [llength $muxes] cells"
 
+# the clamp banks stay as written: a repair once copied the east handshake clamp, so that the
+# dec_valid port and the data clamps' hold inputs came from two cells
+set clamps [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_clamp_*]
+set_dont_touch $clamps
+puts "clamp bank cells kept: [llength $clamps]"
+
 # first placement, for the chain order
 set_thread_count $::env(PNR_THREADS)
-global_placement -density 0.62 -pad_left 1 -pad_right 1
+# the cells fill their channels to 70%, which keeps the ACS slices close to the metric macros'
+# pins; at 50% the slices spread along the central channel and its east-west wires overflowed
+global_placement -density 0.70 -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 # the scan output buffers go in after the stitch, which joins each core chain's end to the
 # data pin of its clamp's AND and each always-on chain's end to its port, so that each buffer
@@ -38,18 +46,26 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 # always-on nets that cross the whole switched region, where no always-on buffer may stand,
 # would keep 600 um wires (1.7 ns slew on test_mode to the east clamp bank in an earlier run):
-# chains of always-on repeaters in the south band carry them, one every 120 um, fixed through
-# placement and kept from the repairs
+# chains of always-on repeaters in the south band carry them, fixed through placement and kept
+# from the repairs. One repeater every 120 um holds each wire's slew to a third of the limit, and
+# a chain stops half a step short of the far end of the span.
 set core_box [lindex [[$block findRegion PD_CORE] getBoundaries] 0]
-set band_y [expr {[$core_box yMin] / 1000.0 - 2.7}]
+set core_area_box [$block getCoreArea]
+set band_y [expr {([$core_area_box yMin] + [$core_box yMin]) / 2000.0}]
 set core_west [expr {[$core_box xMin] / 1000.0}]
 set core_east [expr {[$core_box xMax] / 1000.0}]
+set repeater_step 120.0
+set repeater_end [expr {$repeater_step / 2.0}]
+# the east chains start in the middle of the east strip; the west one starts 8 um into the west
+# strip, beside the switched region, where the chain's last flop in the east hands over
+set east_start [expr {($core_east + [$core_area_box xMax] / 1000.0) / 2.0}]
+set west_start [expr {$core_west - 8.0}]
 set repeaters {}
 # loads: the pins or ports to drive; from x towards the driver in steps, while inside the span
 proc band_repeaters {loads x step name} {
-  global band_y core_west core_east repeaters
+  global band_y core_west core_east repeaters repeater_end
   set count 0
-  while {$x > $core_west + 60.0 && $x < $core_east - 60.0 || $count == 0} {
+  while {$x > $core_west + $repeater_end && $x < $core_east - $repeater_end || $count == 0} {
     set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $band_y] \
       -buffer_name ${name}_repeater -net_name ${name}_repeated]
     lappend repeaters [get_full_name $repeater]
@@ -71,9 +87,9 @@ proc east_loads {net} {
 # test_mode to the east clamp bank, scan_en to the east strip's flops, and the always-on
 # clk chain's output from its last flop in the east strip to its port in the west
 band_repeaters [get_pins [lsearch -all -inline -glob [lmap pin [get_pins -of_objects [get_nets test_mode] -filter "direction == input"] { get_full_name $pin }] u_clamp_east/*]] \
-  [expr {$core_east + 4.0}] -120.0 test_mode_east
-band_repeaters [east_loads [get_nets -of_objects [get_pins -of_objects $scan_en_buffer -filter "direction == output"]]] [expr {$core_east + 4.0}] -120.0 scan_en_east
-band_repeaters [get_ports {scan_out[14]}] [expr {$core_west - 8.0}] 120.0 scan_out_14
+  $east_start -$repeater_step test_mode_east
+band_repeaters [east_loads [get_nets -of_objects [get_pins -of_objects $scan_en_buffer -filter "direction == output"]]] $east_start -$repeater_step scan_en_east
+band_repeaters [get_ports {scan_out[14]}] $west_start $repeater_step scan_out_14
 foreach name $repeaters {
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -95,8 +111,9 @@ foreach term [$block getBTerms] {
 set_dont_touch $port_nets
 puts "port nets kept: [llength $port_nets]"
 
-# the input buffer belongs by the symbol pins, and is held there through the timing-driven
-# placement, since its wires to the branch-metric unit outweigh the few port nets
+# the input buffer belongs by the symbol pins at the west end of the central channel, and is held
+# there through the timing-driven placement, since its wires to the branch-metric unit outweigh
+# the few port nets. It takes a 16 um by 24 um block, the span that the floorplan gives its pins.
 proc hold_cells {pattern llx lly urx ury} {
   set insts [lsearch -all -inline -glob [lmap inst [$::block getInsts] { $inst getName }] $pattern]
   set count [llength $insts]
@@ -113,13 +130,28 @@ proc hold_cells {pattern llx lly urx ury} {
   puts "hold_cells: $count cells of $pattern"
   return $insts
 }
-set band_low [expr {([$core_box yMin] + [$core_box yMax]) / 2000.0 - 12.0}]
-set band_high [expr {$band_low + 24.0}]
-set west_x [expr {[$core_box xMin] / 1000.0 + 1.0}]
-set held [hold_cells "u_core/u_fifo.*" $west_x $band_low [expr {$west_x + 16.0}] $band_high]
+set channel_low 0
+set channel_high [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMax] < [[$block getDieArea] yMax] / 2} {
+      set channel_low [expr {max($channel_low, [$box yMax])}]
+    } else {
+      set channel_high [expr {min($channel_high, [$box yMin])}]
+    }
+  }
+}
+set channel_middle [expr {($channel_low + $channel_high) / 2000.0}]
+set hold_width 16.0
+set hold_half_height 12.0
+set band_low [expr {$channel_middle - $hold_half_height}]
+set band_high [expr {$channel_middle + $hold_half_height}]
+set west_x [expr {$core_west + 1.0}]
+set held [hold_cells "u_core/u_fifo.*" $west_x $band_low [expr {$west_x + $hold_width}] $band_high]
 
 # timing-driven placement with the chains in
-global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 foreach name [concat $held $repeaters] {
   [$block findInst $name] setPlacementStatus PLACED
 }
