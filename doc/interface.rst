@@ -38,8 +38,11 @@ Both resets must be held low for at least four cycles of their own clock
 while that clock runs. A reset of one domain alone has these effects.
 
 * ``rst_n`` alone resets the decoder core and every always-on ``clk``
-  register. The clamps close at once, so ``sym_ready`` and ``dec_valid`` fall
-  without waiting for a clock edge. Buffered symbols, path metrics, stored
+  register. The port clamps close at once, so ``sym_ready`` and ``dec_valid``
+  fall without waiting for a clock edge. The clamps of the status bits
+  ``halted`` and ``decoding`` close at the next ``clk`` edge, with the
+  isolation register, so that the power controller sees them change only at
+  its own edges. Buffered symbols, path metrics, stored
   decisions and undelivered output are lost. The APB registers and the
   sequencer keep their state. If the sequencer is in ``RUN`` when ``rst_n`` is
   released, the core is started again as in a power-up (core reset for 16
@@ -53,9 +56,11 @@ while that clock runs. A reset of one domain alone has these effects.
   completes then. An access that starts in the first cycle after ``presetn``
   rises is held in its access phase by ``pready`` low until the synchronizer
   releases the domain (two ``pclk`` edges), and then completes normally.
-* While both resets are low, isolation is forced on and ``pwr_req`` is forced
-  low by always-on gates driven straight from the two reset ports, so the
-  outputs are safe from the moment VDD is up, before any clock runs.
+* While both resets are low, the port clamps are forced closed and ``pwr_req``
+  is forced low by always-on gates driven straight from the two reset ports,
+  so the outputs are safe from the moment VDD is up, before any clock runs.
+  The status clamps close at the first ``clk`` edge, while the registers
+  that read them are still in reset.
   ``test_mode`` overrides both.
 
 Ports

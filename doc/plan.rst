@@ -130,15 +130,22 @@ standard cells (after the scan swap), taps and macros fill 62% of it:
   west pins: clocks, APB, symbols, power, test           east pins: decoded
 
 Macros stand in a north row and a south row in R0 or MY, never rotated. A
-pair faces its pin edges (M4, on the macro's R0 west edge) across an 18 um
-channel: the west macro of a pair is mirrored (MY), the east one is R0.
-Neighbouring pairs abut back to back. The pair pitch is 2 x 33.25 + 18 =
-84.5 um, rounded up to 84.564 um on the 0.108 um grid, and seven pairs take
-591.9 um. Copy A runs along the north and copy B along the south, A_k above
-B_k, so the slices of a channel sit between the macros that they read. The
-decision macros fill five channel columns east of the metric block, D0 to D9
-north and D10 to D19 south. The middle band between the rows is 216.0 - 2 x
-84.0 - 6.5 = about 41 um high.
+pair faces its pin edges (M4, on the macro's R0 west edge) across a channel:
+the west macro of a pair is mirrored (MY), the east one is R0. Neighbouring
+pairs stand back to back, 0.54 um apart. A metric channel carries the full
+read and write buses of two macros (about 1,040 pins) to the ACS slices and
+takes the slices' cross writes, while a decision channel holds only the
+bank's read multiplexer and the shared write bus. The metric channels are
+therefore 30 um wide and the decision channels 13.2 um, which together keep
+the width of seven 18 um channels. With 18 um everywhere, global routing had
+609 gcell edges over capacity, nearly all at the mouths of the two metric
+channels, and 107 with the wider ones. Each column is rounded up to the
+0.108 um grid, and the seven pairs take 594.9 um from x = 42.2 um. Copy A
+runs along the north and copy B along the south, A_k above B_k, so the
+slices of a channel sit between the macros that they read. The decision
+macros fill five channel columns east of the metric block, D0 to D9 north
+and D10 to D19 south. The middle band between the rows is 216.0 - 2 x 84.0 -
+6.5 = about 41 um high.
 
 The west always-on strip is 40 um wide (41.08 um from the die edge to the
 switched region), so that the bump column at x = 25 um lies over it, and holds the controller, both synchronizers, the west clamp
@@ -149,9 +156,35 @@ The switched region ``PD_CORE`` is one rectangle: the core area less the west
 strip, the south band and the east strip. It is a fence, so every core cell
 stays inside it and every always-on cell, buffers included, stays outside.
 
-Pins: the clocks, resets, symbol stream, APB, power handshake and test ports
-are on the west edge, next to the demodulator, and the decoded stream on the
-east edge, toward the frame processor. Pins use M4 and M6.
+Pins use M4 and M6 and stand in groups by interface. The west edge, next to
+the demodulator, holds from south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Ports
+     - Beside
+   * - 1.1 to 90.5 um (south macro row)
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - the always-on chains' ends and the west clamp bank
+   * - 90.5 to 99.1 um
+     - ``clk``, ``rst_n``
+     - the core clock gate and the reset synchronizers, at the foot of the
+       central channel where the core tree starts
+   * - 99.1 to 123.1 um (middle of the channel)
+     - ``sym_valid``, ``sym_ready``, ``sym_data``
+     - the input buffer, which the placement holds at the channel's west end
+   * - 123.1 to 217.1 um (north macro row)
+     - ``pclk``, ``presetn``, ``pwr_req``, ``pwr_ack``, APB
+     - the APB registers and the sequencer
+
+The decoded stream (``dec_valid``, ``dec_ready``, ``dec_data``) is on the
+east edge between the macro rows (90.5 to 131.8 um), toward the frame
+processor, beside the east clamp bank and its handshake register. The output
+packer itself is left to the placement: in a trial that held it at the east
+end of the channel, setup after the clock tree fell to -96 ps on its paths
+from the step controller.
 
 Power
 -----
