@@ -24,12 +24,6 @@ foreach name [lsearch -all -inline -glob $muxes */u_inv] {
 }
 puts "reset test multiplexers kept: [llength $muxes] cells"
 
-# the clamp banks stay as written: a repair once copied the east handshake clamp, so that the
-# dec_valid port and the data clamps' hold inputs came from two cells
-set clamps [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_clamp_*]
-set_dont_touch $clamps
-puts "clamp bank cells kept: [llength $clamps]"
-
 # first placement, for the chain order
 set_thread_count $::env(PNR_THREADS)
 # the cells fill their channels to 70%, which keeps the ACS slices close to the metric macros'
@@ -94,6 +88,12 @@ foreach name $repeaters {
   [$block findInst $name] setPlacementStatus FIRM
 }
 set_dont_touch $repeaters
+
+# the clamp banks stay as written: a repair once copied the east handshake clamp, so that the
+# dec_valid port and the data clamps' hold inputs came from two cells
+set clamps [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_clamp_*]
+set_dont_touch $clamps
+puts "clamp bank cells kept: [llength $clamps]"
 
 # each port net keeps its one buffer: a repair once hung the pwr_req gate straight on
 # rst_n beside the port's buffer, and sign-off wants a buffer between every port and logic
