@@ -214,6 +214,12 @@ def case_taps(rng):
                 channel=f"7/8 from {NEAR_ERASURE_ESN0_DB} dB, then {NOISY_ESN0_DB} dB")
 
 
+def case_peak(rng):
+    bits, codewords, words = noisy_stream(rng, 360, NOISY_ESN0_DB)
+    return dict(bits=bits, codewords=codewords, words=words, polys=vd.DEFAULT_POLYS,
+                channel=f"{NOISY_ESN0_DB} dB")
+
+
 CASES = [
     ("workload", case_workload),
     ("ties", case_ties),
@@ -224,6 +230,7 @@ CASES = [
     ("tiecase", case_tiecase),
     ("wrap", case_wrap),
     ("taps", case_taps),
+    ("peak", case_peak),
 ]
 
 
@@ -317,6 +324,9 @@ def readme(seed, results):
         symbol each. The first 120 steps are near-erasures (7 and 8), as in ``ties``,
         and the rest as noisy as in ``noisy``, so that the decoded bits depend on
         every path metric and tie."""))
+    descriptions.append(("``peak``", f"""Random data with the default polynomials at {NOISY_ESN0_DB} dB, as
+        long as ``workload``. The testbench offers it at the full rate with
+        ``dec_ready`` always high, the heaviest sustained load on the decoder."""))
     for term, text in descriptions:
         lines += [term] + paragraph(text, "    ")
     return "\n".join(lines)
