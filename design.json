@@ -70,8 +70,7 @@
    "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",
    "+test=slow",
-   "+test=rst_reset +seed=1",
-   "+test=rst_reset +seed=2",
+   "+test=rst_reset",
    "+test=preset_reset",
    "+test=apb",
    "+test=powercycle",

@@ -406,6 +406,18 @@ module bugloss_vd_tb;
     end
   end
 
+  // dec_data holds while dec_valid is high, also when rst_n falls between clk edges
+  // the check runs at the data change itself, so it sees a data clamp that closes ahead of
+  // dec_valid only where the simulator updates the two in that order; clamp cells without
+  // delay that settle before any testbench process wakes hide the order
+  realtime dec_data_change_time = -1.0;
+
+  always @(dec_data) begin
+    dec_data_change_time = $realtime;
+    if (dec_valid === 1'b1 && $realtime != last_clk_edge_time)
+      fail($sformatf("dec_data changed to 0x%02h between clk edges while dec_valid is high", dec_data));
+  end
+
   // power handshake order
   realtime ack_fall_time = -100.0;
 
@@ -750,30 +762,84 @@ module bugloss_vd_tb;
     wait_bytes(case_byte_count[CASE_RESTART_B], 2 * case_word_count[CASE_RESTART_B] * STEP_CYCLES, "restart_b");
   endtask
 
-  task automatic run_rst_reset();
-    logic [31:0] status;
-    load_case(CASE_WORKLOAD);
-    load_case(CASE_RESTART_B);
-    start_stream(CASE_WORKLOAD, case_word_count[CASE_WORKLOAD], case_byte_count[CASE_WORKLOAD]);
-    power_up();
-    wait_bytes(random_range(5, 11), 200 * STEP_CYCLES, "workload before rst_n");
+  // rst_n alone, between clk edges, with both handshakes open
+  task automatic drop_rst_n(input bit mid_transfer);
+    int transfers;
+    int edges = 0;
+    realtime offset = period_ns * random_range(5, 95) / 100.0;
+    realtime drop_time;
+
+    // three bytes or more wait in the output buffer before the source pauses, since a
+    // full buffer stops the steps and sym_ready would then stay low
+    if (mid_transfer) begin
+      sink_mode = SINK_HELD;
+      while (!dec_valid && edges < 30 * STEP_CYCLES) begin
+        @(posedge clk);
+        edges++;
+      end
+      wait_cycles(2 * 8 * STEP_CYCLES + STEP_CYCLES / 2);
+    end
     open_both_handshakes();
 
-    // rst_n alone, between clk edges
-    pwr_req_hold = 1'b1;
-    @(posedge clk);
-    #(period_ns * random_range(5, 95) / 100.0);
+    // take one or two bytes, then drop rst_n while the next is offered
+    edges = 0;
+    if (mid_transfer) begin
+      transfers = random_range(1, 2);
+      clk_quiet_point();
+      sink_mode = SINK_READY;
+      do begin
+        @(posedge clk);
+        #(offset);
+        edges++;
+      end while (!(edges >= transfers && dec_valid && dec_ready && dec_data != '0) && edges < 8);
+      if (!(dec_valid && dec_ready && sym_ready && dec_data != '0))
+        fail($sformatf("no transfer in progress for rst_n: dec_valid %b dec_ready %b sym_ready %b dec_data 0x%02h",
+                       dec_valid, dec_ready, sym_ready, dec_data));
+      $display("rst_reset: rst_n falls at %0.3f ns during the transfer of byte %0d (0x%02h)",
+               $realtime, stream_bytes, dec_data);
+    end else begin
+      @(posedge clk);
+      #(offset);
+    end
+
+    drop_time = $realtime;
     rst_n = 1'b0;
     #0.001;
-    if (sym_ready || dec_valid) fail("sym_ready or dec_valid still high just after rst_n fell");
+    if (sym_ready || dec_valid || dec_data != '0)
+      fail($sformatf("sym_ready %b dec_valid %b dec_data 0x%02h just after rst_n fell", sym_ready, dec_valid, dec_data));
+    if (mid_transfer && dec_data_change_time != drop_time) fail("the fall of dec_data with rst_n was not seen");
     source_enable = 1'b1;
     sink_mode = SINK_READY;
+  endtask
 
-    // the new stream is offered from the first cycle after the release
-    start_stream(CASE_RESTART_B, case_word_count[CASE_RESTART_B], case_byte_count[CASE_RESTART_B]);
+  // the new stream is offered from the first cycle after the release
+  task automatic release_rst_n(input int id, input int byte_limit);
+    start_stream(id, case_word_count[id], byte_limit);
     repeat (random_range(6, 20)) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  task automatic run_rst_reset();
+    logic [31:0] status;
+    int bytes;
+    load_case(CASE_WORKLOAD);
+    load_case(CASE_RESTART_A);
+    load_case(CASE_RESTART_B);
+    start_stream(CASE_WORKLOAD, case_word_count[CASE_WORKLOAD], case_byte_count[CASE_WORKLOAD]);
+    power_up();
+    pwr_req_hold = 1'b1;
+
+    // in the middle of an east transfer
+    wait_bytes(random_range(5, 11), 200 * STEP_CYCLES, "workload before rst_n");
+    drop_rst_n(1'b1);
+    bytes = random_range(3, 6);
+    release_rst_n(CASE_RESTART_A, case_byte_count[CASE_RESTART_A]);
+
+    // with a byte held by dec_ready low
+    wait_bytes(bytes, 200 * STEP_CYCLES, "restart_a after the first rst_n");
+    drop_rst_n(1'b0);
+    release_rst_n(CASE_RESTART_B, case_byte_count[CASE_RESTART_B]);
 
     wait_bytes(case_byte_count[CASE_RESTART_B], 2 * case_word_count[CASE_RESTART_B] * STEP_CYCLES, "restart_b after rst_n");
     apb_check(ADDR_CTRL, 32'h1);
@@ -1172,7 +1238,8 @@ module bugloss_vd_tb;
     clk_low_ns = (clk_period_ps - clk_period_ps / 2) / 1000.0;
     pclk_start_ns = 2.0 + random_range(0, 9999) / 1000.0;
     case (test_name)
-      "workload", "rst_reset", "preset_reset": watchdog_cycles = 250_000;
+      "workload", "preset_reset": watchdog_cycles = 250_000;
+      "rst_reset":    watchdog_cycles = 450_000;
       "ties":         watchdog_cycles = 1_000_000;
       "backpressure": watchdog_cycles = 400_000;
       "slow", "pwrack": watchdog_cycles = 350_000;
