@@ -67,6 +67,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
+   "+test=peak",
    "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",
    "+test=slow",

@@ -48,7 +48,8 @@ module bugloss_vd_tb;
   localparam int CASE_TIECASE   = 6;
   localparam int CASE_WRAP      = 7;
   localparam int CASE_TAPS      = 8;
-  localparam int CASE_COUNT     = 9;
+  localparam int CASE_PEAK      = 9;
+  localparam int CASE_COUNT     = 10;
 
   localparam int SOURCE_FULL  = 0;
   localparam int SOURCE_GAPS  = 1;
@@ -141,7 +142,7 @@ module bugloss_vd_tb;
   endtask
 
   // cases
-  string       case_name [CASE_COUNT] = '{"workload", "ties", "altpoly", "noisy", "restart_a", "restart_b", "tiecase", "wrap", "taps"};
+  string       case_name [CASE_COUNT] = '{"workload", "ties", "altpoly", "noisy", "restart_a", "restart_b", "tiecase", "wrap", "taps", "peak"};
   logic [15:0] case_words [CASE_COUNT][MAX_WORDS];
   logic [7:0]  case_bytes [CASE_COUNT][MAX_BYTES];
   logic [14:0] case_polys [CASE_COUNT][4];
@@ -235,6 +236,7 @@ module bugloss_vd_tb;
 
   longint out_stall_cycles = 0;
   longint in_idle_cycles = 0;
+  longint source_late_cycles = 0;
   longint in_full_cycles = 0;
   int     in_full_run = 0;
   int     in_full_run_max = 0;
@@ -358,6 +360,7 @@ module bugloss_vd_tb;
     // stimulus statistics
     if (dec_valid && !dec_ready) out_stall_cycles++;
     if (sym_ready && !sym_valid) in_idle_cycles++;
+    if (sym_ready && !sym_valid && stream_case >= 0 && stream_taken < stream_word_limit) source_late_cycles++;
     if (sym_valid && !sym_ready && rst_n) begin
       in_full_cycles++;
       in_full_run++;
@@ -679,31 +682,35 @@ module bugloss_vd_tb;
   endtask
 
   // runs
-  task automatic run_workload();
+  // a whole case at full rate, with dec_ready always high
+  task automatic run_full_rate(input int id);
     logic [31:0] status;
-    load_case(CASE_WORKLOAD);
-    start_stream(CASE_WORKLOAD, case_word_count[CASE_WORKLOAD], case_byte_count[CASE_WORKLOAD]);
+    load_case(id);
+    start_stream(id, case_word_count[id], case_byte_count[id]);
     measure_steps = 1'b1;
     power_up();
     read_status(status);
     if (status !== STATUS_RUNNING) fail($sformatf("STATUS 0x%08h before 80 steps, expected 0x%08h", status, STATUS_RUNNING));
 
-    wait_bytes(1, 100 * STEP_CYCLES, "first workload byte");
+    wait_bytes(1, 100 * STEP_CYCLES, $sformatf("first %s byte", case_name[id]));
     read_status(status);
     if (status !== (STATUS_RUNNING | STATUS_DECODING))
       fail($sformatf("STATUS 0x%08h while decoding, expected 0x%08h", status, STATUS_RUNNING | STATUS_DECODING));
 
-    wait_bytes(case_byte_count[CASE_WORKLOAD], 2 * case_word_count[CASE_WORKLOAD] * STEP_CYCLES, "workload");
+    wait_bytes(case_byte_count[id], 2 * case_word_count[id] * STEP_CYCLES, case_name[id]);
     wait_cycles(4 * STEP_CYCLES);
     measure_steps = 1'b0;
 
     $display("FIGURE step_cycles %0d", step_interval_max);
     $display("FIGURE acs_units %0d", vd_pkg::ACS_UNITS);
-    if (step_interval_count < case_word_count[CASE_WORKLOAD] - STEADY_TRANSFERS - 1)
+    if (step_interval_count < case_word_count[id] - STEADY_TRANSFERS - 1)
       fail($sformatf("only %0d step intervals measured", step_interval_count));
     if (step_interval_max != STEP_CYCLES || step_interval_min != STEP_CYCLES)
       fail($sformatf("steady-state step interval %0d to %0d cycles, expected %0d",
                      step_interval_min, step_interval_max, STEP_CYCLES));
+    if (source_late_cycles != 0 || out_stall_cycles != 0)
+      fail($sformatf("%0d cycles with sym_ready high and no word offered, %0d with a byte held",
+                     source_late_cycles, out_stall_cycles));
   endtask
 
   task automatic run_backpressure();
@@ -1238,7 +1245,7 @@ module bugloss_vd_tb;
     clk_low_ns = (clk_period_ps - clk_period_ps / 2) / 1000.0;
     pclk_start_ns = 2.0 + random_range(0, 9999) / 1000.0;
     case (test_name)
-      "workload", "preset_reset": watchdog_cycles = 250_000;
+      "workload", "peak", "preset_reset": watchdog_cycles = 250_000;
       "rst_reset":    watchdog_cycles = 450_000;
       "ties":         watchdog_cycles = 1_000_000;
       "backpressure": watchdog_cycles = 400_000;
@@ -1268,7 +1275,8 @@ module bugloss_vd_tb;
     wait_pclk(4);
 
     case (test_name)
-      "workload":     run_workload();
+      "workload":     run_full_rate(CASE_WORKLOAD);
+      "peak":         run_full_rate(CASE_PEAK);
       "backpressure": run_backpressure();
       "slow":         run_slow();
       "rst_reset":    run_rst_reset();
