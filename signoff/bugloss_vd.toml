@@ -97,3 +97,8 @@ reason = "the isolation enable reaches the status synchronizers only through the
 scheme = "qualified"
 from = ["u_aon/u_apb_regs.poly*"]
 reason = "the polynomials change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels"
+
+# the peak workload (noisy symbols at full rate) gave 123.38 mW on the signed-off layout,
+# against 123.24 mW for the moderate workload run
+[power]
+workload = "test=peak"
