@@ -23,6 +23,8 @@ WRAP_SIGN_ESN0_DB = -8.0
 WRAP_MARGIN = 180
 WRAP_BURST = 30
 WRAP_TAIL = 100
+ONES_STEPS = 280
+ONES_FROM_BYTE = 4
 
 
 def near_erasure(word):
@@ -220,6 +222,18 @@ def case_peak(rng):
                 channel=f"{NOISY_ESN0_DB} dB")
 
 
+def case_ones(rng):
+    # every data bit of the later bytes is 1, so that a byte on offer when rst_n falls
+    # clears all eight dec_data bits
+    bits = [int(b) for b in rng.integers(0, 2, 8 * ONES_FROM_BYTE)] + [1] * (ONES_STEPS - 8 * ONES_FROM_BYTE)
+    codewords = vd.encode(bits)
+    words = vd.soft_symbols(codewords, WORKLOAD_ESN0_DB, rng)
+    if any(byte != 0xFF for byte in vd.decode(words).bytes[ONES_FROM_BYTE:]):
+        raise RuntimeError("ones case decodes a byte other than 0xFF")
+    return dict(bits=bits, codewords=codewords, words=words, polys=vd.DEFAULT_POLYS,
+                channel=f"{WORKLOAD_ESN0_DB} dB")
+
+
 CASES = [
     ("workload", case_workload),
     ("ties", case_ties),
@@ -231,6 +245,7 @@ CASES = [
     ("wrap", case_wrap),
     ("taps", case_taps),
     ("peak", case_peak),
+    ("ones", case_ones),
 ]
 
 
@@ -327,6 +342,9 @@ def readme(seed, results):
     descriptions.append(("``peak``", f"""Random data with the default polynomials at {NOISY_ESN0_DB} dB, as
         long as ``workload``. The testbench offers it at the full rate with
         ``dec_ready`` always high, the heaviest sustained load on the decoder."""))
+    descriptions.append(("``ones``", f"""Random data for the first {ONES_FROM_BYTE} bytes, then only ones at
+        {WORKLOAD_ESN0_DB} dB, so every later byte is 0xFF. The testbench drops ``rst_n``
+        while such a byte is on offer, and every ``dec_data`` bit falls."""))
     for term, text in descriptions:
         lines += [term] + paragraph(text, "    ")
     return "\n".join(lines)
