@@ -49,7 +49,8 @@ module bugloss_vd_tb;
   localparam int CASE_WRAP      = 7;
   localparam int CASE_TAPS      = 8;
   localparam int CASE_PEAK      = 9;
-  localparam int CASE_COUNT     = 10;
+  localparam int CASE_ONES      = 10;
+  localparam int CASE_COUNT     = 11;
 
   localparam int SOURCE_FULL  = 0;
   localparam int SOURCE_GAPS  = 1;
@@ -142,7 +143,8 @@ module bugloss_vd_tb;
   endtask
 
   // cases
-  string       case_name [CASE_COUNT] = '{"workload", "ties", "altpoly", "noisy", "restart_a", "restart_b", "tiecase", "wrap", "taps", "peak"};
+  string       case_name [CASE_COUNT] = '{"workload", "ties", "altpoly", "noisy", "restart_a", "restart_b", "tiecase", "wrap", "taps", "peak",
+                                          "ones"};
   logic [15:0] case_words [CASE_COUNT][MAX_WORDS];
   logic [7:0]  case_bytes [CASE_COUNT][MAX_BYTES];
   logic [14:0] case_polys [CASE_COUNT][4];
@@ -788,7 +790,7 @@ module bugloss_vd_tb;
     end
     open_both_handshakes();
 
-    // take one or two bytes, then drop rst_n while the next is offered
+    // take one or two bytes, then drop rst_n while the next is offered with every bit set
     edges = 0;
     if (mid_transfer) begin
       transfers = random_range(1, 2);
@@ -798,8 +800,8 @@ module bugloss_vd_tb;
         @(posedge clk);
         #(offset);
         edges++;
-      end while (!(edges >= transfers && dec_valid && dec_ready && dec_data != '0) && edges < 8);
-      if (!(dec_valid && dec_ready && sym_ready && dec_data != '0))
+      end while (!(edges >= transfers && dec_valid && dec_ready && &dec_data) && edges < 8);
+      if (!(dec_valid && dec_ready && sym_ready && &dec_data))
         fail($sformatf("no transfer in progress for rst_n: dec_valid %b dec_ready %b sym_ready %b dec_data 0x%02h",
                        dec_valid, dec_ready, sym_ready, dec_data));
       $display("rst_reset: rst_n falls at %0.3f ns during the transfer of byte %0d (0x%02h)",
@@ -830,15 +832,15 @@ module bugloss_vd_tb;
   task automatic run_rst_reset();
     logic [31:0] status;
     int bytes;
-    load_case(CASE_WORKLOAD);
+    load_case(CASE_ONES);
     load_case(CASE_RESTART_A);
     load_case(CASE_RESTART_B);
-    start_stream(CASE_WORKLOAD, case_word_count[CASE_WORKLOAD], case_byte_count[CASE_WORKLOAD]);
+    start_stream(CASE_ONES, case_word_count[CASE_ONES], case_byte_count[CASE_ONES]);
     power_up();
     pwr_req_hold = 1'b1;
 
     // in the middle of an east transfer
-    wait_bytes(random_range(5, 11), 200 * STEP_CYCLES, "workload before rst_n");
+    wait_bytes(random_range(5, 11), 200 * STEP_CYCLES, "ones before rst_n");
     drop_rst_n(1'b1);
     bytes = random_range(3, 6);
     release_rst_n(CASE_RESTART_A, case_byte_count[CASE_RESTART_A]);
