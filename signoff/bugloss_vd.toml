@@ -101,3 +101,8 @@ scheme = "other"
 from = ["u_aon/u_apb_regs.poly*"]
 modes = ["capture"]
 reason = "test_mode holds the core clock gate open in the capture mode, and the tester pulses one clock in each capture cycle, so the polynomials, which only pclk writes, stand still at every clk capture edge"
+
+# power and drop at the specification's peak workload, noisy symbols at full rate, which
+# draws more than the moderate workload run
+[power]
+workload = "test=peak"

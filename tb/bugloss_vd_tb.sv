@@ -48,7 +48,9 @@ module bugloss_vd_tb;
   localparam int CASE_TIECASE   = 6;
   localparam int CASE_WRAP      = 7;
   localparam int CASE_TAPS      = 8;
-  localparam int CASE_COUNT     = 9;
+  localparam int CASE_PEAK      = 9;
+  localparam int CASE_ONES      = 10;
+  localparam int CASE_COUNT     = 11;
 
   localparam int SOURCE_FULL  = 0;
   localparam int SOURCE_GAPS  = 1;
@@ -141,7 +143,8 @@ module bugloss_vd_tb;
   endtask
 
   // cases
-  string       case_name [CASE_COUNT] = '{"workload", "ties", "altpoly", "noisy", "restart_a", "restart_b", "tiecase", "wrap", "taps"};
+  string       case_name [CASE_COUNT] = '{"workload", "ties", "altpoly", "noisy", "restart_a", "restart_b", "tiecase", "wrap", "taps", "peak",
+                                          "ones"};
   logic [15:0] case_words [CASE_COUNT][MAX_WORDS];
   logic [7:0]  case_bytes [CASE_COUNT][MAX_BYTES];
   logic [14:0] case_polys [CASE_COUNT][4];
@@ -235,6 +238,7 @@ module bugloss_vd_tb;
 
   longint out_stall_cycles = 0;
   longint in_idle_cycles = 0;
+  longint source_late_cycles = 0;
   longint in_full_cycles = 0;
   int     in_full_run = 0;
   int     in_full_run_max = 0;
@@ -358,6 +362,7 @@ module bugloss_vd_tb;
     // stimulus statistics
     if (dec_valid && !dec_ready) out_stall_cycles++;
     if (sym_ready && !sym_valid) in_idle_cycles++;
+    if (sym_ready && !sym_valid && stream_case >= 0 && stream_taken < stream_word_limit) source_late_cycles++;
     if (sym_valid && !sym_ready && rst_n) begin
       in_full_cycles++;
       in_full_run++;
@@ -404,6 +409,18 @@ module bugloss_vd_tb;
       seen_dec_valid = dec_valid;
       seen_dec_data = dec_data;
     end
+  end
+
+  // dec_data holds while dec_valid is high, also when rst_n falls between clk edges
+  // the check runs at the data change itself, so it sees a data clamp that closes ahead of
+  // dec_valid only where the simulator updates the two in that order; clamp cells without
+  // delay that settle before any testbench process wakes hide the order
+  realtime dec_data_change_time = -1.0;
+
+  always @(dec_data) begin
+    dec_data_change_time = $realtime;
+    if (dec_valid === 1'b1 && $realtime != last_clk_edge_time)
+      fail($sformatf("dec_data changed to 0x%02h between clk edges while dec_valid is high", dec_data));
   end
 
   // power handshake order
@@ -667,31 +684,35 @@ module bugloss_vd_tb;
   endtask
 
   // runs
-  task automatic run_workload();
+  // a whole case at full rate, with dec_ready always high
+  task automatic run_full_rate(input int id);
     logic [31:0] status;
-    load_case(CASE_WORKLOAD);
-    start_stream(CASE_WORKLOAD, case_word_count[CASE_WORKLOAD], case_byte_count[CASE_WORKLOAD]);
+    load_case(id);
+    start_stream(id, case_word_count[id], case_byte_count[id]);
     measure_steps = 1'b1;
     power_up();
     read_status(status);
     if (status !== STATUS_RUNNING) fail($sformatf("STATUS 0x%08h before 80 steps, expected 0x%08h", status, STATUS_RUNNING));
 
-    wait_bytes(1, 100 * STEP_CYCLES, "first workload byte");
+    wait_bytes(1, 100 * STEP_CYCLES, $sformatf("first %s byte", case_name[id]));
     read_status(status);
     if (status !== (STATUS_RUNNING | STATUS_DECODING))
       fail($sformatf("STATUS 0x%08h while decoding, expected 0x%08h", status, STATUS_RUNNING | STATUS_DECODING));
 
-    wait_bytes(case_byte_count[CASE_WORKLOAD], 2 * case_word_count[CASE_WORKLOAD] * STEP_CYCLES, "workload");
+    wait_bytes(case_byte_count[id], 2 * case_word_count[id] * STEP_CYCLES, case_name[id]);
     wait_cycles(4 * STEP_CYCLES);
     measure_steps = 1'b0;
 
     $display("FIGURE step_cycles %0d", step_interval_max);
     $display("FIGURE acs_units %0d", vd_pkg::ACS_UNITS);
-    if (step_interval_count < case_word_count[CASE_WORKLOAD] - STEADY_TRANSFERS - 1)
+    if (step_interval_count < case_word_count[id] - STEADY_TRANSFERS - 1)
       fail($sformatf("only %0d step intervals measured", step_interval_count));
     if (step_interval_max != STEP_CYCLES || step_interval_min != STEP_CYCLES)
       fail($sformatf("steady-state step interval %0d to %0d cycles, expected %0d",
                      step_interval_min, step_interval_max, STEP_CYCLES));
+    if (source_late_cycles != 0 || out_stall_cycles != 0)
+      fail($sformatf("%0d cycles with sym_ready high and no word offered, %0d with a byte held",
+                     source_late_cycles, out_stall_cycles));
   endtask
 
   task automatic run_backpressure();
@@ -750,30 +771,84 @@ module bugloss_vd_tb;
     wait_bytes(case_byte_count[CASE_RESTART_B], 2 * case_word_count[CASE_RESTART_B] * STEP_CYCLES, "restart_b");
   endtask
 
-  task automatic run_rst_reset();
-    logic [31:0] status;
-    load_case(CASE_WORKLOAD);
-    load_case(CASE_RESTART_B);
-    start_stream(CASE_WORKLOAD, case_word_count[CASE_WORKLOAD], case_byte_count[CASE_WORKLOAD]);
-    power_up();
-    wait_bytes(random_range(5, 11), 200 * STEP_CYCLES, "workload before rst_n");
+  // rst_n alone, between clk edges, with both handshakes open
+  task automatic drop_rst_n(input bit mid_transfer);
+    int transfers;
+    int edges = 0;
+    realtime offset = period_ns * random_range(5, 95) / 100.0;
+    realtime drop_time;
+
+    // three bytes or more wait in the output buffer before the source pauses, since a
+    // full buffer stops the steps and sym_ready would then stay low
+    if (mid_transfer) begin
+      sink_mode = SINK_HELD;
+      while (!dec_valid && edges < 30 * STEP_CYCLES) begin
+        @(posedge clk);
+        edges++;
+      end
+      wait_cycles(2 * 8 * STEP_CYCLES + STEP_CYCLES / 2);
+    end
     open_both_handshakes();
 
-    // rst_n alone, between clk edges
-    pwr_req_hold = 1'b1;
-    @(posedge clk);
-    #(period_ns * random_range(5, 95) / 100.0);
+    // take one or two bytes, then drop rst_n while the next is offered with every bit set
+    edges = 0;
+    if (mid_transfer) begin
+      transfers = random_range(1, 2);
+      clk_quiet_point();
+      sink_mode = SINK_READY;
+      do begin
+        @(posedge clk);
+        #(offset);
+        edges++;
+      end while (!(edges >= transfers && dec_valid && dec_ready && &dec_data) && edges < 8);
+      if (!(dec_valid && dec_ready && sym_ready && &dec_data))
+        fail($sformatf("no transfer in progress for rst_n: dec_valid %b dec_ready %b sym_ready %b dec_data 0x%02h",
+                       dec_valid, dec_ready, sym_ready, dec_data));
+      $display("rst_reset: rst_n falls at %0.3f ns during the transfer of byte %0d (0x%02h)",
+               $realtime, stream_bytes, dec_data);
+    end else begin
+      @(posedge clk);
+      #(offset);
+    end
+
+    drop_time = $realtime;
     rst_n = 1'b0;
     #0.001;
-    if (sym_ready || dec_valid) fail("sym_ready or dec_valid still high just after rst_n fell");
+    if (sym_ready || dec_valid || dec_data != '0)
+      fail($sformatf("sym_ready %b dec_valid %b dec_data 0x%02h just after rst_n fell", sym_ready, dec_valid, dec_data));
+    if (mid_transfer && dec_data_change_time != drop_time) fail("the fall of dec_data with rst_n was not seen");
     source_enable = 1'b1;
     sink_mode = SINK_READY;
+  endtask
 
-    // the new stream is offered from the first cycle after the release
-    start_stream(CASE_RESTART_B, case_word_count[CASE_RESTART_B], case_byte_count[CASE_RESTART_B]);
+  // the new stream is offered from the first cycle after the release
+  task automatic release_rst_n(input int id, input int byte_limit);
+    start_stream(id, case_word_count[id], byte_limit);
     repeat (random_range(6, 20)) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  task automatic run_rst_reset();
+    logic [31:0] status;
+    int bytes;
+    load_case(CASE_ONES);
+    load_case(CASE_RESTART_A);
+    load_case(CASE_RESTART_B);
+    start_stream(CASE_ONES, case_word_count[CASE_ONES], case_byte_count[CASE_ONES]);
+    power_up();
+    pwr_req_hold = 1'b1;
+
+    // in the middle of an east transfer
+    wait_bytes(random_range(5, 11), 200 * STEP_CYCLES, "ones before rst_n");
+    drop_rst_n(1'b1);
+    bytes = random_range(3, 6);
+    release_rst_n(CASE_RESTART_A, case_byte_count[CASE_RESTART_A]);
+
+    // with a byte held by dec_ready low
+    wait_bytes(bytes, 200 * STEP_CYCLES, "restart_a after the first rst_n");
+    drop_rst_n(1'b0);
+    release_rst_n(CASE_RESTART_B, case_byte_count[CASE_RESTART_B]);
 
     wait_bytes(case_byte_count[CASE_RESTART_B], 2 * case_word_count[CASE_RESTART_B] * STEP_CYCLES, "restart_b after rst_n");
     apb_check(ADDR_CTRL, 32'h1);
@@ -1172,7 +1247,8 @@ module bugloss_vd_tb;
     clk_low_ns = (clk_period_ps - clk_period_ps / 2) / 1000.0;
     pclk_start_ns = 2.0 + random_range(0, 9999) / 1000.0;
     case (test_name)
-      "workload", "rst_reset", "preset_reset": watchdog_cycles = 250_000;
+      "workload", "peak", "preset_reset": watchdog_cycles = 250_000;
+      "rst_reset":    watchdog_cycles = 450_000;
       "ties":         watchdog_cycles = 1_000_000;
       "backpressure": watchdog_cycles = 400_000;
       "slow", "pwrack": watchdog_cycles = 350_000;
@@ -1201,7 +1277,8 @@ module bugloss_vd_tb;
     wait_pclk(4);
 
     case (test_name)
-      "workload":     run_workload();
+      "workload":     run_full_rate(CASE_WORKLOAD);
+      "peak":         run_full_rate(CASE_PEAK);
       "backpressure": run_backpressure();
       "slow":         run_slow();
       "rst_reset":    run_rst_reset();
