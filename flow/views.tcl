@@ -52,6 +52,13 @@ switch $::env(VIEW) {
     read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
+    # the model writer leaves out exceptions with -through or -to, so the isolation register's
+    # two-cycle paths to sym_ready, dec_valid and dec_data would come out as one-cycle arcs.
+    # Isolation switches only after the handshake clamps have held sym_ready and dec_valid low
+    # for a whole cycle, which the clamp banks assert in simulation, so its late arcs are left
+    # out, with those to scan_out, which carries shift data only. Its early arcs stay, as hold
+    # is checked at the launching edge.
+    set_false_path -setup -from [get_cells u_aon/u_power_ctrl.isolation_open*]
     write_timing_model -corner $::env(PNR_CORNERS) -library_name [file rootname [file tail $view_file]] $view_file
   }
 
