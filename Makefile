@@ -82,6 +82,8 @@ VIEW_CORNER_SS = slow
 VIEW_CORNER_TT = typical
 VIEW_CORNER_FF = fast
 VIEW_RUN = BUILD_DIR=$(PNR) VIEW_SPEF=$(VIEWS)/bugloss_vd.spef $(PNR_RUN) flow/views.tcl
+# extraction runs in OpenROAD, as sign-off extracts; flow/views.tcl gives the reason
+VIEW_SPEF_RUN = BUILD_DIR=$(PNR) PNR_THREADS=$(THREADS) openroad -no_splash -exit flow/views.tcl
 STAMP_views = $(PNR)/6_eco.odb flow/setup.tcl flow/views.tcl
 STAMP_views_timing = $(PNR)/6_eco.odb $(VIEWS)/bugloss_vd.spef $(CONSTRAINTS) flow/setup.tcl flow/views.tcl
 
@@ -115,7 +117,7 @@ $(VIEWS)/bugloss_vd.v: $(BUILD)/stamps/views.sha
 
 $(VIEWS)/bugloss_vd.spef: $(BUILD)/stamps/views.sha
 	@mkdir -p $(@D)
-	VIEW=spef VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/spef.log 2>&1 || (tail -30 $(VIEWS)/spef.log; exit 1)
+	VIEW=spef VIEW_FILE=$@ $(VIEW_SPEF_RUN) > $(VIEWS)/spef.log 2>&1 || (tail -30 $(VIEWS)/spef.log; exit 1)
 
 $(BUILD)/stamps/views_timing.sha: $(PNR)/6_eco.odb $(VIEWS)/bugloss_vd.spef
 $(VIEWS)/bugloss_vd_%.lib: $(BUILD)/stamps/views_timing.sha

@@ -1,5 +1,9 @@
 source flow/setup.tcl
-load_stage 6_eco
+if {$::env(VIEW) eq "spef"} {
+  read_def $build/6_eco.def
+} else {
+  load_stage 6_eco
+}
 set_thread_count $::env(PNR_THREADS)
 set view_file $::env(VIEW_FILE)
 
@@ -41,7 +45,14 @@ switch $::env(VIEW) {
   }
 
   spef {
-    # the kit has one extraction rule set, so this one file serves every corner
+    # the kit has one extraction rule set, so this one file serves every corner. This session
+    # runs in OpenROAD, whose extraction sign-off uses: the router's own gave clock latencies
+    # about 13 ps short of sign-off's at SS, which every arc of the timing models carried.
+    # The rules file has no via resistance, so the cuts take the platform's RC settings (ohms).
+    foreach {cut ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+      [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $view_file
   }
