@@ -127,6 +127,34 @@ $(VIEWS)/bugloss_vd_%.lib: $(BUILD)/stamps/views_timing.sha
 $(VIEWS)/bugloss_vd_%.sdc: $(BUILD)/stamps/views_timing.sha
 	VIEW=sdc VIEW_MODE=$* VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/sdc_$*.log 2>&1 || (tail -30 $(VIEWS)/sdc_$*.log; exit 1)
 
+# port slack of the SS and FF models in a wrapper that holds the func-mode port budgets, against
+# sign-off's own on the routed block; needs a sign-off run in SIGNOFF_DIR for its parasitics and
+# slack. VIEW_CHECK_MODELS names another folder of models to check.
+VIEW_CHECK := $(VIEWS)/check
+VIEW_CHECK_MODELS ?= $(VIEWS)
+SIGNOFF_DIR ?= $(BUILD)/signoff/bugloss_vd
+VIEW_CHECK_RUN = openroad -no_splash -threads $(THREADS) -exit scripts/check_views.tcl
+
+.PHONY: views-check
+views-check: $(foreach corner,SS FF,$(VIEW_CHECK)/routed_$(corner).tsv $(VIEW_CHECK_MODELS)/bugloss_vd_$(corner).lib) \
+		$(VIEWS)/bugloss_vd.lef tests/cases/views_func.sdc tests/cases/views_explained.tsv scripts/compare_views.py
+	@status=0; for corner in SS FF; do \
+		VIEW_CHECK_ROLE=model VIEW_CHECK_CORNER=$$corner VIEW_CHECK_OUT=$(VIEW_CHECK)/model_$$corner.tsv \
+		VIEW_CHECK_LATENCY=$(VIEW_CHECK)/latency_$$corner.tsv VIEW_CHECK_LEF=$(VIEWS)/bugloss_vd.lef \
+		VIEW_CHECK_LIB=$(VIEW_CHECK_MODELS)/bugloss_vd_$$corner.lib VIEW_CHECK_WRAPPER=$(VIEW_CHECK)/views_top_$$corner.v \
+		$(VIEW_CHECK_RUN) > $(VIEW_CHECK)/model_$$corner.log 2>&1 || { tail -20 $(VIEW_CHECK)/model_$$corner.log; status=1; continue; }; \
+		python3 scripts/compare_views.py --corner $$corner --model $(VIEW_CHECK)/model_$$corner.tsv \
+			--routed $(VIEW_CHECK)/routed_$$corner.tsv --latency $(VIEW_CHECK)/latency_$$corner.tsv \
+			--signoff $(SIGNOFF_DIR)/timing/func/$$corner/sta.tsv --explained tests/cases/views_explained.tsv \
+			--table $(VIEW_CHECK)/compare_$$corner.txt || status=1; \
+	done; exit $$status
+
+$(VIEW_CHECK)/routed_%.tsv: $(PNR)/6_eco.def $(SIGNOFF_DIR)/parasitics/%.spef $(CONSTRAINTS) flow/setup.tcl scripts/check_views.tcl
+	@mkdir -p $(@D)
+	VIEW_CHECK_ROLE=routed VIEW_CHECK_CORNER=$* VIEW_CHECK_OUT=$@ VIEW_CHECK_LATENCY=$(VIEW_CHECK)/latency_$*.tsv \
+		VIEW_CHECK_DEF=$(PNR)/6_eco.def VIEW_CHECK_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef BUILD_DIR=$(PNR) \
+		$(VIEW_CHECK_RUN) > $(VIEW_CHECK)/routed_$*.log 2>&1 || (tail -30 $(VIEW_CHECK)/routed_$*.log; exit 1)
+
 # four-state runs of our own: power cycle against the model, reset from unknown state,
 # scan shift through every chain of the routed netlist
 .PHONY: powercycle reset-x scan-shift
