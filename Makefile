@@ -94,7 +94,7 @@ views-lef: $(VIEWS)/bugloss_vd.lef
 views-lib: $(foreach corner,SS TT FF,$(VIEWS)/bugloss_vd_$(corner).lib)
 views-netlist: $(VIEWS)/bugloss_vd.v
 views-spef: $(VIEWS)/bugloss_vd.spef
-views-sdc: $(foreach mode,func off shift,$(VIEWS)/bugloss_vd_$(mode).sdc)
+views-sdc: $(foreach mode,func off shift capture,$(VIEWS)/bugloss_vd_$(mode).sdc)
 views-upf: $(VIEWS)/bugloss_vd.upf
 
 $(VIEWS)/bugloss_vd.gds: $(PNR)/bugloss_vd.gds

@@ -161,8 +161,9 @@ stages, a view is redone when the content of its inputs changes.
 | `make views-lib` | `bugloss_vd_SS.lib`, `bugloss_vd_TT.lib`, `bugloss_vd_FF.lib` | the timing model at each corner, functional mode, on the routed parasitics |
 | `make views-netlist` | `bugloss_vd.v` | the routed netlist without taps, fill and decaps |
 | `make views-spef` | `bugloss_vd.spef` | the extracted parasitics, for every corner (the kit has one rule set) |
-| `make views-sdc` | `bugloss_vd_func.sdc`, `bugloss_vd_off.sdc`, `bugloss_vd_shift.sdc` | each mode's constraints as the timer writes them out, with no procs of the project |
+| `make views-sdc` | `bugloss_vd_func.sdc`, `bugloss_vd_off.sdc`, `bugloss_vd_shift.sdc`, `bugloss_vd_capture.sdc` | each mode's constraints as the timer writes them out, with no procs of the project |
 | `make views-upf` | `bugloss_vd.upf` | the power intent |
+| `make views-check` | `check/compare_SS.txt`, `check/compare_FF.txt` | port slack of the models against sign-off's |
 
 Each timing model is written with only its own corner's libraries loaded,
 because with several corners loaded the fast model takes the slow
@@ -171,8 +172,25 @@ from the sign-off constraints, input driving cells included: on the layout of
 run 10 the fast model came out byte-identical with and without those drivers,
 so this timer counts no driver into the arcs.
 
-The models leave out exceptions with a `-through` or `-to` point, so the late
-clock-to-output of `dec_valid` and `dec_data` is that of the two-cycle path
-from the isolation register (`constraints/isolation.sdc`), which the next
-level then times in one cycle. This is pessimistic, since at SS the one-cycle
-paths to those ports arrive about 260 ps earlier.
+The model writer leaves out exceptions with a `-through` or `-to` point, so
+the two-cycle path from the isolation register to `sym_ready`, `dec_valid` and
+`dec_data` (`constraints/isolation.sdc`) would come out as a one-cycle arc,
+about 260 ps late at SS. The model-writing session therefore takes the
+register's late arcs out by a setup false path from it. Isolation switches only
+after the handshake clamps have held `sym_ready` and `dec_valid` low for a
+whole cycle, which the clamp banks assert in simulation. Its early arcs stay,
+because hold is checked at the launching edge. The parasitics are extracted in
+OpenROAD with the rules and via resistance that sign-off uses, since the
+router's own extraction gave clock latencies about 13 ps short of sign-off's.
+
+`make views-check` times the SS and FF models in a wrapper netlist that holds
+the func-mode port budgets (`tests/cases/views_func.sdc`) and compares each
+port's worst setup and hold slack with sign-off's, within 5 ps. It needs a
+sign-off run in `build/signoff/bugloss_vd/`, whose parasitics and per-endpoint
+slack it reads. Sign-off gives an input port's slack only where that port
+starts an endpoint's worst path, so inputs are compared with a flat session on
+the routed block and sign-off's parasitics. The ports whose difference is over
+5 ps are listed with their reason and bound in
+`tests/cases/views_explained.tsv`. The wrapper applies the 5% derates as the
+next level does, because the model writer leaves them out of the
+clock-to-output arcs.
