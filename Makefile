@@ -101,9 +101,11 @@ $(VIEWS)/bugloss_vd.gds: $(PNR)/bugloss_vd.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/bugloss_vd.upf: constraints/bugloss_vd.upf
+# the power intent is read against the synthesized hierarchy, whose names it uses
+$(VIEWS)/bugloss_vd.upf: constraints/bugloss_vd.upf $(SYNTH_NETLIST) flow/setup.tcl flow/views.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	VIEW=upf VIEW_FILE=$@ VIEW_NETLIST=$(SYNTH_NETLIST) $(VIEW_RUN) > $(VIEWS)/upf.log 2>&1 || (tail -30 $(VIEWS)/upf.log; exit 1)
+	@grep '^views:' $(VIEWS)/upf.log
 
 $(BUILD)/stamps/views.sha: $(PNR)/6_eco.odb
 $(VIEWS)/bugloss_vd.lef: $(BUILD)/stamps/views.sha

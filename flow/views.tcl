@@ -1,6 +1,10 @@
 source flow/setup.tcl
 if {$::env(VIEW) eq "spef"} {
   read_def $build/6_eco.def
+} elseif {$::env(VIEW) eq "upf"} {
+  # the power intent names the RTL's hierarchy, which the synthesized netlist keeps
+  read_verilog $::env(VIEW_NETLIST)
+  link_design bugloss_vd -hier
 } else {
   load_stage 6_eco
 }
@@ -78,6 +82,53 @@ switch $::env(VIEW) {
     set ::clock_tree_built 1
     read_sdc constraints/$::env(VIEW_MODE).sdc
     write_sdc $view_file
+  }
+
+  upf {
+    # the reader takes names on trust, so each strategy is traced: every element's net reaches
+    # an existing clamp whose enable pin is on the isolation signal's net
+    rename set_isolation ::views_set_isolation
+    proc set_isolation {name args} {
+      lappend ::isolation_strategies $name $args
+      ::views_set_isolation $name {*}$args
+    }
+    set isolation_strategies {}
+    read_upf -file constraints/bugloss_vd.upf
+
+    set clamps 0
+    foreach {name options} $isolation_strategies {
+      set signal [get_pins -quiet [dict get $options -isolation_signal]]
+      if {[llength $signal] != 1} {
+        error "views: $name names the isolation signal [dict get $options -isolation_signal], which the netlist lacks"
+      }
+      foreach element [dict get $options -elements] {
+        set pins [get_pins -quiet $element]
+        if {![llength $pins]} {
+          set pins [get_pins -quiet $element\[*\]]
+        }
+        if {![llength $pins]} {
+          error "views: $name names $element, which the netlist lacks"
+        }
+        foreach pin $pins {
+          set loads [get_fanout -from $pin -pin_levels 1]
+          set clamp [lsearch -all -inline -glob [lmap load $loads { get_full_name $load }] u_clamp_*/u_and/A]
+          if {[llength $clamp] != 1} {
+            error "views: [get_full_name $pin] of $name reaches [llength $clamp] clamps"
+          }
+          set clamp_cell [get_cells -of_objects [get_pins [lindex $clamp 0]]]
+          if {[get_name [get_lib_cells -of_objects $clamp_cell]] ne "AND2x2_ASAP7_75t_R"} {
+            error "views: [get_full_name $clamp_cell] is no AND2x2_ASAP7_75t_R"
+          }
+          set enable [get_pins -of_objects $clamp_cell -filter "lib_pin_name == B"]
+          if {$enable ni [get_fanout -from $signal -pin_levels 1]} {
+            error "views: [get_full_name $clamp_cell] of $name takes its enable from elsewhere than [get_full_name $signal]"
+          }
+          incr clamps
+        }
+      }
+    }
+    puts "views: [expr {[llength $isolation_strategies] / 2}] isolation strategies, $clamps clamps traced"
+    file copy -force constraints/bugloss_vd.upf $view_file
   }
 
   default {
