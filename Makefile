@@ -82,6 +82,8 @@ VIEW_CORNER_SS = slow
 VIEW_CORNER_TT = typical
 VIEW_CORNER_FF = fast
 VIEW_RUN = BUILD_DIR=$(PNR) VIEW_SPEF=$(VIEWS)/bugloss_vd.spef $(PNR_RUN) flow/views.tcl
+# extraction runs in OpenROAD, as sign-off extracts; flow/views.tcl gives the reason
+VIEW_SPEF_RUN = BUILD_DIR=$(PNR) PNR_THREADS=$(THREADS) openroad -no_splash -exit flow/views.tcl
 STAMP_views = $(PNR)/6_eco.odb flow/setup.tcl flow/views.tcl
 STAMP_views_timing = $(PNR)/6_eco.odb $(VIEWS)/bugloss_vd.spef $(CONSTRAINTS) flow/setup.tcl flow/views.tcl
 
@@ -92,16 +94,18 @@ views-lef: $(VIEWS)/bugloss_vd.lef
 views-lib: $(foreach corner,SS TT FF,$(VIEWS)/bugloss_vd_$(corner).lib)
 views-netlist: $(VIEWS)/bugloss_vd.v
 views-spef: $(VIEWS)/bugloss_vd.spef
-views-sdc: $(foreach mode,func off shift,$(VIEWS)/bugloss_vd_$(mode).sdc)
+views-sdc: $(foreach mode,func off shift capture,$(VIEWS)/bugloss_vd_$(mode).sdc)
 views-upf: $(VIEWS)/bugloss_vd.upf
 
 $(VIEWS)/bugloss_vd.gds: $(PNR)/bugloss_vd.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/bugloss_vd.upf: constraints/bugloss_vd.upf
+# the power intent is read against the synthesized hierarchy, whose names it uses
+$(VIEWS)/bugloss_vd.upf: constraints/bugloss_vd.upf $(SYNTH_NETLIST) flow/setup.tcl flow/views.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	VIEW=upf VIEW_FILE=$@ VIEW_NETLIST=$(SYNTH_NETLIST) $(VIEW_RUN) > $(VIEWS)/upf.log 2>&1 || (tail -30 $(VIEWS)/upf.log; exit 1)
+	@grep '^views:' $(VIEWS)/upf.log
 
 $(BUILD)/stamps/views.sha: $(PNR)/6_eco.odb
 $(VIEWS)/bugloss_vd.lef: $(BUILD)/stamps/views.sha
@@ -115,7 +119,7 @@ $(VIEWS)/bugloss_vd.v: $(BUILD)/stamps/views.sha
 
 $(VIEWS)/bugloss_vd.spef: $(BUILD)/stamps/views.sha
 	@mkdir -p $(@D)
-	VIEW=spef VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/spef.log 2>&1 || (tail -30 $(VIEWS)/spef.log; exit 1)
+	VIEW=spef VIEW_FILE=$@ $(VIEW_SPEF_RUN) > $(VIEWS)/spef.log 2>&1 || (tail -30 $(VIEWS)/spef.log; exit 1)
 
 $(BUILD)/stamps/views_timing.sha: $(PNR)/6_eco.odb $(VIEWS)/bugloss_vd.spef
 $(VIEWS)/bugloss_vd_%.lib: $(BUILD)/stamps/views_timing.sha
@@ -124,6 +128,34 @@ $(VIEWS)/bugloss_vd_%.lib: $(BUILD)/stamps/views_timing.sha
 # each mode's constraints as the timer writes them out
 $(VIEWS)/bugloss_vd_%.sdc: $(BUILD)/stamps/views_timing.sha
 	VIEW=sdc VIEW_MODE=$* VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/sdc_$*.log 2>&1 || (tail -30 $(VIEWS)/sdc_$*.log; exit 1)
+
+# port slack of the SS and FF models in a wrapper that holds the func-mode port budgets, against
+# sign-off's own on the routed block; needs a sign-off run in SIGNOFF_DIR for its parasitics and
+# slack. VIEW_CHECK_MODELS names another folder of models to check.
+VIEW_CHECK := $(VIEWS)/check
+VIEW_CHECK_MODELS ?= $(VIEWS)
+SIGNOFF_DIR ?= $(BUILD)/signoff/bugloss_vd
+VIEW_CHECK_RUN = openroad -no_splash -threads $(THREADS) -exit scripts/check_views.tcl
+
+.PHONY: views-check
+views-check: $(foreach corner,SS FF,$(VIEW_CHECK)/routed_$(corner).tsv $(VIEW_CHECK_MODELS)/bugloss_vd_$(corner).lib) \
+		$(VIEWS)/bugloss_vd.lef tests/cases/views_func.sdc tests/cases/views_explained.tsv scripts/compare_views.py
+	@status=0; for corner in SS FF; do \
+		VIEW_CHECK_ROLE=model VIEW_CHECK_CORNER=$$corner VIEW_CHECK_OUT=$(VIEW_CHECK)/model_$$corner.tsv \
+		VIEW_CHECK_LATENCY=$(VIEW_CHECK)/latency_$$corner.tsv VIEW_CHECK_LEF=$(VIEWS)/bugloss_vd.lef \
+		VIEW_CHECK_LIB=$(VIEW_CHECK_MODELS)/bugloss_vd_$$corner.lib VIEW_CHECK_WRAPPER=$(VIEW_CHECK)/views_top_$$corner.v \
+		$(VIEW_CHECK_RUN) > $(VIEW_CHECK)/model_$$corner.log 2>&1 || { tail -20 $(VIEW_CHECK)/model_$$corner.log; status=1; continue; }; \
+		python3 scripts/compare_views.py --corner $$corner --model $(VIEW_CHECK)/model_$$corner.tsv \
+			--routed $(VIEW_CHECK)/routed_$$corner.tsv --latency $(VIEW_CHECK)/latency_$$corner.tsv \
+			--signoff $(SIGNOFF_DIR)/timing/func/$$corner/sta.tsv --explained tests/cases/views_explained.tsv \
+			--table $(VIEW_CHECK)/compare_$$corner.txt || status=1; \
+	done; exit $$status
+
+$(VIEW_CHECK)/routed_%.tsv: $(PNR)/6_eco.def $(SIGNOFF_DIR)/parasitics/%.spef $(CONSTRAINTS) flow/setup.tcl scripts/check_views.tcl
+	@mkdir -p $(@D)
+	VIEW_CHECK_ROLE=routed VIEW_CHECK_CORNER=$* VIEW_CHECK_OUT=$@ VIEW_CHECK_LATENCY=$(VIEW_CHECK)/latency_$*.tsv \
+		VIEW_CHECK_DEF=$(PNR)/6_eco.def VIEW_CHECK_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef BUILD_DIR=$(PNR) \
+		$(VIEW_CHECK_RUN) > $(VIEW_CHECK)/routed_$*.log 2>&1 || (tail -30 $(VIEW_CHECK)/routed_$*.log; exit 1)
 
 # four-state runs of our own: power cycle against the model, reset from unknown state,
 # scan shift through every chain of the routed netlist

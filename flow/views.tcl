@@ -1,5 +1,13 @@
 source flow/setup.tcl
-load_stage 6_eco
+if {$::env(VIEW) eq "spef"} {
+  read_def $build/6_eco.def
+} elseif {$::env(VIEW) eq "upf"} {
+  # the power intent names the RTL's hierarchy, which the synthesized netlist keeps
+  read_verilog $::env(VIEW_NETLIST)
+  link_design bugloss_vd -hier
+} else {
+  load_stage 6_eco
+}
 set_thread_count $::env(PNR_THREADS)
 set view_file $::env(VIEW_FILE)
 
@@ -41,7 +49,14 @@ switch $::env(VIEW) {
   }
 
   spef {
-    # the kit has one extraction rule set, so this one file serves every corner
+    # the kit has one extraction rule set, so this one file serves every corner. This session
+    # runs in OpenROAD, whose extraction sign-off uses: the router's own gave clock latencies
+    # about 13 ps short of sign-off's at SS, which every arc of the timing models carried.
+    # The rules file has no via resistance, so the cuts take the platform's RC settings (ohms).
+    foreach {cut ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+      [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $view_file
   }
@@ -52,6 +67,13 @@ switch $::env(VIEW) {
     read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
+    # the model writer leaves out exceptions with -through or -to, so the isolation register's
+    # two-cycle paths to sym_ready, dec_valid and dec_data would come out as one-cycle arcs.
+    # Isolation switches only after the handshake clamps have held sym_ready and dec_valid low
+    # for a whole cycle, which the clamp banks assert in simulation, so its late arcs are left
+    # out, with those to scan_out, which carries shift data only. Its early arcs stay, as hold
+    # is checked at the launching edge.
+    set_false_path -setup -from [get_cells u_aon/u_power_ctrl.isolation_open*]
     write_timing_model -corner $::env(PNR_CORNERS) -library_name [file rootname [file tail $view_file]] $view_file
   }
 
@@ -60,6 +82,53 @@ switch $::env(VIEW) {
     set ::clock_tree_built 1
     read_sdc constraints/$::env(VIEW_MODE).sdc
     write_sdc $view_file
+  }
+
+  upf {
+    # the reader takes names on trust, so each strategy is traced: every element's net reaches
+    # an existing clamp whose enable pin is on the isolation signal's net
+    rename set_isolation ::views_set_isolation
+    proc set_isolation {name args} {
+      lappend ::isolation_strategies $name $args
+      ::views_set_isolation $name {*}$args
+    }
+    set isolation_strategies {}
+    read_upf -file constraints/bugloss_vd.upf
+
+    set clamps 0
+    foreach {name options} $isolation_strategies {
+      set signal [get_pins -quiet [dict get $options -isolation_signal]]
+      if {[llength $signal] != 1} {
+        error "views: $name names the isolation signal [dict get $options -isolation_signal], which the netlist lacks"
+      }
+      foreach element [dict get $options -elements] {
+        set pins [get_pins -quiet $element]
+        if {![llength $pins]} {
+          set pins [get_pins -quiet $element\[*\]]
+        }
+        if {![llength $pins]} {
+          error "views: $name names $element, which the netlist lacks"
+        }
+        foreach pin $pins {
+          set loads [get_fanout -from $pin -pin_levels 1]
+          set clamp [lsearch -all -inline -glob [lmap load $loads { get_full_name $load }] u_clamp_*/u_and/A]
+          if {[llength $clamp] != 1} {
+            error "views: [get_full_name $pin] of $name reaches [llength $clamp] clamps"
+          }
+          set clamp_cell [get_cells -of_objects [get_pins [lindex $clamp 0]]]
+          if {[get_name [get_lib_cells -of_objects $clamp_cell]] ne "AND2x2_ASAP7_75t_R"} {
+            error "views: [get_full_name $clamp_cell] is no AND2x2_ASAP7_75t_R"
+          }
+          set enable [get_pins -of_objects $clamp_cell -filter "lib_pin_name == B"]
+          if {$enable ni [get_fanout -from $signal -pin_levels 1]} {
+            error "views: [get_full_name $clamp_cell] of $name takes its enable from elsewhere than [get_full_name $signal]"
+          }
+          incr clamps
+        }
+      }
+    }
+    puts "views: [expr {[llength $isolation_strategies] / 2}] isolation strategies, $clamps clamps traced"
+    file copy -force constraints/bugloss_vd.upf $view_file
   }
 
   default {
