@@ -80,3 +80,33 @@ define SCAN_SHIFT_RUN
 	if [ $$status -eq 0 ]; then echo "scan-shift: PASS"; else echo "scan-shift: FAIL"; fi; \
 	exit $$status
 endef
+
+# power cycle of the layout netlist: every output of the switched domain, found from the
+# power intent, the netlist and the placed fence, is driven unknown while the supply is off
+POWERCYCLE_GATE_NETLIST ?= $(BUILD)/pnr/6_eco.v
+POWERCYCLE_GATE_DEF ?= $(BUILD)/pnr/6_eco.def
+POWERCYCLE_GATE_FILES ?= tests/powercycle_gate/files.f
+POWERCYCLE_GATE_DIR = $(SIM_DIR)/powercycle_gate
+POWERCYCLE_GATE_MODELS = $(wildcard $(SIM_CELLS)/asap7sc7p5t_*.v) $(SIM_CELLS)/empty.v tb/models/fakeram7_256x256.sv
+POWERCYCLE_GATE_OPTIONS = $(SIM_OPTIONS) -v $(SIM_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v -v $(SIM_CELLS)/empty.v \
+	-v $(POWERCYCLE_GATE_DIR)/vt_alias.v -I $(POWERCYCLE_GATE_DIR)
+
+define POWERCYCLE_GATE_RUN
+@mkdir -p $(POWERCYCLE_GATE_DIR)
+@rm -f $(addprefix $(POWERCYCLE_GATE_DIR)/,vt_alias.v domain.svh bugloss_vd_gated.v forced.txt sim.log)
+@status=0; \
+	python3 tests/scan_shift/vt_alias.py $(POWERCYCLE_GATE_NETLIST) $(POWERCYCLE_GATE_DIR)/vt_alias.v \
+		$(wildcard $(SIM_CELLS)/asap7sc7p5t_*.v) $(SIM_CELLS)/empty.v && \
+	python3 tests/powercycle_gate/domain_forces.py --upf constraints/bugloss_vd.upf \
+		--netlist $(POWERCYCLE_GATE_NETLIST) --def $(POWERCYCLE_GATE_DEF) --models $(POWERCYCLE_GATE_MODELS) \
+		--output $(POWERCYCLE_GATE_DIR)/domain.svh --gated-netlist $(POWERCYCLE_GATE_DIR)/bugloss_vd_gated.v \
+		--list $(POWERCYCLE_GATE_DIR)/forced.txt || status=1; \
+	if [ $$status -eq 0 ]; then \
+		$(SIM_RUN) -f $(POWERCYCLE_GATE_FILES) $(POWERCYCLE_GATE_DIR)/bugloss_vd_gated.v --top powercycle_gate_tb \
+			$(POWERCYCLE_GATE_OPTIONS) > $(POWERCYCLE_GATE_DIR)/sim.log 2>&1 || status=1; \
+		grep -v 'warning: ' $(POWERCYCLE_GATE_DIR)/sim.log; \
+		grep -q '^powercycle-gate simulation: PASS' $(POWERCYCLE_GATE_DIR)/sim.log || status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "powercycle-gate: PASS"; else echo "powercycle-gate: FAIL"; fi; \
+	exit $$status
+endef
