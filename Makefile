@@ -125,11 +125,14 @@ $(VIEWS)/bugloss_vd_%.lib: $(BUILD)/stamps/views_timing.sha
 $(VIEWS)/bugloss_vd_%.sdc: $(BUILD)/stamps/views_timing.sha
 	VIEW=sdc VIEW_MODE=$* VIEW_FILE=$@ $(VIEW_RUN) > $(VIEWS)/sdc_$*.log 2>&1 || (tail -30 $(VIEWS)/sdc_$*.log; exit 1)
 
-# four-state runs of our own: power cycle against the model, reset from unknown state,
-# scan shift through every chain of the routed netlist
-.PHONY: powercycle reset-x scan-shift
+# four-state runs of our own: power cycle against the model on the RTL and on the routed
+# netlist, reset from unknown state, scan shift through every chain of the routed netlist
+.PHONY: powercycle powercycle-gate reset-x scan-shift
 scan-shift: $(PNR)/6_eco.odb
 	$(SCAN_SHIFT_RUN)
+
+powercycle-gate: $(PNR)/6_eco.odb
+	$(POWERCYCLE_GATE_RUN)
 
 powercycle:
 	$(POWERCYCLE_RUN)
@@ -153,7 +156,7 @@ early: $(PNR)/2_place.odb
 check-floorplan: $(PNR)/2_place.odb
 	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(PNR)/2_place.def
 
-ci: model-test function eco route-report equiv early check-floorplan powercycle reset-x scan-shift
+ci: model-test function eco route-report equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
 
 # the routed netlist proved equal to the RTL, in functional mode
 .PHONY: equiv
@@ -172,7 +175,7 @@ $(error make signoff needs BUILD=build, the folder that signoff/bugloss_vd.toml 
 endif
 endif
 signoff: synth floorplan place cts route eco route-report gds views \
-		model-test equiv early check-floorplan powercycle reset-x scan-shift
+		model-test equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
 	@rm -f $(SIGNOFF_POWER)
 	@status=0; check=0; \
 	signoff run signoff/bugloss_vd.toml -j $(THREADS) || status=$$?; \

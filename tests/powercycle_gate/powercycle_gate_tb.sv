@@ -1,0 +1,481 @@
+`timescale 1ns/100fs
+
+module powercycle_gate_tb;
+
+  localparam real CLK_HIGH = 0.3704;
+  localparam real CLK_LOW = 0.3703;
+  localparam real PCLK_HALF = 5.0;
+  localparam real ACK_RISE_DELAY = 400.0;
+  localparam real ACK_FALL_DELAY = 150.0;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_POLY0 = 12'h010;
+
+  localparam int STATUS_CORE_ON = 2;
+  localparam int STATUS_CORE_OFF = 3;
+  localparam int STATUS_HALTED = 5;
+  localparam int STATUS_DECODING = 6;
+  localparam logic [2:0] SEQ_OFF = 3'd0;
+
+  localparam int STEP_CYCLES = 272;
+  localparam int MAX_WORDS = 1024;
+  localparam int MAX_BYTES = 256;
+
+  // restart_a is cut after this many words, which leaves a few bytes to compare
+  localparam int WORDS_BEFORE_DOWN = 136;
+  localparam int MIN_BYTES_BEFORE_DOWN = 4;
+
+  // the clock network of the core goes unknown this long after the rest of its outputs
+  localparam real CLOCK_FORCE_DELAY = 1.0;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic        sym_valid = 1'b0;
+  logic        sym_ready;
+  logic [15:0] sym_data = '0;
+  logic        dec_valid;
+  logic        dec_ready = 1'b0;
+  logic [7:0]  dec_data;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        pwr_req;
+  logic        pwr_ack = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  bugloss_vd dut (
+    .clk       (clk),
+    .pclk      (pclk),
+    .rst_n     (rst_n),
+    .presetn   (presetn),
+    .sym_valid (sym_valid),
+    .sym_ready (sym_ready),
+    .sym_data  (sym_data),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .pwr_req   (pwr_req),
+    .pwr_ack   (pwr_ack),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .dec_valid (dec_valid),
+    .dec_ready (dec_ready),
+    .dec_data  (dec_data)
+  );
+
+  int error_count = 0;
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= 20) $display("FAIL at %0.3f ns: %s", $realtime, message);
+    if (error_count == 20) $display("further failures are counted, not shown");
+  endtask
+
+  // clocks
+  initial begin
+    #0.2;
+    forever begin
+      clk = 1'b1;
+      #(CLK_HIGH);
+      clk = 1'b0;
+      #(CLK_LOW);
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_HALF);
+      pclk = 1'b0;
+      #(PCLK_HALF);
+    end
+  end
+
+  // board supply: pwr_ack follows pwr_req
+  always @(posedge pwr_req) pwr_ack <= #(ACK_RISE_DELAY) 1'b1;
+  always @(negedge pwr_req) pwr_ack <= #(ACK_FALL_DELAY) 1'b0;
+
+  // reference cases
+  string       case_dir = "tests/cases";
+  logic [31:0] load_buffer [MAX_WORDS];
+  logic [15:0] words_a [MAX_WORDS];
+  logic [15:0] words_b [MAX_WORDS];
+  logic [7:0]  bytes_a [MAX_BYTES];
+  logic [7:0]  bytes_b [MAX_BYTES];
+  logic [14:0] polys_a [4];
+  logic [14:0] polys_b [4];
+  int          word_count_a;
+  int          word_count_b;
+  int          byte_count_a;
+  int          byte_count_b;
+
+  function automatic int read_hex(input string path);
+    int count = 0;
+    for (int i = 0; i < MAX_WORDS; i++) load_buffer[i] = 'x;
+    $readmemh(path, load_buffer);
+    while (count < MAX_WORDS && !$isunknown(load_buffer[count])) count++;
+    if (count == 0) begin
+      $display("FAIL: nothing read from %s", path);
+      $fatal(1, "missing case file");
+    end
+    return count;
+  endfunction
+
+  task automatic load_cases();
+    word_count_a = read_hex({case_dir, "/restart_a.sym.hex"});
+    for (int i = 0; i < word_count_a; i++) words_a[i] = load_buffer[i][15:0];
+    byte_count_a = read_hex({case_dir, "/restart_a.dec.hex"});
+    for (int i = 0; i < byte_count_a; i++) bytes_a[i] = load_buffer[i][7:0];
+    void'(read_hex({case_dir, "/restart_a.poly.hex"}));
+    for (int i = 0; i < 4; i++) polys_a[i] = load_buffer[i][14:0];
+
+    word_count_b = read_hex({case_dir, "/restart_b.sym.hex"});
+    for (int i = 0; i < word_count_b; i++) words_b[i] = load_buffer[i][15:0];
+    byte_count_b = read_hex({case_dir, "/restart_b.dec.hex"});
+    for (int i = 0; i < byte_count_b; i++) bytes_b[i] = load_buffer[i][7:0];
+    void'(read_hex({case_dir, "/restart_b.poly.hex"}));
+    for (int i = 0; i < 4; i++) polys_b[i] = load_buffer[i][14:0];
+  endtask
+
+  // apb master
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    int waited = 0;
+    @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= write ? data : 32'h0;
+    @(posedge pclk);
+    penable <= 1'b1;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (pready !== 1'b1 && waited < 20);
+    if (pready !== 1'b1) fail($sformatf("APB access to 0x%03h never completed", address));
+    read_data = prdata;
+    error = pslverr;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+    pwdata <= 32'h0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic error;
+    apb_access(1'b1, address, data, ignored, error);
+    if (error !== 1'b0) fail($sformatf("write of 0x%08h to 0x%03h: pslverr %b", data, address, error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error !== 1'b0) fail($sformatf("read of 0x%03h: pslverr %b", address, error));
+    if ($isunknown(data)) fail($sformatf("read of 0x%03h: prdata %h", address, data));
+  endtask
+
+  task automatic wait_status_bit(input int index, input logic value, input string what, output logic [31:0] status);
+    int reads = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      reads++;
+    end while (status[index] !== value && reads < 500);
+    if (status[index] !== value) fail($sformatf("STATUS 0x%08h never reached %s", status, what));
+  endtask
+
+  task automatic wait_seq_off();
+    logic [31:0] status;
+    int reads = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      reads++;
+    end while ((status[10:8] !== SEQ_OFF || status[STATUS_CORE_OFF] !== 1'b1) && reads < 500);
+    if (status[10:8] !== SEQ_OFF) fail($sformatf("STATUS 0x%08h, sequencer never back in OFF", status));
+  endtask
+
+  task automatic program_polys(input logic [14:0] polys [4]);
+    logic [31:0] data;
+    for (int i = 0; i < 4; i++) apb_write(ADDR_POLY0 + 12'(4 * i), {17'h0, polys[i]});
+    for (int i = 0; i < 4; i++) begin
+      apb_read(ADDR_POLY0 + 12'(4 * i), data);
+      if (data !== {17'h0, polys[i]}) fail($sformatf("POLY%0d reads 0x%08h after a write of 0x%04h", i, data, polys[i]));
+    end
+  endtask
+
+  task automatic power_up();
+    logic [31:0] status;
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_status_bit(STATUS_CORE_ON, 1'b1, "CORE_ON", status);
+    if (status[STATUS_HALTED] !== 1'b0 || status[STATUS_DECODING] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h at CORE_ON, HALTED and DECODING must be 0 after the core reset", status));
+  endtask
+
+  // symbol source
+  localparam int SOURCE_IDLE = 0;
+  localparam int SOURCE_STREAM = 1;
+  localparam int SOURCE_RANDOM = 2;
+  localparam int SOURCE_UNKNOWN = 3;
+
+  int          source_mode = SOURCE_IDLE;
+  logic [15:0] source_words [MAX_WORDS];
+  int          source_count = 0;
+  int          source_taken = 0;
+
+  always @(negedge clk) begin
+    case (source_mode)
+      SOURCE_STREAM: begin
+        sym_valid <= source_taken < source_count;
+        sym_data <= source_taken < source_count ? source_words[source_taken] : 16'h0;
+        dec_ready <= 1'b1;
+      end
+      SOURCE_RANDOM: begin
+        sym_valid <= 1'($urandom);
+        sym_data <= 16'($urandom);
+        dec_ready <= 1'($urandom);
+      end
+      SOURCE_UNKNOWN: begin
+        sym_valid <= 1'($urandom);
+        sym_data <= 'x;
+        dec_ready <= 1'bx;
+      end
+      default: begin
+        sym_valid <= 1'b0;
+        sym_data <= 16'h0;
+        dec_ready <= 1'b1;
+      end
+    endcase
+  end
+
+  // byte sink and port checks
+  logic [7:0] expected_bytes [MAX_BYTES];
+  int         expected_count = 0;
+  int         received = 0;
+  string      stream_name = "none";
+  bit         running = 1'b0;
+  bit         supply_off = 1'b0;
+
+  always @(posedge clk) begin
+    if (running) begin
+      if ($isunknown({sym_ready, dec_valid}))
+        fail($sformatf("sym_ready %b, dec_valid %b", sym_ready, dec_valid));
+      if (dec_valid === 1'b1 && $isunknown(dec_data)) fail($sformatf("dec_data %b while dec_valid is high", dec_data));
+    end
+
+    if (source_mode == SOURCE_STREAM && sym_valid === 1'b1 && sym_ready === 1'b1) source_taken++;
+
+    if (dec_valid === 1'b1 && dec_ready === 1'b1) begin
+      if (received >= expected_count) begin
+        fail($sformatf("%s: byte 0x%02h beyond the %0d expected", stream_name, dec_data, expected_count));
+      end else if (dec_data !== expected_bytes[received]) begin
+        fail($sformatf("%s byte %0d: 0x%02h, model 0x%02h", stream_name, received, dec_data, expected_bytes[received]));
+      end
+      received++;
+    end
+  end
+
+  // outputs while the switched supply is off
+  task automatic check_off_outputs(input string edge_name);
+    if ($isunknown({sym_ready, dec_valid, dec_data, prdata, pready, pslverr, pwr_req, scan_out}))
+      fail($sformatf("unknown top output at %s: sym_ready %b dec_valid %b dec_data %b prdata %h pready %b pslverr %b pwr_req %b scan_out %b",
+                     edge_name, sym_ready, dec_valid, dec_data, prdata, pready, pslverr, pwr_req, scan_out));
+    else if (sym_ready || dec_valid || dec_data != 8'h0 || scan_out[13:0] != 14'h0)
+      fail($sformatf("core outputs not clamped at %s: sym_ready %b dec_valid %b dec_data %h scan_out %h",
+                     edge_name, sym_ready, dec_valid, dec_data, scan_out));
+  endtask
+
+  int off_clk_edges = 0;
+
+  always @(posedge clk) begin
+    if (supply_off) begin
+      check_off_outputs("clk");
+      off_clk_edges++;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (supply_off) check_off_outputs("pclk");
+  end
+
+  // switched domain, from the power intent, the netlist and the placed fence
+  `include "domain.svh"
+
+  bit cycle_armed = 1'b0;
+  int crossings_unknown = 0;
+  bit restored = 1'b0;
+  bit aon_watch = 1'b0;
+  int aon_unknown_events = 0;
+  realtime off_start;
+  realtime off_time;
+  realtime restore_time;
+
+  // supply off. The clock network goes unknown last, so that every core register clocks in
+  // an unknown value, and the macros lose their contents.
+  always @(negedge pwr_req) begin
+    if (cycle_armed && !supply_off) begin
+      supply_off = 1'b1;
+      off_start = $realtime;
+      force_domain_logic(1'b1);
+      clear_domain_macros();
+      #(CLOCK_FORCE_DELAY);
+      force_domain_clock(1'b1);
+      crossings_unknown = 0;
+      for (int i = 0; i < DOMAIN_CROSSINGS; i++) crossings_unknown += domain_crossings[i] === 1'bx;
+    end
+  end
+
+  always @(posedge pwr_ack) begin
+    if (supply_off) begin
+      force_domain_logic(1'b0);
+      force_domain_clock(1'b0);
+      off_time = $realtime - off_start;
+      supply_off = 1'b0;
+      restored = 1'b1;
+      restore_time = $realtime;
+    end
+  end
+
+  // always-on registers and output ports, from the power-down to the end. After the
+  // restore scan_out[13:0] shows the core registers at the chain ends, which have no reset,
+  // so those bits are only timed there.
+  realtime scan_unknown_until = 0.0;
+
+  task automatic check_always_on(input string what);
+    if ($isunknown(aon_registers)) begin
+      aon_unknown_events++;
+      for (int i = 0; i < AON_REGISTER_OUTPUTS; i++)
+        if ($isunknown(aon_registers[i])) fail($sformatf("always-on register %s unknown (%s)", aon_register_names[i], what));
+    end
+    if ($isunknown({sym_ready, dec_valid, dec_data, prdata, pready, pslverr, pwr_req, scan_out[15:14]})
+        || (!restored && $isunknown(scan_out[13:0])))
+      fail($sformatf("unknown output port (%s): sym_ready %b dec_valid %b dec_data %b prdata %h pready %b pslverr %b pwr_req %b scan_out %b",
+                     what, sym_ready, dec_valid, dec_data, prdata, pready, pslverr, pwr_req, scan_out));
+    if (restored && !supply_off && $isunknown(scan_out[13:0])) scan_unknown_until = $realtime;
+  endtask
+
+  always @(aon_registers or sym_ready or dec_valid or dec_data or prdata or pready or pslverr or pwr_req or scan_out) begin
+    if (aon_watch) begin
+      #0;
+      check_always_on(supply_off ? "supply off" : restored ? "after restore" : "during power-down");
+    end
+  end
+
+  // stream control
+  task automatic start_stream(input string name, input logic [15:0] words [MAX_WORDS], input int word_count,
+                              input logic [7:0] bytes [MAX_BYTES], input int byte_count);
+    @(posedge clk);
+    #(CLK_HIGH / 2.0);
+    stream_name = name;
+    source_words = words;
+    source_count = word_count;
+    source_taken = 0;
+    expected_bytes = bytes;
+    expected_count = byte_count;
+    received = 0;
+    source_mode = SOURCE_STREAM;
+  endtask
+
+  task automatic wait_clk_until(input int limit, ref int value, input int target, input string what);
+    int waited = 0;
+    while (value < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (value < target) fail($sformatf("%s: %0d of %0d after %0d clk cycles", what, value, target, waited));
+  endtask
+
+  int    bytes_before_down;
+  int    words_before_down;
+
+  initial begin
+    void'($value$plusargs("cases=%s", case_dir));
+    load_cases();
+
+    // reset
+    repeat (8) @(posedge pclk);
+    rst_n = 1'b1;
+    #3.1;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    running = 1'b1;
+
+    // restart_a, cut in mid-stream
+    program_polys(polys_a);
+    start_stream("restart_a", words_a, word_count_a, bytes_a, byte_count_a);
+    power_up();
+    wait_clk_until(2 * WORDS_BEFORE_DOWN * STEP_CYCLES, source_taken, WORDS_BEFORE_DOWN, "restart_a words");
+
+    cycle_armed = 1'b1;
+    aon_watch = 1'b1;
+    check_always_on("at the power-down request");
+    apb_write(ADDR_CTRL, 32'h0);
+    wait (supply_off);
+    words_before_down = source_taken;
+    bytes_before_down = received;
+    if (bytes_before_down < MIN_BYTES_BEFORE_DOWN)
+      fail($sformatf("only %0d restart_a bytes before the power-down", bytes_before_down));
+
+    // off: wait for the sequencer, reprogram and power up again
+    wait_seq_off();
+    program_polys(polys_b);
+    if (crossings_unknown != DOMAIN_CROSSINGS)
+      fail($sformatf("only %0d of the %0d core outputs read outside the domain went unknown", crossings_unknown, DOMAIN_CROSSINGS));
+    start_stream("restart_b", words_b, word_count_b, bytes_b, byte_count_b);
+    power_up();
+    if (supply_off) fail("CORE_ON while the supply is still off");
+
+    // restart_b from its first word, decoded from equal metrics
+    wait_clk_until(2 * word_count_b * STEP_CYCLES, received, expected_count, "restart_b bytes");
+    repeat (3 * STEP_CYCLES) @(posedge clk);
+    if (source_taken != word_count_b) fail($sformatf("restart_b: %0d of %0d words taken", source_taken, word_count_b));
+
+    $display("restart_a: %0d words taken, %0d bytes received before the power-down",
+             words_before_down, bytes_before_down);
+    $display("switched domain: %0d instances, %0d outputs forced unknown (%0d of them on the clock network), %0d macros cleared",
+             DOMAIN_INSTANCES, DOMAIN_OUTPUTS, DOMAIN_CLOCK_OUTPUTS, DOMAIN_MACROS);
+    $display("off window: %0.1f ns, %0d clk edges checked, %0d of %0d core outputs read outside the domain unknown",
+             off_time, off_clk_edges, crossings_unknown, DOMAIN_CROSSINGS);
+    $display("always-on: %0d register outputs and the output ports checked from the power-down to the end, %0d times unknown",
+             AON_REGISTER_OUTPUTS, aon_unknown_events);
+    if (scan_unknown_until > 0.0)
+      $display("scan_out[13:0] after the restore: unknown until %0.1f ns, %0.1f ns after pwr_ack rose",
+               scan_unknown_until, scan_unknown_until - restore_time);
+    $display("restart_b: %0d words taken, %0d of %0d bytes received", source_taken, received, expected_count);
+    if (error_count == 0) begin
+      $display("powercycle-gate simulation: PASS");
+    end else begin
+      $display("powercycle-gate simulation: FAIL (%0d errors)", error_count);
+      $error("powercycle-gate failed");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #200us;
+    $display("FAIL: watchdog at %0.1f ns", $realtime);
+    $fatal(1, "watchdog");
+  end
+
+endmodule
