@@ -157,11 +157,14 @@ $(VIEW_CHECK)/routed_%.tsv: $(PNR)/6_eco.def $(SIGNOFF_DIR)/parasitics/%.spef $(
 		VIEW_CHECK_DEF=$(PNR)/6_eco.def VIEW_CHECK_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef BUILD_DIR=$(PNR) \
 		$(VIEW_CHECK_RUN) > $(VIEW_CHECK)/routed_$*.log 2>&1 || (tail -30 $(VIEW_CHECK)/routed_$*.log; exit 1)
 
-# four-state runs of our own: power cycle against the model, reset from unknown state,
-# scan shift through every chain of the routed netlist
-.PHONY: powercycle reset-x scan-shift
+# four-state runs of our own: power cycle against the model on the RTL and on the routed
+# netlist, reset from unknown state, scan shift through every chain of the routed netlist
+.PHONY: powercycle powercycle-gate reset-x scan-shift
 scan-shift: $(PNR)/6_eco.odb
 	$(SCAN_SHIFT_RUN)
+
+powercycle-gate: $(PNR)/6_eco.odb
+	$(POWERCYCLE_GATE_RUN)
 
 powercycle:
 	$(POWERCYCLE_RUN)
@@ -197,7 +200,7 @@ stream-order:
 		grep '^stream-order' $$log || { tail -20 $$log; status=1; }; \
 	done; exit $$status
 
-ci: model-test function eco route-report equiv early check-floorplan powercycle reset-x scan-shift
+ci: model-test function eco route-report equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
 
 # the routed netlist proved equal to the RTL, in functional mode
 .PHONY: equiv
@@ -216,7 +219,7 @@ $(error make signoff needs BUILD=build, the folder that signoff/bugloss_vd.toml 
 endif
 endif
 signoff: synth floorplan place cts route eco route-report gds views \
-		model-test equiv early check-floorplan powercycle reset-x scan-shift
+		model-test equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
 	@rm -f $(SIGNOFF_POWER)
 	@status=0; check=0; \
 	signoff run signoff/bugloss_vd.toml -j $(THREADS) || status=$$?; \
