@@ -192,7 +192,7 @@ check-floorplan: $(PNR)/2_place.odb
 STREAM_ORDER_CORNERS ?= slow typical fast
 STREAM_ORDER_DIR = $(BUILD)/stream_order
 .PHONY: stream-order
-stream-order:
+stream-order: $(PNR)/6_eco.odb
 	@mkdir -p $(STREAM_ORDER_DIR)
 	@status=0; for corner in $(STREAM_ORDER_CORNERS); do \
 		log=$(STREAM_ORDER_DIR)/$$corner.log; \
@@ -200,7 +200,7 @@ stream-order:
 		grep '^stream-order' $$log || { tail -20 $$log; status=1; }; \
 	done; exit $$status
 
-ci: model-test function eco route-report equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
+ci: model-test function eco route-report stream-order equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
 
 # the routed netlist proved equal to the RTL, in functional mode
 .PHONY: equiv
@@ -219,7 +219,7 @@ $(error make signoff needs BUILD=build, the folder that signoff/bugloss_vd.toml 
 endif
 endif
 signoff: synth floorplan place cts route eco route-report gds views \
-		model-test equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
+		stream-order model-test equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
 	@rm -f $(SIGNOFF_POWER)
 	@status=0; check=0; \
 	signoff run signoff/bugloss_vd.toml -j $(THREADS) || status=$$?; \
