@@ -130,22 +130,22 @@ standard cells (after the scan swap), taps and macros fill 62% of it:
   west pins: clocks, APB, symbols, power, test           east pins: decoded
 
 Macros stand in a north row and a south row in R0 or MY, never rotated. A
-pair faces its pin edges (M4, on the macro's R0 west edge) across a channel:
-the west macro of a pair is mirrored (MY), the east one is R0. Neighbouring
-pairs stand back to back, 0.54 um apart. A metric channel carries the full
-read and write buses of two macros (about 1,040 pins) to the ACS slices and
-takes the slices' cross writes, while a decision channel holds only the
-bank's read multiplexer and the shared write bus. The metric channels are
-therefore 30 um wide and the decision channels 13.2 um, which together keep
-the width of seven 18 um channels. With 18 um everywhere, global routing had
-609 gcell edges over capacity, nearly all at the mouths of the two metric
-channels, and 107 with the wider ones. Each column is rounded up to the
-0.108 um grid, and the seven pairs take 594.9 um from x = 42.2 um. Copy A
-runs along the north and copy B along the south, A_k above B_k, so the
-slices of a channel sit between the macros that they read. The decision
-macros fill five channel columns east of the metric block, D0 to D9 north
-and D10 to D19 south. The middle band between the rows is 216.0 - 2 x 84.0 -
-6.5 = about 41 um high.
+pair faces its pin edges (M4, on the macro's R0 west edge) across an 18 um
+channel: the west macro of a pair is mirrored (MY), the east one is R0.
+Neighbouring pairs stand back to back, 0.54 um apart. The pair pitch is 2 x
+33.25 + 18 = 84.5 um, rounded up to 84.564 um on the 0.108 um grid, and seven
+pairs take 595.2 um. Copy A runs along the north and copy B along the south,
+A_k above B_k, so the slices of a channel sit between the macros that they
+read. The decision macros fill five channel columns east of the metric block,
+D0 to D9 north and D10 to D19 south. The middle band between the rows is
+216.0 - 2 x 84.0 - 6.5 = about 41 um high.
+
+A metric channel carries the full read and write buses of two macros (about
+1,040 pins) to the ACS slices, and global routing overflows at the mouths of
+the two metric channels (``runs/congestion.png``). Wider metric channels (30
+um, with 13.2 um decision channels in the same width) were tried and are not
+used: they cut the overflow in some placements and made overflow and timing
+far worse in others (``runs/11_handoff_closure.rst``).
 
 The west always-on strip is 40 um wide (41.08 um from the die edge to the
 switched region), so that the bump column at x = 25 um lies over it, and holds the controller, both synchronizers, the west clamp

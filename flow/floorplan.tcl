@@ -54,14 +54,14 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 
 # macro rows: metric pairs west, decision pairs east, each pair's pins facing across its channel.
-# A metric channel carries both macros' full read and write buses to the ACS slices and takes the
-# slices' cross writes, so it is wider; a decision channel holds only the bank's read multiplexer
-# and the shared write bus. The channels together keep the width of seven 18 um channels.
+# Both kinds of channel are 18 um wide: 30 um metric channels with 13.2 um decision channels
+# in the same width gave less global-route overflow in some placements and far worse timing and
+# overflow in others, so the plan keeps one width.
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
-set metric_channel 30.0
-set decision_channel [expr {(7 * 18.0 - 2 * $metric_channel) / 5.0}]
+set metric_channel 18.0
+set decision_channel 18.0
 # back-to-back pairs stand two rows apart
 set pair_gap [expr {2 * $row_height}]
 set west_strip 40.0

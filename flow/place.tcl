@@ -26,9 +26,7 @@ puts "reset test multiplexers kept: [llength $muxes] cells"
 
 # first placement, for the chain order
 set_thread_count $::env(PNR_THREADS)
-# the cells fill their channels to 70%, which keeps the ACS slices close to the metric macros'
-# pins; at 50% the slices spread along the central channel and its east-west wires overflowed
-global_placement -density 0.70 -pad_left 1 -pad_right 1
+global_placement -density 0.62 -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 # the scan output buffers go in after the stitch, which joins each core chain's end to the
 # data pin of its clamp's AND and each always-on chain's end to its port, so that each buffer
@@ -151,7 +149,7 @@ set west_x [expr {$core_west + 1.0}]
 set held [hold_cells "u_core/u_fifo.*" $west_x $band_low [expr {$west_x + $hold_width}] $band_high]
 
 # timing-driven placement with the chains in
-global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 foreach name [concat $held $repeaters] {
   [$block findInst $name] setPlacementStatus PLACED
 }

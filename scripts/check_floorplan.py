@@ -11,8 +11,8 @@ WEST_PORTS = ("clk", "pclk", "rst_n", "presetn", "sym_valid", "sym_ready", "sym_
               "test_mode", "scan_in", "scan_out")
 EAST_PORTS = ("dec_valid", "dec_ready", "dec_data")
 MACRO = "fakeram7_256x256"
-METRIC_CHANNEL_UM = 30.0
-DECISION_CHANNEL_UM = (7 * 18.0 - 2 * METRIC_CHANNEL_UM) / 5
+METRIC_CHANNEL_UM = 18.0
+DECISION_CHANNEL_UM = 18.0
 # west pin groups from south to north
 WEST_GROUPS = (("scan_en", "test_mode", "scan_in", "scan_out"), ("clk", "rst_n"), ("sym_valid", "sym_ready", "sym_data"),
                ("pclk", "presetn", "pwr_req", "pwr_ack", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready",
