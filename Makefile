@@ -13,7 +13,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.upf)
 SYNTH_NETLIST := $(BUILD)/synth/bugloss_vd.synth.v
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan place cts route eco route-report gds ci model-test function early check-floorplan FORCE
+.PHONY: all synth floorplan place cts route eco route-report clock-report gds ci model-test function early check-floorplan FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -65,6 +65,16 @@ route-report: $(PNR)/6_eco_summary.txt
 $(PNR)/6_eco_summary.txt: $(PNR)/6_eco.odb flow/report.tcl
 	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/report.tcl > $(PNR)/6_eco_report.log 2>&1 || (tail -30 $(PNR)/6_eco_report.log; exit 1)
 	python3 scripts/check_route.py $@ $(PNR)/6_eco_drc.rpt
+
+# insertion delay, skew, the macros' lead, levels, tree buffers and hold buffers of the
+# routed tree, one corner a session
+.PHONY: clock-report
+clock-report: $(PNR)/6_eco_summary.txt scripts/clock_tree_report.tcl
+	@for corner in slow fast; do \
+		PNR_CORNERS=$$corner BUILD_DIR=$(PNR) $(PNR_RUN) scripts/clock_tree_report.tcl > $(PNR)/clock_tree_$$corner.log 2>&1 \
+			|| { tail -20 $(PNR)/clock_tree_$$corner.log; exit 1; }; \
+		cat $(PNR)/clock_tree_6_eco_$$corner.txt; \
+	done
 
 gds: $(PNR)/bugloss_vd.gds
 $(BUILD)/stamps/gds.sha: $(PNR)/6_eco.odb

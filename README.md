@@ -134,6 +134,7 @@ link to a cache folder.
 |---|---|
 | `make ci` | the test command: model tests, bench and mutants through the sign-off command, synthesis, the whole layout flow to the routed ECO database, the route check, equivalence of the layout netlist with the RTL, the early sign-off run on the placed design, the floorplan and scan check, and the four-state power-cycle, reset and scan-shift runs |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | the flow stage by stage; a stage is redone when the content of its inputs changes |
+| `make clock-report` | the routed clock trees at the slow and fast corners: insertion delay and spread per clock and branch, the macros' lead on the core registers, levels, tree buffers and hold buffers |
 | `make powercycle`, `make reset-x`, `make scan-shift` | the project's own four-state runs |
 | `make model-test` | the reference model's own tests |
 | `make views` | the hand-off views of the routed block (below) |
