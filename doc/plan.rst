@@ -244,9 +244,20 @@ Clocking
      - the APB registers and the sequencer, in the west strip
 
 Every decision macro has its own clock gate, enabled only in a cycle where it
-is written or read. The 28 macro clock pins are to hang on an early branch of
-the core tree, about 70 ps ahead of the registers at the slow corner, so that
-their 50 ps hold needs few delay cells and the read path gains the same time.
+is written or read. The core tree is built by the tree builder from the core
+clock gate, with the clock wires priced on M5 and up to 60 ps of useful skew,
+and it holds every register, the 8 metric macros and the 20 bank clock gates.
+At the slow corner the core registers see 430 to 492 ps of insertion delay
+(15 to 16 levels, about 800 buffers), and the macros sit at the registers'
+mean arrival (``make clock-report`` gives the figures of each build).
+
+An early branch for the macro clock pins, about 70 ps ahead of the registers,
+was tried and is not built. With the 8 metric macros on a branch of their
+own, 46 ps ahead at the slow corner, their input hold buffers fell from 566
+to 141, but the decision banks lost their lead (10.5 to 0.9 ps) and their
+inputs took 1,122 more hold buffers. Sign-off setup fell from +31.7 to +13.0
+ps and hold from +14.4 to +12.3 ps. The decision banks lie 210 to 600 um
+east of the core gate, too far for a branch that leads the register tree.
 Crossings between the clocks go through two-stage synchronizers, or are held
 data qualified by one (the polynomials, which change only while the core is
 off and its clock stopped), and are bounded to one ``clk`` period.
