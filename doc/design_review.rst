@@ -252,3 +252,149 @@ Faults found during design
      - Port nets are kept from the repairs once buffered, and the band's
        repeaters join no domain group.
      - Sign-off electrical check (port buffers, slew)
+
+Findings at hand-off
+--------------------
+
+A review of the signed-off repository for hand-off to chip integration found
+the faults below (H) and the gaps in the hand-off views (J).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The scan capture cycle (``test_mode`` 1, ``scan_en`` 0, every clock at
+       10 ns) was never timed, so the reset test bypass, the clock gates'
+       test enables and the capture paths went unchecked for hold at FF.
+     - serious
+     - A ``capture`` mode with its own constraints, timed at every corner.
+       Its only finding was the polynomial crossing, which test_mode leaves
+       unqualified: the tester pulses one clock in each capture cycle, and
+       the crossing is listed for that mode with this reason.
+     - Sign-off ``slack``, ``electrical`` and ``crossings`` in mode
+       ``capture``
+   * - H2
+     - ``rst_n`` falls just before a ``clk`` edge while the power controller
+       is in HALT. The status clamps closed with ``rst_n``, so ``halted`` and
+       ``decoding`` changed between edges and raced the reset synchronizer's
+       output to ``state_q``, ``count_q`` and the core clock enable.
+     - serious
+     - The status clamps take the isolation register alone (``status_enable
+       = test_mode || isolation_open``), so ``rst_n`` reaches the controller
+       only through its synchronizer. The crossing entry that excused the
+       race is deleted.
+     - Sign-off ``crossings`` without the entry; ``make powercycle-gate``
+       (no always-on register unknown)
+   * - H3
+     - ``rst_n`` alone falls mid-transfer with ``dec_valid`` and
+       ``dec_ready`` high. ``dec_data`` passed one clamp and ``dec_valid``
+       two, so a receiving edge could take a byte with ``dec_valid`` high and
+       data bits already cleared.
+     - serious
+     - Each ``dec_data`` clamp is held open by the clamped ``dec_valid``
+       through a kept OR gate, so ``dec_valid`` falls first and the data
+       clamps to 0 after it (interface document, Reset during a transfer).
+     - ``make stream-order`` on the routed layout at SS, TT and FF;
+       ``test=rst_reset`` (a byte of 0xFF on offer at the fall)
+   * - H4
+     - The clock tree was the stock builder's, and the plan's early macro
+       branch had been dropped with no record.
+     - moderate
+     - An early branch for the 8 metric macros was built and signed off: it
+       cut their input hold buffers from 566 to 141, but the decision banks
+       lost their lead and took 1,122 more, and sign-off setup fell from
+       +31.7 to +13.0 ps. The stock tree stays, and the plan now describes
+       it and the trial.
+     - ``make clock-report``; ``runs/11_handoff_closure.rst``
+   * - H5
+     - Global routing had 882 gcell edges over adjusted capacity, at the
+       mouths of the two metric channels where the ACS slices meet the
+       macros' read and write buses, so an ECO had no routing room there.
+     - moderate
+     - Open. Wider metric channels (30 um) and a higher or lower placement
+       density were tried; none gave a placement without overflow whose
+       timing held from one netlist to the next. The channels stay at 18
+       um, and the map of the released layout is committed.
+     - ``runs/congestion.png``; ``runs/11_handoff_closure.rst``
+   * - H6
+     - The static drop passed only on an assumed 16 um bump pad; fed at one
+       point per bump, an earlier grid dropped 4.31% on VDD.
+     - serious
+     - See ``runs/11_handoff_closure.rst`` for the drop with the pad and
+       with one point per bump on the released grid.
+     - Sign-off ``ir``; ``signoff/bugloss_vd.point_feed.toml``
+   * - H7
+     - Power and drop took the moderate workload, not the specification's
+       peak of noisy symbols at full rate.
+     - moderate
+     - A peak run (``test=peak``), and ``[power] workload`` set to it,
+       since it draws more (123.38 against 123.24 mW on the layout of run
+       16).
+     - Sign-off ``power`` and ``ir``
+   * - H8
+     - Pins were spread along each edge in the placer's own order.
+     - minor
+     - Pins stand in groups by interface (plan, Floorplan), from queries
+       of the macro rows.
+     - ``make check-floorplan`` (pin order)
+   * - H9
+     - The floorplan typed the macro size, and the placement and grid
+       scripts carried bare offsets.
+     - minor
+     - Each is a named quantity, taken by query where it can be.
+     - Reading of ``flow/floorplan.tcl``, ``flow/place.tcl`` and
+       ``flow/pdn.tcl``
+   * - H10
+     - The integration notes said that only M8 and M9 carry the supply, and
+       the plan described a clock structure that was not built.
+     - minor
+     - Both documents now describe what is built.
+     - Reading of the integration notes and the plan
+   * - J1
+     - The timing models gave ``dec_valid`` and ``dec_data`` the isolation
+       register's two-cycle arc, about 260 ps late at SS, so the next level
+       would see a miss that the block does not have.
+     - serious
+     - The model-writing session takes the isolation register's setup arcs
+       out, on the clamp banks' assertion that isolation switches only
+       behind a low handshake clamp, and the views' parasitics come from the
+       sign-off's extraction rules.
+     - ``make views-check``: SS and FF models in a wrapper with the port
+       budgets, within 5 ps of sign-off's port slack or explained
+   * - J2
+     - The power intent declared no isolation on the core outputs.
+     - moderate
+     - The clamps are the isolation strategies, enable low, clamp value 0,
+       with the three enables as built, and the supply states carry the
+       corners' voltages.
+     - ``make views-upf`` (each strategy traced to its clamps)
+   * - J3
+     - The power cycle ran only on the RTL, with six core outputs forced.
+     - serious
+     - It also runs on the routed netlist, with every output of the
+       switched domain unknown while it is off.
+     - ``make powercycle-gate`` in ``make ci`` and ``make signoff``
+   * - J4
+     - The drop maps had no scale or outline, and the layout picture showed
+       no cells.
+     - minor
+     - Redrawn with outline, region, bumps, scale, limit and worst point,
+       and the cells coloured by domain and unit.
+     - ``make pictures``
+   * - J5
+     - The integration notes left out clock latency, the bump contact, the
+       reset rule, the views' use and the test protocol.
+     - moderate
+     - Completed (integration notes).
+     - Reading of the integration notes
+   * - J6
+     - The README carried the run history.
+     - minor
+     - The README is short and the history is in ``runs/``.
+     - ``runs/runs.rst``, release section
