@@ -4,46 +4,69 @@ Bugloss-VD integration notes
 The block is one hardened level, ``bugloss_vd``, with two supplies that the
 chip provides and one that the board switches. These notes give what the
 chip and the board must do for it to work as the interface document
-(Bugloss-VD interface) specifies.
+(Bugloss-VD interface) specifies. Figures marked as estimates rest on the
+macros' abstract power model, which is typical only.
 
 Placement in the chip
 ---------------------
 
-The outline is about 647 x 218 um, long side east-west, set from 62%
-utilization at the floorplan (the figure of the last placement run is in
-``runs/runs.rst``). It is meant to sit between two receiver-channel blocks on
-its north and south edges, which carry no pins. Every pin is on the west edge
-(clocks, resets, symbol stream, APB, power handshake, test) except the decoded
-stream, which is on the east edge, toward the frame processor. Pins are on M4
-and M6. Signals inside the block use M1 to M7, and M8 and M9 carry its supply
-straps, so a route over the block must stay above M9 or keep clear of it.
+The outline is 647.5 x 218.2 um, long side east-west, set from 62%
+utilization at the floorplan. It is meant to sit between two receiver-channel
+blocks on its north and south edges, which carry no pins. The pins are on M4
+and M6, in groups by interface:
 
-Supplies
---------
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and span (from the south edge)
+     - Ports
+   * - west, 1.1 to 90.5 um
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - west, 90.5 to 99.1 um
+     - ``clk``, ``rst_n``
+   * - west, 99.1 to 123.1 um
+     - ``sym_valid``, ``sym_ready``, ``sym_data``
+   * - west, 123.1 to 217.1 um
+     - ``pclk``, ``presetn``, ``pwr_req``, ``pwr_ack``, APB
+   * - east, 90.5 to 131.8 um
+     - ``dec_valid``, ``dec_ready``, ``dec_data``
+
+Signals inside the block use M1 to M7. The supply uses every layer: M1 and M2
+rails on the rows, M5 and M6 straps in each domain, M7 stubs in the south band
+that join its M6 strap to the M8 straps above it, M8 straps across the whole
+block and M9 stripes under the bumps. The abstract (LEF) therefore obstructs
+M1 to M9 over the block, apart from its pins, and a chip route must go round
+it. The supply pins are the M9 stripes of each bump.
+
+Supplies and bumps
+------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Domain
-     - Feed
+     - Bumps
    * - ``VDD``
      - always-on: the west strip, the south band and the east strip
-     - bumps over the west strip, at (25, 25 + 50j) um with the power net on
-       odd j
+     - over the west strip, at (25, 25 + 50j) um with the power net on odd j
    * - ``VDD_SW``
      - the decoder core, one rectangle (``PD_CORE``)
-     - bumps over the core at (25 + 50i, 25 + 50j) um, i >= 1, power net on
-       odd i + j
+     - over the core at (25 + 50i, 25 + 50j) um, i >= 1, power net on odd
+       i + j
    * - ``VSS``
      - both, joined in metal inside the block
      - the other bumps of the checkerboard
 
-Each bump lands on a 16 um pad over M9 stripes of its own net, and the
-block's drop figures assume that contact. Both supplies are at the same
-voltage, and the block has no level shifters or power switches. The static
-drop limit of the chip (3% at 1.25 times the peak workload) is held by the
-block alone at 2.4% of the workload, since it is a single level.
+Both supplies are at the same voltage (0.63, 0.70 and 0.77 V at SS, TT and
+FF), and the block has no level shifters or power switches. The static drop
+limit of the chip (3% at 1.25 times the peak workload) is held by the block
+alone at 2.4% of the workload, since it is a single level.
+
+The chip must land each bump on a pad at least 16 um square that contacts
+every M9 stripe under it. The block's drop figures are given for that
+contact and for a feed at the bump's centre only (``runs/runs.rst``); both are
+estimates. At the peak workload the block draws about 123 mW (estimate).
 
 Power sequencing by the board
 -----------------------------
@@ -54,34 +77,119 @@ not remove VDD_SW while ``pwr_req`` is high, and it must keep VDD_SW on
 whenever ``test_mode`` is high, since ``test_mode`` forces ``pwr_req`` high so
 that scan shifting cannot request a power-down. A fall of ``pwr_ack`` while
 the core runs is taken as a supply loss: the core is isolated and reset at
-once and ``STATUS.ACK_LOST`` is set.
+once and ``STATUS.ACK_LOST`` is set. VDD must be up before either reset is
+released.
 
-Resets and clocks
------------------
+The power intent (``constraints/bugloss_vd.upf``) gives the two domains, the
+supply states and the clamps as the isolation strategies: every core output
+is clamped to 0 by an AND2 in the always-on domain while its enable is low.
+The port clamps take ``isolation_enable`` (``test_mode || (isolation_open &&
+rst_n)``), the status clamps ``status_enable`` (``test_mode ||
+isolation_open``), and each ``dec_data`` clamp ``isolation_enable ||
+dec_valid``. The file names the clamp cell, not the clamp instances, since the
+router refuses ``-instance``; the instances are listed in its comments.
+OpenROAD's own UPF reader refuses the file's version line, its supply
+commands and ``-elements``.
+
+Resets
+------
 
 ``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are asserted
 asynchronously and must stay low for at least four cycles of their own clock
-while it runs. While both are low, isolation is on and ``pwr_req`` is low
-before any clock runs. ``clk`` is 1.35 GHz and ``pclk`` 100 MHz, with no
-phase relation between them.
+while it runs. While both are low, the port clamps are closed and ``pwr_req``
+is low before any clock runs.
 
-Timing at the ports
--------------------
+A fall of ``rst_n`` closes the stream clamps between clock edges. At the east
+edge ``dec_valid`` falls first and each ``dec_data`` bit holds the offered
+byte until ``dec_valid`` is low, so a receiving edge sees a whole byte or
+none. On the routed block the order holds by 9.1 ps at FF, 11.6 ps at TT and
+16.9 ps at SS, measured at the pins: skew between ``dec_valid`` and the
+``dec_data`` bits on the chip's wires counts against that margin. A byte
+taken in that window is not known to the block, which is being reset.
 
-The block's port budgets count from the mean clock arrival at its registers:
-300 ps input and 330 ps output delay on the two streams, 4.5 ns each way on
-APB and the power handshake, 4.5 ns on every port in the shift mode, each
-input driven by ``BUFx2_ASAP7_75t_R`` and each output loading 10 fF. The reset
-inputs are bounded to one ``clk`` period from the port to the synchronizers.
-``make views`` writes the abstract, a timing model for each of SS, TT and FF,
-the routed netlist, its parasitics, each mode's constraints and the power
-intent (see the README's hand-off views).
+Clocks
+------
+
+``clk`` is 1.35 GHz and ``pclk`` 100 MHz, with no phase relation between
+them. The chip's tree should be balanced against these insertion delays at
+the block's registers (routed block, without derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``clk``, core registers (10,966)
+     - 415 / 458 / 475
+     - 262 / 299 / 312
+   * - ``clk``, always-on registers (21)
+     - 432 / 437 / 465
+     - 278 / 282 / 304
+   * - ``pclk`` registers (82)
+     - 55 / 57 / 59
+     - 33 / 34 / 36
+
+The port budgets count from the mean arrival at the registers, so the timing
+models already carry this latency.
+
+Timing at the ports and the views
+---------------------------------
+
+The block's port budgets are 300 ps input and 330 ps output delay on the two
+streams, 4.5 ns each way on APB and the power handshake, and 4.5 ns on every
+port in the shift and capture modes, each input driven by
+``BUFx2_ASAP7_75t_R`` and each output loading 10 fF. The reset inputs are
+bounded to one ``clk`` period from the port to the synchronizers.
+
+``make views`` writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - ``bugloss_vd.lef``
+     - floorplan and routing of the chip
+   * - ``bugloss_vd_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - chip timing in the functional mode, one model a corner
+   * - ``bugloss_vd.v`` and ``bugloss_vd.spef``
+     - flat timing of the chip with the block's netlist, in every mode
+   * - ``bugloss_vd_func.sdc``, ``_off``, ``_shift``, ``_capture``
+     - the block's constraints of each mode, as the timer writes them
+   * - ``bugloss_vd.upf``
+     - the chip's power intent
+   * - ``bugloss_vd.gds``
+     - the chip's GDS merge
+
+The timing models hold the functional mode only. They leave out the
+isolation register's two-cycle arcs to ``sym_ready``, ``dec_valid`` and
+``dec_data`` (the clamp banks assert that isolation switches only while the
+handshake clamps hold those ports low), keep its hold arcs, and carry no
+on-chip variation on their clock-to-output arcs, so the chip must apply its
+5% derate to the model. A model cannot express the reset bound that starts at
+the ports without clock latency. The test modes and the off mode are timed
+flat, with the netlist, the SPEF and the mode's constraints. The SPEF's
+hierarchy divider is ``/`` in flat names: OpenSTA needs ``|`` in its header
+and ``set_path_divider |`` before reading it. ``make views-check`` times the
+SS and FF models in a wrapper with the port budgets and compares each port's
+slack with the sign-off's.
 
 Test
 ----
 
-Sixteen scan chains: chains 0 to 13 are core chains on ``clk`` (about 740 flops
-each), which end through clamps at ``scan_out[0]`` to ``scan_out[13]``, chain
-14 is the always-on ``clk`` chain and chain 15 the ``pclk`` chain. ASAP7's
-scan flop has only an inverted output, so every link of a chain inverts. The
-four flops of the two reset synchronizers are not on a chain.
+``test_mode`` high opens the clamps, runs the core clock, takes both resets
+straight from their ports and forces ``pwr_req`` high. ``scan_en`` high
+shifts every chain by one bit at each edge of its clock, at 10 ns. In the
+capture cycle (``scan_en`` low) the tester pulses one clock only, ``clk`` or
+``pclk``, since the polynomial registers on ``pclk`` feed the core on ``clk``
+unqualified in test mode.
+
+Sixteen scan chains: chains 0 to 13 are core chains on ``clk`` (784 flops
+each, 774 in chain 13), which end through clamps at ``scan_out[0]`` to
+``scan_out[13]``, chain 14 is the always-on ``clk`` chain (19 flops) and
+chain 15 the ``pclk`` chain (80 flops). ASAP7's scan flop has only an
+inverted output, so every link of a chain inverts. The four flops of the two
+reset synchronizers are not on a chain. The core chains' last flops have no
+reset, so ``scan_out[0]`` to ``scan_out[13]`` are unknown for a few
+microseconds after a power-up, until the core has run.
