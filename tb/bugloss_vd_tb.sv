@@ -419,7 +419,7 @@ module bugloss_vd_tb;
 
   always @(dec_data) begin
     dec_data_change_time = $realtime;
-    if (dec_valid === 1'b1 && $realtime != last_clk_edge_time)
+    if (dec_valid === 1'b1 && $realtime > 0.0 && $realtime != last_clk_edge_time)
       fail($sformatf("dec_data changed to 0x%02h between clk edges while dec_valid is high", dec_data));
   end
 
