@@ -114,6 +114,17 @@ def feed_points(bumps, stripes):
     return points
 
 
+def centre_points(bumps, stripes):
+    """One point a bump, at its centre on the stripe centred under it."""
+    points = []
+    for net, x, y in bumps:
+        if not any(x0 <= x <= x1 and y0 <= y <= y1 and abs((x0 + x1) / 2 - x) < 1e-3
+                   for x0, y0, x1, y1 in stripes.get(net, [])):
+            raise SystemExit(f"bump {net} at ({x}, {y}) has no {TOP_LAYER} stripe of its own under it")
+        points.append((net, x, y))
+    return points
+
+
 def toml_lines(bumps):
     lines = []
     for net in ("VDD", "VDD_SW", "VSS"):
@@ -136,6 +147,8 @@ def main():
                         help="take the die and the region from a floorplan DEF instead")
     parser.add_argument("--toml", metavar="FILE",
                         help="with --def, write the feed points for the signoff configuration to FILE")
+    parser.add_argument("--feed", choices=("pad", "point"), default="pad",
+                        help="feed each bump over its pad's stripes (default) or at its centre only")
     args = parser.parse_args()
 
     stripes = None
@@ -153,13 +166,17 @@ def main():
     print()
     if stripes is None or not args.toml:
         return
-    lines = [
-        f"# written by: python3 flow/bumps.py --def {args.def_file} --toml {args.toml}",
-        f"# each bump's {PAD:g} um pad feeds its rail at the M9 stripes under it, every {FEED_STEP:g} um",
-        "[power]",
-    ]
+    if args.feed == "pad":
+        command = f"python3 flow/bumps.py --def {args.def_file} --toml {args.toml}"
+        about = f"each bump's {PAD:g} um pad feeds its rail at the M9 stripes under it, every {FEED_STEP:g} um"
+        points = feed_points(bumps, stripes)
+    else:
+        command = f"python3 flow/bumps.py --def {args.def_file} --toml {args.toml} --feed point"
+        about = "each bump feeds its rail at one point, its centre, whatever the pad"
+        points = centre_points(bumps, stripes)
+    lines = [f"# written by: {command}", f"# {about}", "[power]"]
     with open(args.toml, "w") as out:
-        out.write("\n".join(lines + toml_lines(feed_points(bumps, stripes))) + "\n")
+        out.write("\n".join(lines + toml_lines(points)) + "\n")
 
 
 if __name__ == "__main__":
