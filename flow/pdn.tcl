@@ -21,6 +21,7 @@ set core_y1 [expr {round(($margin + $core_height) * $dbu)}]
 # domain draws rails along its own rows only. The always-on part stops 1.08 um short
 # of the edge to keep VDD and VDD_SW cells apart. Pieces under 20 sites are dropped.
 set domain_gap [expr {round(1.08 * $dbu)}]
+set min_row_sites 20
 set split_rows 0
 set freed {}
 foreach row [$block getRows] {
@@ -46,7 +47,7 @@ foreach row [$block getRows] {
   set free_from $x0
   foreach {piece start end} $pieces {
     set sites [expr {($end - $start) / $step}]
-    if {$sites < 20} {
+    if {$sites < $min_row_sites} {
       continue
     }
     odb::dbRow_create $block $piece $site $start $y $orient HORIZONTAL $sites $step
@@ -83,28 +84,44 @@ source flow/supplies.tcl
 connect_supplies
 
 # domain grids: rails, M5 and M6 straps, the macros' M4 pins
-set strap_pitch 10.8
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set rail_width [expr {[[$tech findLayer M1] getWidth] / double($dbu)}]
+set m5_width 0.216
+set m5_pitch [expr {16 * $row_height}]
+set m5_offset 1.0
+set m6_width 0.288
+
+# M6 power straps lie a quarter of the pitch above the M8 lines, which start in the middle
+# of the south band, and ground straps half a pitch further on
+set strap_pitch [expr {40 * $row_height}]
 set band_y [expr {($margin + $region_lly) / 2.0}]
+set m6_power_y [expr {$band_y + $strap_pitch / 4}]
+set m6_ground_y [expr {$m6_power_y + $strap_pitch / 2}]
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -region PD_CORE -power VDD_SW -ground VSS
 
 define_pdn_grid -name always_on -voltage_domains CORE
-add_pdn_stripe -grid always_on -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid always_on -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid always_on -layer M5 -width 0.216 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid always_on -layer M6 -width 0.288 -pitch $strap_pitch \
-  -offset [expr {$band_y + $strap_pitch / 4 - $margin}] -starts_with POWER
+add_pdn_stripe -grid always_on -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid always_on -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid always_on -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid always_on -layer M6 -width $m6_width -pitch $strap_pitch \
+  -offset [expr {$m6_power_y - $margin}] -starts_with POWER
 add_pdn_connect -grid always_on -layers {M1 M2}
 add_pdn_connect -grid always_on -layers {M2 M5}
 add_pdn_connect -grid always_on -layers {M5 M6}
 
 define_pdn_grid -name switched -voltage_domains PD_CORE
-add_pdn_stripe -grid switched -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid switched -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid switched -layer M5 -width 0.216 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid switched -layer M6 -width 0.288 -pitch $strap_pitch \
-  -offset [expr {$band_y + 3 * $strap_pitch / 4 - $region_lly}] -starts_with GROUND
+add_pdn_stripe -grid switched -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid switched -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid switched -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid switched -layer M6 -width $m6_width -pitch $strap_pitch \
+  -offset [expr {$m6_ground_y - $region_lly}] -starts_with GROUND
 add_pdn_connect -grid switched -layers {M1 M2}
 add_pdn_connect -grid switched -layers {M2 M5}
 add_pdn_connect -grid switched -layers {M5 M6}
@@ -117,11 +134,13 @@ pdngen
 # M8 straps take turns between power and VSS every 5.4 um, midway between the M6
 # straps, starting with VDD in the south band. VSS runs the full width and joins the
 # two domains. A power strap is VDD_SW over the region and VDD beyond it.
-set m8 [$tech findLayer M8]
-set half_m8 [expr {round(0.8 * $dbu)}]
+set m8_width 1.6
+set half_m8 [expr {round($m8_width / 2 * $dbu)}]
 foreach name {VDD VDD_SW VSS} {
   set top_wire($name) [odb::dbSWire_create [$block findNet $name] ROUTED]
 }
+set band_width [$m8 getMaxWidth]
+set wide_space [$m8 findV55Spacing $band_width $band_width]
 set y [expr {round($band_y * $dbu)}]
 set power_strap 1
 while {$y + $half_m8 <= $core_y1} {
@@ -131,10 +150,10 @@ while {$y + $half_m8 <= $core_y1} {
     odb::dbSBox_create $top_wire(VSS) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
   } elseif {$y1 < $region_y0} {
     # the band carries the east strip's and its own current 600 um from the west bumps:
-    # its strap is 2 um wide, the most that M8 allows, with a second VDD strap above it,
-    # 1 um from each neighbour, over the region's first rows
-    set band_m8 [list [expr {$y - round(1.0 * $dbu)}] [expr {$y + round(1.0 * $dbu)}] \
-      [expr {$y + round(2.0 * $dbu)}] [expr {$y + round(3.6 * $dbu)}]]
+    # its strap is as wide as M8 allows, with a second VDD strap above it, at the wide
+    # spacing from each neighbour, over the region's first rows
+    set band_m8 [list [expr {$y - $band_width / 2}] [expr {$y + $band_width / 2}] \
+      [expr {$y + $band_width / 2 + $wide_space}] [expr {$y + $band_width / 2 + $wide_space + 2 * $half_m8}]]
     foreach {y0 y1} $band_m8 {
       odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
     }
@@ -152,7 +171,6 @@ while {$y + $half_m8 <= $core_y1} {
 # strip) and runs on to the edge of that area where no bump of the same area follows.
 # The always-on area keeps 8 um VDD straps along the west and east core edges, since it
 # has few VDD bumps and none over the band or, on a narrow die, over the east strip.
-set bump_pitch [expr {round(50.0 * $dbu)}]
 set strap_gap [expr {round(2.0 * $dbu)}]
 set edge_strap [expr {round(8.0 * $dbu)}]
 set west_area [list [expr {$core_x0 + $edge_strap + $strap_gap}] $region_y0 \
@@ -179,6 +197,10 @@ foreach line [split [exec python3 flow/bumps.py $die_width $die_height \
   dict set bump_area "$x $y" $area
 }
 
+# bump pitch as the bump map gives it, from its first column to the next
+set bump_columns [lsort -integer -unique [lmap {name x y area} $bumps {set x}]]
+set bump_pitch [expr {[lindex $bump_columns 1] - [lindex $bump_columns 0]}]
+
 proc strap_edge {x y area edge inner} {
   if {[dict exists $::bump_area "$x $y"] && [dict get $::bump_area "$x $y"] eq $area} {
     return $inner
@@ -186,12 +208,10 @@ proc strap_edge {x y area edge inner} {
   return $edge
 }
 
-set m9 [$tech findLayer M9]
-
-# M9 may be at most 2 um wide, so a wide strap is drawn as 1.9 um stripes 1 um apart,
-# upright, one of them centred on the given line (the bump)
+# M9 may be at most 2 um wide, so a wide strap is drawn as 1.9 um stripes at the wide
+# spacing, upright, one of them centred on the given line (the bump)
 set stripe_width [expr {round(1.9 * $dbu)}]
-set stripe_pitch [expr {round(2.9 * $dbu)}]
+set stripe_pitch [expr {$stripe_width + [$m9 findV55Spacing $stripe_width $stripe_width]}]
 proc m9_stripes {x0 y0 x1 y1 centre} {
   set stripes {}
   if {$x1 - $x0 <= $::stripe_width} {
@@ -246,8 +266,7 @@ if {0 in [dict values $bump_count]} {
 
 # the band's M5 straps are too short for a stack from M5 to M8 (no via was inserted
 # there), so each gets an M7 stub across both band straps, joined to the M6 strap below
-set m7 [$tech findLayer M7]
-set half_m5 [expr {round(0.108 * $dbu)}]
+set half_m5 [expr {round($m5_width / 2 * $dbu)}]
 set stubs 0
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -270,14 +289,18 @@ if {$stubs == 0} {
 
 # vias from M9 down to the M5 straps of both domains, over the wires drawn above. The
 # stacks through M6 and M7 are held to six rows of cuts, which leaves most M6 tracks
-# under an M8 strap free.
+# under an M8 strap free. Cuts from M6 up stand 0.34 um apart along the strap, since
+# pdngen's default arrays break the 45 nm spacing between V6 cuts.
+set stack_cut_pitch {0.34 0.08}
+set stack_cut_rows 6
+set top_cut_pitch 0.114
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 define_pdn_grid -name top -existing
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $top_cut_pitch
 pdngen
 
 check_supplies
