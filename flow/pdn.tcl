@@ -131,6 +131,58 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# M8 straps take turns between power and VSS every 5.4 um, midway between the M6
+# straps, starting with VDD in the south band. VSS runs the full width and joins the
+# two domains. A power strap is VDD_SW over the region and VDD beyond it.
+set m8_width 1.6
+set half_m8 [expr {round($m8_width / 2 * $dbu)}]
+foreach name {VDD VDD_SW VSS} {
+  set top_wire($name) [odb::dbSWire_create [$block findNet $name] ROUTED]
+}
+set band_width [$m8 getMaxWidth]
+set wide_space [$m8 findV55Spacing $band_width $band_width]
+set first_line [expr {round($band_y * $dbu)}]
+set line_step [expr {round($strap_pitch / 2 * $dbu)}]
+
+proc power_m8 {x0 y0 x1 y1} {
+  foreach {name from to} [list VDD $x0 [expr {min($x1, $::region_x0 - $::domain_gap)}] \
+      VDD_SW [expr {max($x0, $::region_x0)}] [expr {min($x1, $::region_x1)}] \
+      VDD [expr {max($x0, $::region_x1 + $::domain_gap)}] $x1] {
+    if {$to > $from} {
+      odb::dbSBox_create $::top_wire($name) $::m8 $from $y0 $to $y1 STRIPE
+    }
+  }
+}
+
+# the lines are as wide as M8 allows, but for the first one above the band, which keeps
+# the wide spacing from the band's second strap. A line's stacks keep their size, since
+# they are held to six rows of cuts.
+set y $first_line
+set index 0
+set power_strap 1
+while {$y + $band_width / 2 <= $core_y1} {
+  set half [expr {$index == 1 ? $half_m8 : $band_width / 2}]
+  set y0 [expr {$y - $half}]
+  set y1 [expr {$y + $half}]
+  if {!$power_strap} {
+    odb::dbSBox_create $top_wire(VSS) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
+  } elseif {$y1 < $region_y0} {
+    # the band carries the east strip's and its own current 600 um from the west bumps:
+    # its strap is as wide as M8 allows, with a second VDD strap above it, at the wide
+    # spacing from each neighbour, over the region's first rows
+    set band_m8 [list [expr {$y - $band_width / 2}] [expr {$y + $band_width / 2}] \
+      [expr {$y + $band_width / 2 + $wide_space}] [expr {$y + $band_width / 2 + $wide_space + 2 * $half_m8}]]
+    foreach {y0 y1} $band_m8 {
+      odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
+    }
+  } else {
+    power_m8 $core_x0 $y0 $core_x1 $y1
+  }
+  set y [expr {$y + $line_step}]
+  incr index
+  set power_strap [expr {!$power_strap}]
+}
+
 # each bump sits on an M9 strap of its own net that fills its 50 um cell less a
 # 2 um gap. A strap stays inside the area of its bump (the region or an always-on
 # strip) and runs on to the edge of that area where no bump of the same area follows.
@@ -165,91 +217,6 @@ foreach line [split [exec python3 flow/bumps.py $die_width $die_height \
 # bump pitch as the bump map gives it, from its first column to the next
 set bump_columns [lsort -integer -unique [lmap {name x y area} $bumps {set x}]]
 set bump_pitch [expr {[lindex $bump_columns 1] - [lindex $bump_columns 0]}]
-set reach [expr {($bump_pitch - $strap_gap) / 2}]
-
-# M8 straps take turns between power and VSS every 5.4 um, midway between the M6
-# straps, starting with VDD in the south band. VSS runs the full width and joins the
-# two domains. A power strap is VDD_SW over the region and VDD beyond it.
-set m8_width 1.6
-set half_m8 [expr {round($m8_width / 2 * $dbu)}]
-foreach name {VDD VDD_SW VSS} {
-  set top_wire($name) [odb::dbSWire_create [$block findNet $name] ROUTED]
-}
-set band_width [$m8 getMaxWidth]
-set wide_space [$m8 findV55Spacing $band_width $band_width]
-set first_line [expr {round($band_y * $dbu)}]
-set line_step [expr {round($strap_pitch / 2 * $dbu)}]
-
-proc power_m8 {x0 y0 x1 y1 {only ""}} {
-  foreach {name from to} [list VDD $x0 [expr {min($x1, $::region_x0 - $::domain_gap)}] \
-      VDD_SW [expr {max($x0, $::region_x0)}] [expr {min($x1, $::region_x1)}] \
-      VDD [expr {max($x0, $::region_x1 + $::domain_gap)}] $x1] {
-    if {$to > $from && $only in [list "" $name]} {
-      odb::dbSBox_create $::top_wire($name) $::m8 $from $y0 $to $y1 STRIPE
-    }
-  }
-}
-
-# the M8 line nearest a bump row moves towards the bump centres and is cut into one piece
-# a bump, on the bump's net and inside its area, as wide as M8 allows. A feed at a bump's
-# centre then goes down to M8 at once, rather than along one M9 stripe to the next line of
-# its net. pdngen leaves out a line's stacks where it comes within about 0.5 um of an M6
-# strap (seen at 0.03 um, not at 0.52 um), which bounds the move.
-set m6_clearance 0.5
-set m6_edge [expr {round(($strap_pitch / 4 - $m6_width / 2 - $m6_clearance) * $dbu)}]
-set max_shift [expr {$m6_edge - $band_width / 2}]
-set landing [dict create]
-foreach row [lsort -integer -unique [lmap {name x y area} $bumps {set y}]] {
-  set index [expr {round(double($row - $first_line) / $line_step)}]
-  set line [expr {$first_line + $index * $line_step}]
-  set centre [expr {$line + max(-$max_shift, min($max_shift, $row - $line))}]
-  if {$index < 2 || $line_step - abs($centre - $line) - $band_width - $wide_space < 0} {
-    error "pdn: no room for an M8 line under the bump row at [expr {$row / double($dbu)}] um"
-  }
-  dict set landing $index $centre
-}
-
-# the other lines are as wide as M8 allows too, but for the first one above the band,
-# which keeps the wide spacing from the band's second strap
-set y $first_line
-set index 0
-set power_strap 1
-while {$y + $band_width / 2 <= $core_y1} {
-  set half [expr {$index == 1 ? $half_m8 : $band_width / 2}]
-  set y0 [expr {$y - $half}]
-  set y1 [expr {$y + $half}]
-  if {[dict exists $landing $index]} {
-    set centre [dict get $landing $index]
-    foreach {name x bump_y area} $bumps {
-      if {abs($bump_y - $centre) > $max_shift + $line_step / 2} {
-        continue
-      }
-      set x0 [expr {max($core_x0, $x - $reach)}]
-      set x1 [expr {min($core_x1, $x + $reach)}]
-      if {$name eq "VSS"} {
-        odb::dbSBox_create $top_wire(VSS) $m8 $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}] STRIPE
-      } else {
-        power_m8 $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}] $name
-      }
-    }
-  } elseif {!$power_strap} {
-    odb::dbSBox_create $top_wire(VSS) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
-  } elseif {$y1 < $region_y0} {
-    # the band carries the east strip's and its own current 600 um from the west bumps:
-    # its strap is as wide as M8 allows, with a second VDD strap above it, at the wide
-    # spacing from each neighbour, over the region's first rows
-    set band_m8 [list [expr {$y - $band_width / 2}] [expr {$y + $band_width / 2}] \
-      [expr {$y + $band_width / 2 + $wide_space}] [expr {$y + $band_width / 2 + $wide_space + 2 * $half_m8}]]
-    foreach {y0 y1} $band_m8 {
-      odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
-    }
-  } else {
-    power_m8 $core_x0 $y0 $core_x1 $y1
-  }
-  set y [expr {$y + $line_step}]
-  incr index
-  set power_strap [expr {!$power_strap}]
-}
 
 proc strap_edge {x y area edge inner} {
   if {[dict exists $::bump_area "$x $y"] && [dict get $::bump_area "$x $y"] eq $area} {
@@ -286,20 +253,46 @@ foreach name {VDD VDD_SW VSS} {
   $bump_term($name) setIoType INOUT
   $bump_term($name) setSpecial
 }
+# only the stripes under the bump's pad stay on its own net. The others take turns between
+# VSS and the power net of the area and run on through the whole column of bumps, so that
+# both nets have M9 over every cell instead of reaching the middle of a cell of the other
+# net along M8 alone.
+set pad_width 16.0
+set pad_half [expr {round($pad_width / 2 * $dbu)}]
+set region_area [list $region_x0 $region_y0 $region_x1 $region_y1]
 set bump_count [dict create VDD 0 VDD_SW 0 VSS 0]
+set reach [expr {($bump_pitch - $strap_gap) / 2}]
+set shared [dict create]
 foreach {name x y area} $bumps {
   lassign $area area_x0 area_y0 area_x1 area_y1
   set x0 [strap_edge [expr {$x - $bump_pitch}] $y $area $area_x0 [expr {$x - $reach}]]
   set x1 [strap_edge [expr {$x + $bump_pitch}] $y $area $area_x1 [expr {$x + $reach}]]
   set y0 [strap_edge $x [expr {$y - $bump_pitch}] $area $area_y0 [expr {$y - $reach}]]
   set y1 [strap_edge $x [expr {$y + $bump_pitch}] $area $area_y1 [expr {$y + $reach}]]
+  set power [expr {$area eq $region_area ? "VDD_SW" : "VDD"}]
   set pin [odb::dbBPin_create $bump_term($name)]
   foreach stripe [m9_stripes $x0 $y0 $x1 $y1 $x] {
-    odb::dbSBox_create $top_wire($name) $m9 {*}$stripe STRIPE
-    odb::dbBox_create $pin $m9 {*}$stripe
+    lassign $stripe stripe_x0 stripe_y0 stripe_x1 stripe_y1
+    if {$stripe_x0 >= $x - $pad_half && $stripe_x1 <= $x + $pad_half} {
+      odb::dbSBox_create $top_wire($name) $m9 {*}$stripe STRIPE
+      odb::dbBox_create $pin $m9 {*}$stripe
+      continue
+    }
+    set step [expr {($stripe_x0 + $stripe_width / 2 - $x) / $stripe_pitch}]
+    set key [list $stripe_x0 $stripe_x1 [expr {$step % 2 ? $power : "VSS"}]]
+    if {[dict exists $shared $key]} {
+      lassign [dict get $shared $key] low high
+      set stripe_y0 [expr {min($low, $stripe_y0)}]
+      set stripe_y1 [expr {max($high, $stripe_y1)}]
+    }
+    dict set shared $key [list $stripe_y0 $stripe_y1]
   }
   $pin setPlacementStatus FIRM
   dict incr bump_count $name
+}
+dict for {key span} $shared {
+  lassign $key stripe_x0 stripe_x1 name
+  odb::dbSBox_create $top_wire($name) $m9 $stripe_x0 [lindex $span 0] $stripe_x1 [lindex $span 1] STRIPE
 }
 set west_edge [expr {min($core_x0 + $edge_strap, $region_x0 - $domain_gap)}]
 set east_edge [expr {max($core_x1 - $edge_strap, $region_x1 + $domain_gap)}]
@@ -314,37 +307,26 @@ if {0 in [dict values $bump_count]} {
 }
 
 # the band's M5 straps are too short for a stack from M5 to M8 (no via was inserted
-# there), so each VDD one gets an M7 stub across both band straps, joined to the M6 strap
-# below. The band's ground reached the rest of VSS only along its M6 strap, from the strips
-# 300 um away, so each VSS one runs on up through the region's first rows to the first VSS
-# M8 line, where it gets a stack of its own.
+# there), so each gets an M7 stub across both band straps, joined to the M6 strap below
 set half_m5 [expr {round($m5_width / 2 * $dbu)}]
-set ground_line [expr {$first_line + $line_step + $half_m8}]
-set stubs [dict create VDD 0 VSS 0]
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m5} {
-        continue
-      }
-      if {[$box yMax] > $region_y0 || [$box xMin] < $region_x0 || [$box xMax] > $region_x1} {
-        continue
-      }
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$name eq "VDD"} {
-        odb::dbSBox_create $top_wire(VDD) $m7 [expr {$x - $half_m5}] [lindex $band_m8 0] \
-          [expr {$x + $half_m5}] [lindex $band_m8 3] STRIPE
-      } else {
-        odb::dbSBox_create $top_wire(VSS) $m5 [expr {$x - $half_m5}] [$box yMax] \
-          [expr {$x + $half_m5}] $ground_line STRIPE
-      }
-      dict incr stubs $name
+set stubs 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m5} {
+      continue
     }
+    if {[$box yMax] > $region_y0 || [$box xMin] < $region_x0 || [$box xMax] > $region_x1} {
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    odb::dbSBox_create $top_wire(VDD) $m7 [expr {$x - $half_m5}] [lindex $band_m8 0] \
+      [expr {$x + $half_m5}] [lindex $band_m8 3] STRIPE
+    incr stubs
   }
 }
-puts "pdn: [dict get $stubs VDD] M7 stubs and [dict get $stubs VSS] VSS M5 risers in the south band"
-if {0 in [dict values $stubs]} {
-  error "pdn: a supply net has no M5 strap in the south band"
+puts "pdn: $stubs M7 stubs in the south band"
+if {$stubs == 0} {
+  error "pdn: no VDD M5 strap in the south band"
 }
 
 # vias from M9 down to the M5 straps of both domains, over the wires drawn above. The
