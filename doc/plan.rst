@@ -166,17 +166,23 @@ reaches the east strip along the south band.
 
 Each domain has its own grid: M1 and M2 rails on the rows, M5 (0.216 um every
 4.32 um a pair) and M6 (0.288 um every 10.8 um a pair) straps in its region,
-M8 straps 1.6 um wide, power and VSS taking turns every 5.4 um, and M9 under
-the bumps. M9 may be at most 2 um wide, so each bump's strap is a set of
-1.9 um stripes 1 um apart over its 48 um cell, one of them centred on the
-bump. Bumps stand at (25 + 50i,
+M8 straps 2.0 um wide (the first one above the south band 1.6 um), power and
+VSS taking turns every 5.4 um, and M9 under the bumps. M9 may be at most 2 um
+wide, so the M9 over each bump's 48 um cell is a set of 1.9 um stripes 1 um
+apart, one of them centred on the bump. The five stripes under the bump's pad
+are on its own net. The others take turns between VSS and the power net of the
+area and run the whole height of the bump column, so that both nets have M9
+over every cell. Bumps stand at (25 + 50i,
 25 + 50j) um, VDD and VSS over the always-on area and VDD_SW and VSS over the
 switched region, checkerboarded. VSS is one net joined in metal across both
-regions. Signals use M1 to M7.
+regions. Signals use M1 to M7, and the supply wiring on them is the same as
+with 1.6 um M8 straps.
 
 Each bump lands on a 16 um square pad, which touches the five M9 stripes under
 it. The drop analysis feeds a rail at points 2 um apart along those stripes
-inside each pad (``flow/bumps.py`` writes them from the floorplan).
+inside each pad (``flow/bumps.py`` writes them from the floorplan). The grid
+must also meet the limit with each bump fed at its centre alone
+(``flow/bumps.py --feed point``), in case the pad makes a poorer contact.
 
 No bump stands over the south band, so the band's own current and the east
 strip's flow about 600 um from the west bumps. The band therefore has two VDD
