@@ -144,16 +144,6 @@ set wide_space [$m8 findV55Spacing $band_width $band_width]
 set first_line [expr {round($band_y * $dbu)}]
 set line_step [expr {round($strap_pitch / 2 * $dbu)}]
 
-proc power_m8 {x0 y0 x1 y1} {
-  foreach {name from to} [list VDD $x0 [expr {min($x1, $::region_x0 - $::domain_gap)}] \
-      VDD_SW [expr {max($x0, $::region_x0)}] [expr {min($x1, $::region_x1)}] \
-      VDD [expr {max($x0, $::region_x1 + $::domain_gap)}] $x1] {
-    if {$to > $from} {
-      odb::dbSBox_create $::top_wire($name) $::m8 $from $y0 $to $y1 STRIPE
-    }
-  }
-}
-
 # the lines are as wide as M8 allows, but for the first one above the band, which keeps
 # the wide spacing from the band's second strap. A line's stacks keep their size, since
 # they are held to six rows of cuts.
@@ -176,16 +166,18 @@ while {$y + $band_width / 2 <= $core_y1} {
       odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
     }
   } else {
-    power_m8 $core_x0 $y0 $core_x1 $y1
+    odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 [expr {$region_x0 - $domain_gap}] $y1 STRIPE
+    odb::dbSBox_create $top_wire(VDD_SW) $m8 $region_x0 $y0 $region_x1 $y1 STRIPE
+    odb::dbSBox_create $top_wire(VDD) $m8 [expr {$region_x1 + $domain_gap}] $y0 $core_x1 $y1 STRIPE
   }
   set y [expr {$y + $line_step}]
   incr index
   set power_strap [expr {!$power_strap}]
 }
 
-# each bump sits on an M9 strap of its own net that fills its 50 um cell less a
-# 2 um gap. A strap stays inside the area of its bump (the region or an always-on
-# strip) and runs on to the edge of that area where no bump of the same area follows.
+# each bump sits on M9 stripes that fill its 50 um cell less a 2 um gap. They stay
+# inside the area of the bump (the region or an always-on strip) and run on to the
+# edge of that area where no bump of the same area follows.
 # The always-on area keeps 8 um VDD straps along the west and east core edges, since it
 # has few VDD bumps and none over the band or, on a narrow die, over the east strip.
 set strap_gap [expr {round(2.0 * $dbu)}]
