@@ -328,7 +328,7 @@ the faults below (H) and the gaps in the hand-off views (J).
      - serious
      - See ``runs/11_handoff_closure.rst`` for the drop with the pad and
        with one point per bump on the released grid.
-     - Sign-off ``ir``; ``signoff/bugloss_vd.point_feed.toml``
+     - Sign-off ``ir``, with the pad feed and with ``-D feed=point_bumps``
    * - H7
      - Power and drop took the moderate workload, not the specification's
        peak of noisy symbols at full rate.

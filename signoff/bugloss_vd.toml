@@ -1,6 +1,11 @@
-include = ["signoff/bugloss_vd.limits.toml", "signoff/bugloss_vd.bumps.toml"]
+# the drop analysis feeds each bump over its pad's stripes; -D feed=point_bumps feeds it at its
+# centre only, the conservative figure
+include = ["signoff/bugloss_vd.limits.toml", "signoff/bugloss_vd.$feed.toml"]
 design = "design.json"
 patience = 3
+
+[vars]
+feed = "bumps"
 
 [files]
 synth = "build/synth/bugloss_vd.synth.v"
