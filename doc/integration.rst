@@ -121,11 +121,11 @@ the block's registers (routed block, without derates):
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``clk``, core registers (10,966)
-     - 415 / 458 / 475
-     - 262 / 299 / 312
+     - 416 / 460 / 476
+     - 263 / 300 / 313
    * - ``clk``, always-on registers (21)
-     - 432 / 437 / 465
-     - 278 / 282 / 304
+     - 433 / 438 / 465
+     - 279 / 282 / 304
    * - ``pclk`` registers (82)
      - 55 / 57 / 59
      - 33 / 34 / 36

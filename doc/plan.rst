@@ -253,9 +253,10 @@ Every decision macro has its own clock gate, enabled only in a cycle where it
 is written or read. The core tree is built by the tree builder from the core
 clock gate, with the clock wires priced on M5 and up to 60 ps of useful skew,
 and it holds every register, the 8 metric macros and the 20 bank clock gates.
-At the slow corner the core registers see 430 to 492 ps of insertion delay
-(15 to 16 levels, about 800 buffers), and the macros sit at the registers'
-mean arrival (``make clock-report`` gives the figures of each build).
+At the slow corner the core registers see 416 to 476 ps of insertion delay
+(14 to 16 levels, 735 buffers and 30 clock gates), and the macro clock pins
+see their edge between 12 ps after and 37 ps before the registers' mean (``make
+clock-report`` gives the figures of each build).
 
 An early branch for the macro clock pins, about 70 ps ahead of the registers,
 was tried and is not built. With the 8 metric macros on a branch of their

@@ -275,3 +275,120 @@ count where it ran. The records give the paths and the fixes.
      - 882 edges
      - 0 deck
      - 87,754
+   * - 19
+     - Hand-off closure
+     - layout of run 16 in the new ``capture`` mode; sign-off slack, electrical, crossings
+     - +31.7
+     - 0
+     - +14.4
+     - 882 edges
+     - not run
+     - 87,754
+   * - 20
+     - Hand-off closure
+     - metric macros on an early clock branch, routed; sign-off slack and electrical
+     - +13.0
+     - 0
+     - +12.3
+     - not recorded
+     - 0 router
+     - not recorded
+   * - 21
+     - Hand-off closure
+     - 30 um metric channels, old netlist; global route
+     - not kept
+     - not kept
+     - not kept
+     - 245 edges
+     - not run
+     - not recorded
+   * - 22
+     - Hand-off closure
+     - 30 um metric channels, pins by interface, old netlist; global route
+     - +9.5
+     - 0
+     - +6.1
+     - 196 edges
+     - not run
+     - not recorded
+   * - 23
+     - Hand-off closure
+     - as run 22 with density 0.70; route report
+     - +31.2
+     - 0
+     - +12.5
+     - 141 edges
+     - 0 router
+     - not recorded
+   * - 24
+     - Hand-off closure
+     - as run 23 with soft blockages at the metric channel mouths; global route
+     - +1.7
+     - 0
+     - +3.9
+     - 268 edges
+     - not run
+     - not recorded
+   * - 25
+     - Hand-off closure
+     - as run 23 with the netlist of H2 and H3; route report
+     - -88.6
+     - not recorded
+     - not recorded
+     - 1,558 edges
+     - not run
+     - not recorded
+   * - 26
+     - Hand-off closure
+     - 30 um metric channels, pins spread, new netlist, density 0.70; global route
+     - -255.7
+     - not recorded
+     - +1.4
+     - 2,221 edges
+     - not run
+     - not recorded
+   * - 27
+     - Hand-off closure
+     - 18 um channels, pins spread, new netlist; route report
+     - +13.4
+     - 0
+     - +13.9
+     - 480 edges
+     - 0 router
+     - not recorded
+   * - 28
+     - Hand-off closure
+     - 18 um channels, pins by interface, new netlist; route report
+     - +6.4
+     - 0
+     - +14.7
+     - 677 edges
+     - 0 router
+     - not recorded
+   * - 29
+     - Hand-off closure
+     - layout of run 28; whole sign-off, failed ``gatesim`` (bench monitor at time 0) and ``record``
+     - +9.6
+     - 0
+     - +13.2
+     - 677 edges
+     - 0 deck
+     - 87,687
+   * - 30
+     - Hand-off closure
+     - layout of run 28 with the bench fixed; sign-off ``gatesim`` and the figures
+     - +9.6
+     - 0
+     - +13.2
+     - 677 edges
+     - not run
+     - 87,687
+   * - 31
+     - Hand-off closure
+     - the flow of release 1.0 (new grid); sign-off figures, ``ir`` with both feeds, ``--record``
+     - +9.7
+     - 0
+     - +13.1
+     - 677 edges
+     - 0 router
+     - 87,686
