@@ -173,7 +173,12 @@ flat, with the netlist, the SPEF and the mode's constraints. The SPEF's
 hierarchy divider is ``/`` in flat names: OpenSTA needs ``|`` in its header
 and ``set_path_divider |`` before reading it. ``make views-check`` times the
 SS and FF models in a wrapper with the port budgets and compares each port's
-slack with the sign-off's.
+slack with the sign-off's. The models lump each input's port net into one pin
+capacitance, so at the inputs with the longest nets they differ from the
+routed block by more than 5 ps (``tests/cases/views_explained.tsv``). At
+``dec_ready`` (24 fF) the model shows 11.6 ps more hold slack than the block
+at SS and 7.7 ps at FF: the chip must keep that margin at this port, or time
+the block flat.
 
 Test
 ----

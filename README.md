@@ -48,7 +48,7 @@ source says otherwise. Run history and the trials behind each choice are in
 | Scan shift | every chain shifts at its length | 16 chains pass on the routed netlist | `make scan-shift` |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 29 of 30 mutants caught, 20 of 20 in control | sign-off `bench`, `coverage`, `mutants` |
 | Equivalence of the layout netlist | proof | proved (`make equiv`, and sign-off `equiv`), both with `scan_en` and `test_mode` at 0 | `make equiv`; sign-off `equiv` |
-| Timing models | the routed block's port slack | within 5 ps of the sign-off's at SS and FF, or explained | `make views-check` |
+| Timing models | the routed block's port slack | within 5 ps at SS and FF but for 7 figures a corner, each explained; the widest is `dec_ready`, whose 24 fF port net the model lumps (11.6 ps more hold slack than the block at SS) | `make views-check` after the release run |
 | Size | planned 75,000 instances | 52,242 synthesized cells; 60,548 placed cells before the tree, fill and decap | sign-off figures; `make check-floorplan` |
 
 ## Closed and open
