@@ -392,3 +392,38 @@ count where it ran. The records give the paths and the fixes.
      - 677 edges
      - 0 router
      - 87,686
+   * - 31a
+     - Release 1.0
+     - ``make signoff`` on a clean checkout of 31ef692; SIGNOFF PASS, then ``make views-check`` failed on the explained-port list
+     - +9.7
+     - 0
+     - +13.1
+     - 677 edges
+     - 0 deck
+     - 87,686
+   * - 32
+     - Release 1.0
+     - ``make signoff`` and ``make views-check`` on a clean checkout of the release commit; SIGNOFF PASS
+     - +9.7
+     - 0
+     - +13.1
+     - 677 edges
+     - 0 deck
+     - 87,686
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Tag and commit
+     - Release run
+     - Record
+   * - 1.0
+     - ``v1.0``, 8a94106
+     - run 32: ``make signoff`` on a clean checkout, SIGNOFF PASS in 42.3
+       minutes, then ``make views-check`` passed; the DRC passed on two more
+       draws of 286 windows
+     - Release 1.0
