@@ -13,7 +13,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.upf)
 SYNTH_NETLIST := $(BUILD)/synth/bugloss_vd.synth.v
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan place cts route eco route-report clock-report gds ci model-test function early check-floorplan FORCE
+.PHONY: all synth floorplan place cts route eco route-report gds ci model-test function early check-floorplan FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes

@@ -53,15 +53,13 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# macro rows: metric pairs west, decision pairs east, each pair's pins facing across its channel.
-# Both kinds of channel are 18 um wide: 30 um metric channels with 13.2 um decision channels
-# in the same width gave less global-route overflow in some placements and far worse timing and
-# overflow in others, so the plan keeps one width.
+# macro rows: metric pairs west, decision pairs east, each pair's pins facing across an 18 um
+# channel. Wider metric channels (30 um, with 13.2 um decision channels in the same width) gave
+# less global-route overflow in some placements and far worse timing and overflow in others.
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
-set metric_channel 18.0
-set decision_channel 18.0
+set channel 18.0
 # back-to-back pairs stand two rows apart
 set pair_gap [expr {2 * $row_height}]
 set west_strip 40.0
@@ -85,18 +83,18 @@ proc macro_by_name {pattern} {
   return [lindex $found 0]
 }
 
-# pair columns from west to east, each as wide as its two macros and its channel
+# pair columns from west to east, each as wide as its two macros and the channel
 set column_x {}
 set x $core_left
-foreach channel [list $metric_channel $metric_channel {*}[lrepeat 5 $decision_channel]] {
+for {set column 0} {$column < 7} {incr column} {
   set x [expr {ceil($x / $site_pair) * $site_pair}]
-  lappend column_x [list $x $channel]
+  lappend column_x $x
   set x [expr {$x + 2 * $macro_width + $channel + $pair_gap}]
 }
 
 proc place_pair {west east column y} {
-  lassign [lindex $::column_x $column] x channel
-  set x_east [expr {ceil(($x + $::macro_width + $channel) / $::site_pair) * $::site_pair}]
+  set x [lindex $::column_x $column]
+  set x_east [expr {ceil(($x + $::macro_width + $::channel) / $::site_pair) * $::site_pair}]
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   place_macro -macro_name [$east getName] -location [list $x_east $y] -orientation R0
 }

@@ -11,8 +11,7 @@ WEST_PORTS = ("clk", "pclk", "rst_n", "presetn", "sym_valid", "sym_ready", "sym_
               "test_mode", "scan_in", "scan_out")
 EAST_PORTS = ("dec_valid", "dec_ready", "dec_data")
 MACRO = "fakeram7_256x256"
-METRIC_CHANNEL_UM = 18.0
-DECISION_CHANNEL_UM = 18.0
+CHANNEL_UM = 18.0
 # west pin groups from south to north
 WEST_GROUPS = (("scan_en", "test_mode", "scan_in", "scan_out"), ("clk", "rst_n"), ("sym_valid", "sym_ready", "sym_data"),
                ("pclk", "presetn", "pwr_req", "pwr_ack", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready",
@@ -125,11 +124,9 @@ def main():
     for name, (master, x, y, orient) in macros.items():
         if orient != "FN":
             continue
-        channel = METRIC_CHANNEL_UM if "u_pm_" in name else DECISION_CHANNEL_UM
-        partner = [n for n, c in macros.items() if c[3] == "N" and abs(c[2] - y) < 0.01 and abs(c[1] - (x + mw + channel)) < 0.2]
+        partner = [n for n, c in macros.items() if c[3] == "N" and abs(c[2] - y) < 0.01 and abs(c[1] - (x + mw + CHANNEL_UM)) < 0.2]
         faced += len(partner) == 1
-    result.check(faced == 14, f"{faced} of 14 macro pairs face across their channels ({METRIC_CHANNEL_UM:.1f} um metric, "
-                 f"{DECISION_CHANNEL_UM:.1f} um decision)")
+    result.check(faced == 14, f"{faced} of 14 macro pairs face across an {CHANNEL_UM:.0f} um channel")
     north = [c for c in macros.values() if c[2] > height / 2]
     result.check(len(north) == 14, f"{len(north)} macros in the north row (14)")
     copy_a = [n for n in macros if re.search(r"u_pm_a\d", n)]
