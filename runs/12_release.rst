@@ -38,6 +38,22 @@ threads, followed by ``make views-check`` on the same checkout.
    * - Views check
      - pass at SS and FF: every port within 5 ps of the sign-off, or within the bound that ``tests/cases/views_explained.tsv`` gives with its reason (7 figures a corner, up to 11.6 ps at ``dec_ready``)
 
+Lines from the release run's log::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  crossings    15 of 15 items passed, 176 s
+  PASS  electrical   25 of 25 items passed, 606 s
+  PASS  slack        87 of 87 items passed, 613 s
+  PASS  ir           3 of 3 items passed, 1114 s
+  PASS  gatesim      24 of 24 items passed, 1232 s
+  PASS  mutants      2 of 2 items passed, 1778 s
+  PASS  drc          3 of 3 items passed, 1946 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS bugloss_vd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  stream-order fast: dec_valid latest 323.9 ps, dec_data earliest 280.4 ps (dec_data[1]), ... margin 9.1 ps
+  views-check SS: pass, every port within 5 ps or its explained bound
+  views-check FF: pass, every port within 5 ps or its explained bound
+
 The routed DEF is byte-identical with those of runs 31 and 31a, and the GDS
 of run 31a differs from run 31's only in the time stamps of its library and cell records (all
 1,104 differing bytes lie in those fields). The pictures redrawn from the
