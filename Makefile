@@ -264,7 +264,14 @@ ir-maps: picture-caption
 IR_MAP_ARGS = --def $(PNR)/6_eco.def --bumps signoff/bugloss_vd.bumps.toml --limits signoff/bugloss_vd.limits.toml --caption "$(PICTURE_CAPTION)"
 
 # the global route's own database, so the router reads it
-congestion-map: picture-caption
-	@mkdir -p $(PICTURES)
-	CONGESTION_DB=$(PNR)/4_groute.odb CONGESTION_DUMP=$(PICTURES)/congestion.txt $(PNR_RUN) flow/congestion.tcl > $(PICTURES)/congestion.log 2>&1 || (tail -20 $(PICTURES)/congestion.log; exit 1)
+$(PICTURES)/congestion.txt: $(PNR)/4_groute.odb flow/congestion.tcl
+	@mkdir -p $(@D)
+	CONGESTION_DB=$(PNR)/4_groute.odb CONGESTION_DUMP=$@ $(PNR_RUN) flow/congestion.tcl > $(PICTURES)/congestion.log 2>&1 || (tail -20 $(PICTURES)/congestion.log; exit 1)
+
+congestion-map: picture-caption $(PICTURES)/congestion.txt
 	python3 scripts/congestion_map.py $(PICTURES)/congestion.txt $(PICTURE_DIR)/congestion.png --caption "$(PICTURE_CAPTION)"
+
+# tracks in use on the horizontal layers, in the band and over the macro rows, by span of x
+.PHONY: congestion-table
+congestion-table: $(PICTURES)/congestion.txt scripts/congestion_table.py
+	python3 scripts/congestion_table.py $(PICTURES)/congestion.txt
