@@ -320,8 +320,19 @@ the faults below (H) and the gaps in the hand-off views (J).
      - Open. Wider metric channels (30 um) and a higher or lower placement
        density were tried; none gave a placement without overflow whose
        timing held from one netlist to the next. The channels stay at 18
-       um, and the map of the released layout is committed.
-     - ``runs/congestion.png``; ``runs/11_handoff_closure.rst``
+       um, and the map of the released layout is committed. After the
+       release, the tracks in use show the cause: M6 and M4 in the band are
+       82 to 95% full from the first metric channel to the first decision
+       column, against 47 to 60% for M6 over the macros, so the overflow is
+       traffic through the band rather than pin density at the mouths.
+       Twelve placement trials (the router's adjustment given to the
+       placement, density caps, blockages at the mouths, densities of 0.50
+       to 0.80, the kit's delay cells for hold) at best halved the overflow,
+       and cost up to 118 ps of setup. Each remedy found needs a change to
+       the specification or the plan: a taller band, signals on M8, fewer
+       grid via stacks, or less write traffic between the metric channels.
+     - ``runs/congestion.png``; ``runs/11_handoff_closure.rst``;
+       ``runs/13_routing_margin.rst``; ``make congestion-table``
    * - H6
      - The static drop passed only on an assumed 16 um bump pad; fed at one
        point per bump, an earlier grid dropped 4.31% on VDD.

@@ -4,9 +4,10 @@ Runs
 Every run that decided something, in order. Figures are at the slow corner in
 ``func`` with the stage's own parasitic estimate (placement parasitics before
 the tree, ideal clocks before the tree), in ps. Areas are cells and macros.
-From run 5 on the rows are routed layouts: WNS and hold are the whole
-sign-off's worst over every mode and corner where a sign-off ran, else the
-route report on extracted parasitics; overflow is global routing's count of
+From run 5 on the rows are routed layouts, but for trials that stop at global
+route: WNS and hold are the whole sign-off's worst over every mode and corner
+where a sign-off ran, else the route report on extracted parasitics, or for a
+trial the global route's after its repairs; overflow is global routing's count of
 gcell edges over their adjusted capacity (all with free tracks, so detailed
 routing resolved them); DRC is the router's markers, or the sign-off deck's
 count where it ran. The records give the paths and the fixes.
@@ -410,6 +411,114 @@ count where it ran. The records give the paths and the fixes.
      - 677 edges
      - 0 deck
      - 87,686
+   * - 33
+     - Routing margin after release 1.0
+     - release flow from the release floorplan, to global route
+     - -3.5
+     - -3
+     - +8.5
+     - 677 edges
+     - not run
+     - not recorded
+   * - 34
+     - Routing margin after release 1.0
+     - placement given the router's layer adjustment; global route
+     - -23.5
+     - -277
+     - +3.8
+     - 588 edges
+     - not run
+     - not recorded
+   * - 35
+     - Routing margin after release 1.0
+     - cap of 0.70 on the placement's swelling density; global route
+     - -9.3
+     - -59
+     - -2.9
+     - 648 edges
+     - not run
+     - not recorded
+   * - 36
+     - Routing margin after release 1.0
+     - runs 34 and 35 together; global route
+     - -28.8
+     - -250
+     - +5.8
+     - 531 edges
+     - not run
+     - not recorded
+   * - 37
+     - Routing margin after release 1.0
+     - as run 36 with 50% blockages at the metric channel mouths; global route
+     - -53.2
+     - -719
+     - +12.6
+     - 720 edges
+     - not run
+     - not recorded
+   * - 38
+     - Routing margin after release 1.0
+     - as run 37 at 30%; global route
+     - -169.4
+     - -68,476
+     - -5.7
+     - 15,084 edges
+     - not run
+     - not recorded
+   * - 39
+     - Routing margin after release 1.0
+     - as run 36 at density 0.50; global route
+     - -228.8
+     - -54,583
+     - +5.0
+     - 7,237 edges
+     - not run
+     - not recorded
+   * - 40
+     - Routing margin after release 1.0
+     - density 0.70; global route
+     - -121.2
+     - -1,170
+     - +2.4
+     - 508 edges
+     - not run
+     - not recorded
+   * - 41
+     - Routing margin after release 1.0
+     - runs 34 and 40 together; global route
+     - -26.1
+     - -181
+     - +7.6
+     - 397 edges
+     - not run
+     - not recorded
+   * - 42
+     - Routing margin after release 1.0
+     - as run 41 at density 0.80; global route
+     - -24.2
+     - -132
+     - +6.7
+     - 350 edges
+     - not run
+     - not recorded
+   * - 43
+     - Routing margin after release 1.0
+     - hold delay cells free for hold repair; global route
+     - -10.5
+     - -15
+     - +9.4
+     - 575 edges
+     - not run
+     - not recorded
+   * - 44
+     - Routing margin after release 1.0
+     - runs 42 and 43 together; global route
+     - -12.7
+     - -18
+     - +11.6
+     - 386 edges
+     - not run
+     - not recorded
 
 Releases
 --------

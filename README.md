@@ -66,7 +66,14 @@ Open, or resting on assumptions:
 - Global routing still overflows at the mouths of the two metric channels:
   537 gcell edges over adjusted capacity at the first route and 677 after
   the repairs, all with free tracks; detailed routing ends with no marker
-  (`runs/congestion.png`, `runs/11_handoff_closure.rst`).
+  (`runs/congestion.png`, `runs/11_handoff_closure.rst`). The cause is the
+  traffic through the middle band, whose M4 and M6 are 82 to 95% full
+  between the metric channels and the first decision column
+  (`make congestion-table`). Twelve placement trials after the release at
+  best halved the overflow and lost setup. The remedies found (a taller band,
+  signals on M8, fewer grid via stacks, or a memory plan with less traffic
+  between the metric channels) each need a change to the specification or
+  the plan (`runs/13_routing_margin.rst`).
 - Setup is +9.7 ps and hold +13.1 ps, against +31.7 and +14.4 ps at the previous sign-off: the data
   clamps' hold gate lengthens the `dec_data` paths, and the placement with
   the new netlist left a decision bank's read path as the worst.
@@ -119,7 +126,7 @@ link to a cache folder.
 | `make signoff` | every stage to the GDS, the views, the stream-order check, the model tests, equivalence, the early run, the floorplan check and the four-state runs, then the whole sign-off and the macro power check on its power report; outside CI, and only with the default `BUILD=build` |
 | `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` (about 45 minutes with `-j 8`); `--record` writes `runs/signoff.csv`; `-D feed=point_bumps --only power,ir` gives the drop with each bump fed at its centre |
 | `python3 flow/bumps.py --def build/pnr/1_floorplan.def --toml signoff/bugloss_vd.bumps.toml` | rewrites the drop analysis's feed points (a generated file, committed) after a floorplan change |
-| `make pictures PICTURE_CAPTION="..."` | redraws `runs/layout.png`, `runs/layout_small.png`, the drop maps `runs/ir_*.png` (from the sign-off run in `build/signoff/bugloss_vd`) and `runs/congestion.png` (from the saved global route) of a build, each captioned with the run or build named; `make layout-picture`, `make ir-maps` and `make congestion-map` draw one kind |
+| `make pictures PICTURE_CAPTION="..."` | redraws `runs/layout.png`, `runs/layout_small.png`, the drop maps `runs/ir_*.png` (from the sign-off run in `build/signoff/bugloss_vd`) and `runs/congestion.png` (from the saved global route) of a build, each captioned with the run or build named; `make layout-picture`, `make ir-maps` and `make congestion-map` draw one kind; `make congestion-table` prints the tracks in use on the horizontal layers, in the band and over the macro rows, from the same global route |
 | `python3 scripts/check_macro_power.py` | macro power against the plan, from a sign-off run's power report |
 
 `.ci/run` installs pytest and runs `make ci`.
