@@ -2,11 +2,13 @@
 """Routing use of the horizontal layers in the middle band and over the macro rows.
 
 Reads the gcell table that flow/congestion.tcl writes from a saved global route and
-prints, for each horizontal signal layer and each span of x, the tracks in use (wires
-and blockages, as the router keeps them) as a share of the gcells' tracks: in the band
+prints, for each horizontal signal layer and each span of x, the tracks in use as a
+share of the gcells' tracks: in the band
 between the north and south macro rows, and over each macro row. The band is taken
 from the macros themselves: it runs from the top of the highest south macro to the
-bottom of the lowest north macro.
+bottom of the lowest north macro. The router counts as in use its wires, the
+blockages and the share of each layer that its adjustment keeps back, so an empty gcell
+reads that share and 100% is the adjusted capacity.
 """
 import argparse
 import sys
@@ -65,7 +67,8 @@ def main():
         "band": np.nonzero((centres_y > low) & (centres_y < high))[0],
         "north macros": np.nonzero(centres_y > high)[0],
     }
-    print(f"band {low:.2f} to {high:.2f} um; tracks in use as a share of the gcells' tracks, %")
+    print(f"band {low:.2f} to {high:.2f} um; tracks in use (wires, blockages and the adjustment's share) "
+          "as a share of the gcells' tracks, %")
     edges = np.arange(args.west, args.east + args.step / 2, args.step)
     print("layer  region        " + " ".join(f"{x:>5.0f}" for x in edges[:-1]))
     for name in HORIZONTAL:
