@@ -20,15 +20,18 @@ that a trial is comparable with the release.
 
 The congestion table below is ``make congestion-table`` on the release
 build. It reads the global route's database, as ``make congestion-map``
-does, and gives the tracks in use as a share of the gcells' tracks. Tracks in
-use are wires and blockages, as the router keeps them. The table gives them
-on the horizontal layers, in the band between the macro rows and over each
-macro row, in spans of 20 um.
+does, and gives the tracks in use as a share of the gcells' tracks. The
+router counts as in use its wires, the blockages, and the quarter of each
+layer that its adjustment keeps back for detailed routing. So an empty gcell
+reads 25% (no gcell of the released layout reads less), and 100% is the
+adjusted capacity. The table gives the shares on the horizontal layers, in
+the band between the macro rows and over each macro row, in spans of 20 um.
 
 Where the tracks go
 -------------------
 
-Share of tracks in use on the released layout, in percent, by span of x (um):
+Share of tracks in use on the released layout, in percent of the adjusted
+capacity, by span of x (um):
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +109,9 @@ Share of tracks in use on the released layout, in percent, by span of x (um):
 
 - **The band.** From the first metric channel (x about 80) to the first
   decision column (x about 230), M6 and M4 in the band are 82 to 95% full
-  along the whole stretch. The overflowing gcells are where this meets the
-  channel mouths. M6 over the macros on either side is only 47 to 60% full.
+  along the whole stretch, against their adjusted capacity. The overflowing
+  gcells are where this meets the channel mouths. M6 over the macros on
+  either side is only 47 to 60% full, counting the same quarter.
 - **Nets across the band.** On run 33's clock-tree database, 2,030 nets cross
   the vertical line x = 170 um (the mouth of the second metric channel): a
   net crosses when its pins lie on both sides of the line. 1,917 of them have
