@@ -9,7 +9,9 @@ include tools/tools.mk
 include tools/sim.mk
 
 RTL := rtl/vd_pkg.sv $(filter-out rtl/vd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.upf)
+# timing constraints; the power intent is read by its view alone (views-upf), and its edits
+# leave synthesis and the layout as they are
+CONSTRAINTS := $(wildcard constraints/*.sdc)
 SYNTH_NETLIST := $(BUILD)/synth/bugloss_vd.synth.v
 PNR := $(BUILD)/pnr
 
