@@ -52,10 +52,25 @@ switch $::env(VIEW) {
     # the kit has one extraction rule set, so this one file serves every corner. This session
     # runs in OpenROAD, whose extraction sign-off uses: the router's own gave clock latencies
     # about 13 ps short of sign-off's at SS, which every arc of the timing models carried.
-    # The rules file has no via resistance, so the cuts take the platform's RC settings (ohms).
-    foreach {cut ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    # The rules file has no via resistance, so the cuts take the platform's RC settings, which
+    # give V1 to V8 in kilohms. They give none for V0, under the cells' own M1, nor for V9,
+    # which joins the M8 and M9 supply straps: V0 is taken as no resistance and V9 as V8.
+    set via_ohms {V0 0.0}
+    set rc_file [open $::platform/setRC.tcl]
+    foreach {line cut kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)$} [read $rc_file]] {
+      dict set via_ohms $cut [expr {round($kilohms * 1.0e4) / 10.0}]
+    }
+    close $rc_file
+    foreach cut {V1 V2 V3 V4 V5 V6 V7 V8} {
+      if {![dict exists $via_ohms $cut]} {
+        error "views: the platform's RC settings give no resistance for $cut"
+      }
+    }
+    dict set via_ohms V9 [dict get $via_ohms V8]
+    dict for {cut ohms} $via_ohms {
       [[ord::get_db_tech] findLayer $cut] setResistance $ohms
     }
+    puts "views: via resistances (ohms) $via_ohms"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $view_file
