@@ -328,7 +328,8 @@ the faults below (H) and the gaps in the hand-off views (J).
        Twelve placement trials (the router's adjustment given to the
        placement, density caps, blockages at the mouths, densities of 0.50
        to 0.80, the kit's delay cells for hold) at best halved the overflow,
-       and cost up to 118 ps of setup. Each remedy found needs a change to
+       and cost up to 118 ps of setup; a floorplan with a decision column
+       between the metric pairs made it 18 times worse. Each remedy found needs a change to
        the specification or the plan: a taller band, signals on M8, fewer
        grid via stacks, or less write traffic between the metric channels.
      - ``runs/congestion.png``; ``runs/11_handoff_closure.rst``;

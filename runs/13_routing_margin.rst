@@ -4,14 +4,15 @@ Routing margin after release 1.0
 Review row H5 stayed open at release 1.0: the released layout has 537 gcell
 edges over adjusted capacity at its first global route and 677 after the
 repairs. These runs look for the cause on the released floorplan, and try the
-placement changes that the cause suggests. None removes the overflow, and the
-released layout stands.
+placement changes that the cause suggests, and the review's own example of a
+floorplan change. None removes the overflow, and the released layout stands.
 
 Method
 ------
 
-Each trial starts from the floorplan of release 1.0 (its database as run 32
-built it). It runs placement, the clock tree and the global route with its
+Each trial but run 45 starts from the floorplan of release 1.0 (its database
+as run 32 built it); run 45 builds its own from the release's netlist. It
+runs placement, the clock tree and the global route with its
 repairs, from a copy of the flow's scripts that differs in one line or one
 block. Each trial uses four threads. Run 33 changes nothing. It repeats the
 release's figures exactly: 537 and 677 edges, and -51.3 and -3.5 ps of setup
@@ -223,10 +224,21 @@ the first route and after the repairs.
      - -12.7
      - -18
      - +11.6
+   * - 45
+     - the metric pairs spread along the band: a decision column between
+       the two metric pairs, from a floorplan of its own
+     - 7,220 / 11,936
+     - -345.2
+     - -63,228
+     - -65.6
 
 What the trials show
 --------------------
 
+- **Spreading the metric pairs makes it far worse.** With a decision
+  column between the two metric pairs (run 45), the write traffic between
+  the metric channels and the best-state tree must cross twice the
+  distance, and the overflow grew about 18 times.
 - **Lower density makes it worse.** Lowering the density, at the channel
   mouths (runs 37 and 38) or everywhere (run 39), spreads the logic further
   along the band. That lengthens the nets that cross it, and the overflow

@@ -519,6 +519,15 @@ count where it ran. The records give the paths and the fixes.
      - 386 edges
      - not run
      - not recorded
+   * - 45
+     - Routing margin after release 1.0
+     - a decision column between the metric pairs; global route
+     - -345.2
+     - -63,228
+     - -65.6
+     - 11,936 edges
+     - not run
+     - not recorded
 
 Releases
 --------

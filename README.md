@@ -70,7 +70,8 @@ Open, or resting on assumptions:
   traffic through the middle band, whose M4 and M6 are 82 to 95% full
   between the metric channels and the first decision column
   (`make congestion-table`). Twelve placement trials after the release at
-  best halved the overflow and lost setup. The remedies found (a taller band,
+  best halved the overflow and lost setup; spreading the metric pairs along
+  the band made it 18 times worse. The remedies found (a taller band,
   signals on M8, fewer grid via stacks, or a memory plan with less traffic
   between the metric channels) each need a change to the specification or
   the plan (`runs/13_routing_margin.rst`).
