@@ -273,3 +273,38 @@ and FF models of the released layout were written again with the driving
 cells left out (the constraints as written out showed none). Both came out
 byte-identical to the released models. So the models carry no port driver,
 and the views stay as they are.
+
+Sign-off of the present flow
+----------------------------
+
+Two changes after the release touch the flow's files without changing the
+layout:
+
+- The power intent has left the constraint stamps, since only its own view
+  reads it.
+- The SPEF view takes its via resistances from the platform's RC settings.
+  On the released layout that SPEF is byte-identical to the release's but
+  for its date.
+
+Run 46 was ``make signoff`` on a clean checkout of f1a2bb4, with ``build/``
+empty and the locked limits beside the checkout, at eight threads, followed
+by ``make views-check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Start and end of ``make signoff``
+     - 23:46:48 and 00:22:09 UTC, 35.4 minutes
+   * - Verdict
+     - SIGNOFF PASS, 29 checks passed (``lock`` and ``record`` among them);
+       frozen, antenna, rebuilt, levels and faults not applicable
+   * - Exit status of ``make signoff``, ``make views-check``
+     - 0 and 0
+   * - Against release 1.0 (run 32)
+     - synthesized netlist and routed DEF byte-identical; timing models
+       byte-identical; SPEF identical but for its date
+   * - Setup, hold, power
+     - +9.7 ps, +13.1 ps, 122.7 mW, as in run 32
+

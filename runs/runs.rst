@@ -528,6 +528,15 @@ count where it ran. The records give the paths and the fixes.
      - 11,936 edges
      - not run
      - not recorded
+   * - 46
+     - Routing margin after release 1.0
+     - ``make signoff`` and ``make views-check`` on a clean checkout of f1a2bb4, the release's layout; SIGNOFF PASS
+     - +9.7
+     - 0
+     - +13.1
+     - 677 edges
+     - 0 deck
+     - 87,686
 
 Releases
 --------

@@ -20,8 +20,10 @@ Release 1.0, the commit tagged `v1.0`, is signed off: `make signoff` on a
 clean checkout of it, with `build/` empty and the locked limits beside the
 checkout, ended SIGNOFF PASS (run 32 of `runs/runs.rst`; its record,
 `runs/12_release.rst`, follows the release commit). Every figure below comes from that run unless its
-source says otherwise. Run history and the trials behind each choice are in
-`runs/`.
+source says otherwise. The later flow of f1a2bb4 builds the same netlist and
+routed layout, and passed the same sign-off again (run 46,
+`runs/13_routing_margin.rst`). Run history and the trials behind each choice
+are in `runs/`.
 
 ## Targets
 
