@@ -4,8 +4,9 @@ Routing margin after release 1.0
 Review row H5 stayed open at release 1.0: the released layout has 537 gcell
 edges over adjusted capacity at its first global route and 677 after the
 repairs. These runs look for the cause on the released floorplan, and try the
-placement changes that the cause suggests, and the review's own example of a
-floorplan change. None removes the overflow, and the released layout stands.
+placement changes that the cause suggests, and one change of the floorplan
+that spreads the metric pairs. None removes the overflow, and the released
+layout stands.
 
 Method
 ------
@@ -261,7 +262,7 @@ What the trials show
     points of margin on VDD_SW;
   - a memory plan that sends less write traffic between the metric channels.
 
-H5 stays open, and the released layout, flow and figures are unchanged.
+H5 stays open, and the released layout and its figures are unchanged.
 
 Timing models and the port drivers
 ----------------------------------
