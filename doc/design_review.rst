@@ -327,7 +327,8 @@ the faults below (H) and the gaps in the hand-off views (J).
        traffic through the band rather than pin density at the mouths.
        Twelve placement trials (the router's adjustment given to the
        placement, density caps, blockages at the mouths, densities of 0.50
-       to 0.80, the kit's delay cells for hold) at best halved the overflow,
+       to 0.80, the kit's delay cells for hold, the slices' registers held
+       at their channels) at best halved the overflow,
        and cost up to 118 ps of setup; a floorplan with a decision column
        between the metric pairs made it 18 times worse. Each remedy found needs a change to
        the specification or the plan: a taller band, signals on M8, fewer

@@ -232,6 +232,14 @@ the first route and after the repairs.
      - -345.2
      - -63,228
      - -65.6
+   * - 47
+     - each ACS slice's 1,008 registers held, through the timing-driven
+       placement, in half of the channel of the metric pair whose macros it
+       reads, as the plan's floorplan picture places the slices
+     - 11,041 / 14,969
+     - -282.8
+     - -31,232
+     - -42.3
 
 What the trials show
 --------------------
@@ -240,6 +248,11 @@ What the trials show
   column between the two metric pairs (run 45), the write traffic between
   the metric channels and the best-state tree must cross twice the
   distance, and the overflow grew about 18 times.
+- **The plan's slice places make it far worse.** The placement puts slice
+  1, the best-state tree and much of the metric logic around the mouth of
+  the second metric channel, and slice 3 east of the metric block; the plan
+  draws each slice at its own channel. Holding the slices' registers there
+  (run 47) gave 22 times the overflow.
 - **Lower density makes it worse.** Lowering the density, at the channel
   mouths (runs 37 and 38) or everywhere (run 39), spreads the logic further
   along the band. That lengthens the nets that cross it, and the overflow

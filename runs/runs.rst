@@ -537,6 +537,15 @@ count where it ran. The records give the paths and the fixes.
      - 677 edges
      - 0 deck
      - 87,686
+   * - 47
+     - Routing margin after release 1.0
+     - each ACS slice's registers held in its pair's channel; global route
+     - -282.8
+     - -31,232
+     - -42.3
+     - 14,969 edges
+     - not run
+     - not recorded
 
 Releases
 --------
