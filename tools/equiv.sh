@@ -77,20 +77,22 @@ EOF
 
 cp -r "$stages" "$out/in/stages"
 
-# one pass from any power-up of the netlist, one from the reset in both directions
+# in functional mode, one pass from any power-up of the netlist and one from the reset in both
+# directions; in the scan capture mode (test_mode high, scan_en low), one from any power-up
 status=0
-for mode in replace twoway; do
+for pass in replace twoway capture; do
   left=$((wall - (SECONDS - start)))
   if [ $left -le 0 ]; then
-    echo "$mode: FAIL, the wall budget of $wall s was spent before it started" | tee -a "$report"
+    echo "$pass: FAIL, the wall budget of $wall s was spent before it started" | tee -a "$report"
     status=1
     break
   fi
 
   # resets held for the four cycles that the interface asks at least
-  case $mode in
-    replace) reset_lines="" ;;
-    twoway) reset_lines=$'reset: {rst_n: 0, presetn: 0}\nreset_cycles: 4' ;;
+  case $pass in
+    replace) mode=replace; test_mode=0; reset_lines="" ;;
+    twoway) mode=twoway; test_mode=0; reset_lines=$'reset: {rst_n: 0, presetn: 0}\nreset_cycles: 4' ;;
+    capture) mode=replace; test_mode=1; reset_lines="" ;;
   esac
 
   # two asynchronous clocks need control_rule off, so glitches and crossings are left to timing and simulation
@@ -107,20 +109,20 @@ for mode in replace twoway; do
     echo "golden_x: free"
     echo "clock: [clk, pclk]"
     echo "control_rule: off"
-    echo "constants: {scan_en: 0, test_mode: 0}"
+    echo "constants: {scan_en: 0, test_mode: $test_mode}"
     echo "hints: ['in/stages']"
     echo "threads: $threads"
     echo "budget_wall_s: $left"
-    echo "report_json: $mode.json"
-    echo "log_file: $mode.log"
-  } > "$out/in/$mode.yaml"
+    echo "report_json: $pass.json"
+    echo "log_file: $pass.log"
+  } > "$out/in/$pass.yaml"
 
-  rm -f "$out/$mode.json"
+  rm -f "$out/$pass.json"
   code=0
-  (cd "$out" && timeout $((left + 60)) eqcheck --config "in/$mode.yaml") > "$out/$mode.out" 2>&1 || code=$?
+  (cd "$out" && timeout $((left + 60)) eqcheck --config "in/$pass.yaml") > "$out/$pass.out" 2>&1 || code=$?
 
   # a pass must be whole: no open, skipped or one-sided point and nothing dropped from the reference
-  if ! python3 - "$mode" "$out/$mode.json" "$code" "$out/$mode.out" <<'EOF' | tee -a "$report"; then
+  if ! python3 - "$pass" "$out/$pass.json" "$code" "$out/$pass.out" <<'EOF' | tee -a "$report"; then
 import json
 import sys
 
