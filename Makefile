@@ -214,7 +214,7 @@ stream-order: $(PNR)/6_eco.odb
 
 ci: model-test function eco route-report stream-order equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
 
-# the routed netlist proved equal to the RTL, in functional mode
+# the routed netlist proved equal to the RTL, in functional mode and in the scan capture mode
 .PHONY: equiv
 equiv: $(BUILD)/equiv/equiv.ok
 $(BUILD)/equiv/equiv.ok: $(PNR)/6_eco.odb $(SYNTH_NETLIST) $(RTL) tools/equiv.sh
