@@ -288,6 +288,19 @@ cells left out (the constraints as written out showed none). Both came out
 byte-identical to the released models. So the models carry no port driver,
 and the views stay as they are.
 
+Equivalence in the scan capture mode
+------------------------------------
+
+``make equiv`` gains a third job: the routed netlist against the RTL with
+``test_mode`` at 1 and ``scan_en`` at 0, from any power-up. On the released
+layout's netlist all three jobs passed, each on 7,611 points in 5 to 6 s.
+
+To see the check fail, one netlist copy had the east handshake clamp's
+``test_mode`` input tied to 0. The two functional jobs passed on it. The
+capture job ended with no proof when its wall budget ran out (758 s), with
+15,528 points differing when registers were paired by name. The script
+counts that as a failure.
+
 Sign-off of the present flow
 ----------------------------
 

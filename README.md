@@ -49,7 +49,7 @@ are in `runs/`.
 | Reset from unknown state | no control output unknown after reset | pass | `make reset-x` |
 | Scan shift | every chain shifts at its length | 16 chains pass on the routed netlist | `make scan-shift` |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 29 of 30 mutants caught, 20 of 20 in control | sign-off `bench`, `coverage`, `mutants` |
-| Equivalence of the layout netlist | proof | proved (`make equiv`, and sign-off `equiv`), both with `scan_en` and `test_mode` at 0 | `make equiv`; sign-off `equiv` |
+| Equivalence of the layout netlist | proof | proved with `scan_en` and `test_mode` at 0 (sign-off `equiv`, run 32; `make equiv`), and in the scan capture mode, `test_mode` at 1 and `scan_en` at 0 (`make equiv` on the released layout, after run 46) | sign-off `equiv`; `make equiv` |
 | Timing models | the routed block's port slack | within 5 ps at SS and FF but for 7 figures a corner, each explained; the widest is `dec_ready`, whose 24 fF port net the model lumps (11.6 ps more hold slack than the block at SS) | `make views-check` after the release run |
 | Size | planned 75,000 instances | 52,242 synthesized cells; 60,548 placed cells before the tree, fill and decap | sign-off figures; `make check-floorplan` |
 
@@ -85,8 +85,9 @@ Open, or resting on assumptions:
 - Power and drop are estimates: the macros' power model is typical only.
 - The DRC deck judges the windows that each run draws; the other windows
   were not checked.
-- Equivalence is proved with `scan_en` and `test_mode` at 0; the scan path is
-  exercised by the scan-shift run only.
+- Equivalence is proved in functional mode and in the scan capture mode;
+  shifting (`scan_en` at 1) has no counterpart in the RTL and is exercised by
+  the scan-shift run only.
 - One mutant survives: the hold input of a `dec_data` clamp stuck at 0, which
   changes no output in a simulation without delays. The order that the gate
   gives is checked by `make stream-order` on the layout.
