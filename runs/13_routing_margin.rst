@@ -1,5 +1,5 @@
-Routing margin after release 1.0
-================================
+After release 1.0: routing margin and checks
+============================================
 
 Review row H5 stayed open at release 1.0: the released layout has 537 gcell
 edges over adjusted capacity at its first global route and 677 after the

@@ -412,7 +412,7 @@ count where it ran. The records give the paths and the fixes.
      - 0 deck
      - 87,686
    * - 33
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - release flow from the release floorplan, to global route
      - -3.5
      - -3
@@ -421,7 +421,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 34
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - placement given the router's layer adjustment; global route
      - -23.5
      - -277
@@ -430,7 +430,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 35
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - cap of 0.70 on the placement's swelling density; global route
      - -9.3
      - -59
@@ -439,7 +439,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 36
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - runs 34 and 35 together; global route
      - -28.8
      - -250
@@ -448,7 +448,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 37
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - as run 36 with 50% blockages at the metric channel mouths; global route
      - -53.2
      - -719
@@ -457,7 +457,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 38
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - as run 37 at 30%; global route
      - -169.4
      - -68,476
@@ -466,7 +466,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 39
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - as run 36 at density 0.50; global route
      - -228.8
      - -54,583
@@ -475,7 +475,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 40
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - density 0.70; global route
      - -121.2
      - -1,170
@@ -484,7 +484,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 41
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - runs 34 and 40 together; global route
      - -26.1
      - -181
@@ -493,7 +493,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 42
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - as run 41 at density 0.80; global route
      - -24.2
      - -132
@@ -502,7 +502,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 43
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - hold delay cells free for hold repair; global route
      - -10.5
      - -15
@@ -511,7 +511,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 44
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - runs 42 and 43 together; global route
      - -12.7
      - -18
@@ -520,7 +520,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 45
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - a decision column between the metric pairs; global route
      - -345.2
      - -63,228
@@ -529,7 +529,7 @@ count where it ran. The records give the paths and the fixes.
      - not run
      - not recorded
    * - 46
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - ``make signoff`` and ``make views-check`` on a clean checkout of f1a2bb4, the release's layout; SIGNOFF PASS
      - +9.7
      - 0
@@ -538,7 +538,7 @@ count where it ran. The records give the paths and the fixes.
      - 0 deck
      - 87,686
    * - 47
-     - Routing margin after release 1.0
+     - After release 1.0: routing margin and checks
      - each ACS slice's registers held in its pair's channel; global route
      - -282.8
      - -31,232
