@@ -22,8 +22,9 @@ checkout, ended SIGNOFF PASS (run 32 of `runs/runs.rst`; its record,
 `runs/12_release.rst`, follows the release commit). Every figure below comes from that run unless its
 source says otherwise. The later flow of f1a2bb4 builds the same netlist and
 routed layout, and passed the same sign-off again (run 46,
-`runs/13_routing_margin.rst`). Run history and the trials behind each choice
-are in `runs/`.
+`runs/13_routing_margin.rst`). The commits after it add a capture-mode
+equivalence proof, which `make ci` runs, and records. Run history and the
+trials behind each choice are in `runs/`.
 
 ## Targets
 
