@@ -17,10 +17,7 @@ import numpy as np
 
 from congestion_map import read_dump
 
-HORIZONTAL = ("M2", "M4", "M6")
-
-
-def band_rows(die, macros, grid_y):
+def band_rows(die, macros):
     middle = (die[1] + die[3]) / 2
     south = [box[3] for box in macros.values() if box[3] <= middle]
     north = [box[1] for box in macros.values() if box[1] >= middle]
@@ -48,9 +45,9 @@ def main():
     args = parser.parse_args()
 
     die, grid_x, grid_y, layers, direction, macros, _ = read_dump(args.dump)
-    missing = [name for name in HORIZONTAL if name not in layers]
-    if missing:
-        raise SystemExit(f"congestion_table: {args.dump} has no gcells on {', '.join(missing)}")
+    horizontal = sorted(name for name in layers if direction[name] == "horizontal")
+    if not horizontal:
+        raise SystemExit(f"congestion_table: {args.dump} has no horizontal layer with tracks")
     if not macros:
         raise SystemExit(f"congestion_table: {args.dump} has no macros")
     if args.west is None:
@@ -59,7 +56,7 @@ def main():
         args.east = min(die[2], np.ceil(max(box[2] for box in macros.values()) / args.step) * args.step)
     if not die[0] <= args.west < args.east <= die[2]:
         raise SystemExit(f"congestion_table: spans {args.west} to {args.east} um lie outside the die")
-    low, high = band_rows(die, macros, grid_y)
+    low, high = band_rows(die, macros)
     centres_y = grid_y + (grid_y[1] - grid_y[0]) / 2
     centres_x = grid_x + (grid_x[1] - grid_x[0]) / 2
     regions = {
@@ -71,9 +68,7 @@ def main():
           "as a share of the gcells' tracks, %")
     edges = np.arange(args.west, args.east + args.step / 2, args.step)
     print("layer  region        " + " ".join(f"{x:>5.0f}" for x in edges[:-1]))
-    for name in HORIZONTAL:
-        if direction[name] != "horizontal":
-            raise SystemExit(f"congestion_table: {name} is {direction[name]}, not horizontal")
+    for name in horizontal:
         cap, used = layers[name]
         for region, rows in regions.items():
             cells = []
