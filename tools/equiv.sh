@@ -88,7 +88,8 @@ for pass in replace twoway capture; do
     break
   fi
 
-  # resets held for the four cycles that the interface asks at least
+  # the job's mode and test_mode; from a reset, the resets are held for the four cycles that
+  # the interface asks at least
   case $pass in
     replace) mode=replace; test_mode=0; reset_lines="" ;;
     twoway) mode=twoway; test_mode=0; reset_lines=$'reset: {rst_n: 0, presetn: 0}\nreset_cycles: 4' ;;
