@@ -411,3 +411,115 @@ the faults below (H) and the gaps in the hand-off views (J).
      - minor
      - The README is short and the history is in ``runs/``.
      - ``runs/runs.rst``, release section
+
+Change request: two's complement symbols
+----------------------------------------
+
+Release 1.1 adds ``CONFIG.SYM_SIGNED``, which inverts bit 3 of every symbol,
+as an ECO on the routed database of release 1.0. The change was worked
+through before its patch was written (K1 to K7), and two more faults were
+found while the ECO stage was brought up (K8, K9). Slacks are those of the
+release's sign-off, run 46.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - A ``CONFIG`` write whose access phase is the last ``OFF`` cycle, in
+       which the sequencer leaves for ``REQ``. A single master can place it
+       there only while a stale ``pwr_ack`` holds ``OFF``, because a write
+       right after the ``CTRL`` write that sets ``POWER_ON`` comes a cycle
+       too late. Without a rule the bench could not tell whether the write
+       lands.
+     - moderate
+     - The state is taken in the access phase, so the write is accepted. The
+       core clock starts only after ``pwr_ack`` has risen, been synchronized
+       and the core has been reset for 16 cycles, so the new level is settled
+       long before the first core edge. The interface states the outcome.
+     - ``test=signed`` (write in the last ``OFF`` cycle, ``pwr_req`` rising
+       at the same edge, then a two's complement decode)
+   * - K2
+     - ``presetn`` in ``RUN`` clears ``SYM_SIGNED`` at a ``pclk`` edge while
+       the core clock still runs for the few cycles of the abort.
+     - minor
+     - None. The abort discards the core's state and its undelivered output,
+       and the clamps hold the ports, so the format of those cycles is never
+       seen. Decoding after the next power-up uses the reset value, 0.
+     - ``test=preset_reset`` (``CONFIG`` cleared by ``presetn``)
+   * - K3
+     - The core has no copy of ``SYM_SIGNED``: the always-on register drives
+       the branch-metric adders directly, across the domain edge and from
+       ``pclk`` to ``clk``.
+     - moderate
+     - Taken like the polynomials: the level changes only in ``OFF``, with
+       the core clock stopped, and the core reads it at every step. The
+       crossing is listed with the polynomials' reason, and the ``pclk`` to
+       ``clk`` bound of one ``clk`` period times the path to the pair
+       registers. An input of the switched domain needs no isolation.
+     - ECO sign-off (crossings, slack); ``test=signed`` (a power cycle with
+       ``SYM_SIGNED`` at 1)
+   * - K4
+     - In the scan capture mode ``test_mode`` holds the core clock gate open,
+       so the pair registers capture through the conversion, which reads
+       whatever value the ``pclk`` chain shifted into ``CONFIG``.
+     - minor
+     - The tester pulses one clock in each capture cycle and ``CONFIG``
+       changes only at ``pclk`` shift edges, as the polynomials do. The
+       capture-mode crossing row carries the same reason.
+     - Equivalence in the capture mode on the ECO netlist; ECO sign-off in
+       ``capture``
+   * - K5
+     - A conversion at the input buffer's write puts an XOR on the
+       ``sym_data`` paths at the west edge, where ``sym_valid`` to the buffer
+       has 37.6 ps of setup slack at SS and ``sym_data`` 13.5 ps of hold at
+       FF, inside the 300 ps input budget.
+     - moderate
+     - The conversion stands at the buffer's read, on the head register's
+       four sign bits ahead of the branch-metric adders, whose worst setup
+       slack is 118.8 ps (``pair_high[14]`` from ``head[8]``). Four XNOR
+       gates touch no port path.
+     - ECO sign-off (slack at the port registers and in ``func``)
+   * - K6
+     - The new register needs a chain place: a chain that ended on it, or on
+       a synchronizer's first stage, or that crossed domains, would break the
+       shift mode or the crossing check.
+     - minor
+     - ``CONFIG`` joins the always-on ``pclk`` chain ahead of the nearest
+       ``pclk`` register of that chain, which keeps its ends. The chain
+       grows by one flop.
+     - ``make scan-shift`` on the ECO netlist; ECO sign-off in ``shift``
+   * - K7
+     - The new register adds a sink to the ``pclk`` tree, which the
+       ``[frozen]`` check holds to release 1.0's.
+     - minor
+     - Its clock pin joins the leaf net of the nearest ``pclk`` register.
+       No tree cell is added or moved, and the added sink stands under the
+       ``[frozen]`` exceptions with its reason.
+     - ECO sign-off (frozen, clocks)
+   * - K8
+     - Every load of a head sign bit was moved to the converted bit, which
+       also converted the input buffer's own hold path (the head register's
+       enable feedback), and one inverter fed both the hold path and the
+       adders.
+     - serious
+     - The ECO stage sorts each load by the registers that it reaches: the
+       hold path keeps the register's bit, the adders take the converted
+       one, and a gate that feeds both is cloned.
+     - Equivalence of the ECO netlist with the patched RTL (``make
+       eco1-equiv``), ECO sign-off (equiv)
+   * - K9
+     - The cone copy read a routed gate in place of the ``pclk`` domain's
+       reset, since both agreed under 65,536 random patterns. The gate is the
+       reset ANDed with "no accepted write of ``POLY1``", which differs in 4
+       rows of its 2,097,152, so a ``POLY1`` write would have cleared
+       ``CONFIG``.
+     - serious
+     - A routed gate is read in place of a gate of the new cone only once
+       both truth tables over their leaves agree.
+     - ECO sign-off (equiv), ``make eco1-equiv``
