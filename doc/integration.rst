@@ -162,6 +162,12 @@ bounded to one ``clk`` period from the port to the synchronizers.
    * - ``bugloss_vd.gds``
      - the chip's GDS merge
 
+``make eco1-views`` writes release 1.1's views, from the ECO's routed
+database, into ``build/eco1/views/``. Its LEF has release 1.0's pins, so the
+chip's floorplan and pin routes stand, and only its obstructions gain the
+ECO's wires. Its ``pclk`` tree has one more sink, ``CONFIG``, on an existing
+leaf.
+
 The timing models hold the functional mode only. They leave out the
 isolation register's two-cycle arcs to ``sym_ready``, ``dec_valid`` and
 ``dec_data`` (the clamp banks assert that isolation switches only while the
@@ -187,13 +193,14 @@ Test
 straight from their ports and forces ``pwr_req`` high. ``scan_en`` high
 shifts every chain by one bit at each edge of its clock, at 10 ns. In the
 capture cycle (``scan_en`` low) the tester pulses one clock only, ``clk`` or
-``pclk``, since the polynomial registers on ``pclk`` feed the core on ``clk``
-unqualified in test mode.
+``pclk``, since the polynomial registers and, from release 1.1, ``CONFIG`` on
+``pclk`` feed the core on ``clk`` unqualified in test mode.
 
 Sixteen scan chains: chains 0 to 13 are core chains on ``clk`` (784 flops
 each, 774 in chain 13), which end through clamps at ``scan_out[0]`` to
 ``scan_out[13]``, chain 14 is the always-on ``clk`` chain (19 flops) and
-chain 15 the ``pclk`` chain (80 flops). ASAP7's scan flop has only an
+chain 15 the ``pclk`` chain (80 flops in release 1.0, 81 in release 1.1,
+which adds ``CONFIG``). ASAP7's scan flop has only an
 inverted output, so every link of a chain inverts. The four flops of the two
 reset synchronizers are not on a chain. The core chains' last flops have no
 reset, so ``scan_out[0]`` to ``scan_out[13]`` are unknown for a few

@@ -178,7 +178,52 @@ def draw(args, die, regions, cells, macros, unit, small):
         figure.text(0.04, 0.04, "Unnamed core logic takes the unit of the nearest named core cell through its nets. "
                     "Fill, decap and tap cells are not drawn.", fontsize=8.5)
         figure.text(0.04, 0.012, args.caption, fontsize=8.5, color="#333333")
+    if args.mark:
+        marked = [box for name, (domain, box) in cells.items() if re.search(args.mark, name)]
+        centres = np.array([((x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1 in marked])
+        axes.scatter(centres[:, 0], centres[:, 1], s=140 if not small else 40, facecolors="none", edgecolors="red",
+                     linewidths=1.2, zorder=5)
+        if not small:
+            axes.text(die[2], die[1] - 12, f"red circles: {len(marked)} {args.mark_label}", fontsize=9, color="red",
+                      ha="right", va="top")
     return figure, counts
+
+
+def draw_zoom(args, die, cells, macros, unit, path):
+    """The marked cells and their neighbours, each cell drawn to scale."""
+    marked = {name for name in cells if re.search(args.mark, name)}
+    boxes = [cells[name][1] for name in marked]
+    margin = 6.0
+    groups = []
+    for box in sorted(boxes):
+        for group in groups:
+            if box[0] - group[2] < 3 * margin and group[0] - box[2] < 3 * margin \
+                    and box[1] - group[3] < 3 * margin and group[1] - box[3] < 3 * margin:
+                group[:] = [min(group[0], box[0]), min(group[1], box[1]), max(group[2], box[2]), max(group[3], box[3])]
+                break
+        else:
+            groups.append(list(box))
+    colour = {key: matplotlib.colors.to_rgb(value) for key, _, value in SWITCHED + ALWAYS_ON + MACROS}
+    figure, panels = plt.subplots(1, len(groups), figsize=(6.0 * len(groups), 4.6), dpi=100, squeeze=False)
+    for panel, (x0, y0, x1, y1) in zip(panels[0], groups):
+        x0, y0, x1, y1 = x0 - margin, y0 - margin, x1 + margin, y1 + margin
+        for name, (domain, (a0, b0, a1, b1)) in cells.items():
+            if a1 < x0 or a0 > x1 or b1 < y0 or b0 > y1:
+                continue
+            key = category(name, domain, unit)
+            edge = "red" if name in marked else "white"
+            panel.add_patch(Rectangle((a0, b0), a1 - a0, b1 - b0, fc=colour[key], ec=edge,
+                                      lw=1.6 if name in marked else 0.2, zorder=3 if name in marked else 2))
+        panel.set_xlim(x0, x1)
+        panel.set_ylim(y0, y1)
+        panel.set_aspect("equal")
+        panel.set_xlabel("x (um)")
+        panel.set_ylabel("y (um)")
+        count = sum(1 for name in marked if x0 <= cells[name][1][0] <= x1 and y0 <= cells[name][1][1] <= y1)
+        panel.set_title(f"{count} {args.mark_label} (red) at x {x0:.0f} to {x1:.0f} um", fontsize=9)
+    figure.text(0.01, 0.01, args.caption, fontsize=7, color="#333333")
+    figure.tight_layout(rect=(0, 0.03, 1, 1))
+    figure.savefig(path, dpi=100, metadata=METADATA)
 
 
 def main():
@@ -187,6 +232,9 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--small", help="also a 600 px picture without cell counts")
     parser.add_argument("--caption", required=True, help="run or build the picture comes from")
+    parser.add_argument("--mark", help="regular expression of instance names to circle, such as an ECO's cells")
+    parser.add_argument("--mark-label", default="marked cells", help="what the circled cells are")
+    parser.add_argument("--zoom", help="also a picture of the circled cells and their neighbours")
     args = parser.parse_args()
 
     die, regions, cells, macros, nets = read_table(args.table)
@@ -196,6 +244,10 @@ def main():
     figure.savefig(args.png, dpi=100, metadata=METADATA)
     if args.small:
         draw(args, die, regions, cells, macros, unit, small=True)[0].savefig(args.small, dpi=100, metadata=METADATA)
+    if args.zoom:
+        if not args.mark:
+            sys.exit("layout_map: --zoom needs --mark")
+        draw_zoom(args, die, cells, macros, unit, args.zoom)
     print(f"layout_map: {len(cells)} cells, {len(macros)} macros, {unnamed} core cells without a unit; "
           + ", ".join(f"{key} {count}" for key, count in counts.most_common()))
     return 0
