@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``v1.0`` (8a94106). Its release run (run
+Release 1.0 is commit 8a94106. Its release run (run
 32) was ``make signoff`` on a clean checkout of that commit, with ``build/``
 empty and the locked limits beside the checkout, at the default eight
 threads, followed by ``make views-check`` on the same checkout.

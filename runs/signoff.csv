@@ -17,3 +17,21 @@ bugloss_vd,step_cycles_over_bound,0
 bugloss_vd,synth_cells,52242
 bugloss_vd,timed_endpoints,89204
 bugloss_vd,wire_length_um,1.28652e+06
+bugloss_vd_eco1,bench_acs_units,64
+bugloss_vd_eco1,bench_step_cycles,272
+bugloss_vd_eco1,cell_area_um2,9484.03
+bugloss_vd_eco1,core_area_um2,139385
+bugloss_vd_eco1,decoded_mbps,4.96324
+bugloss_vd_eco1,die_area_um2,141250
+bugloss_vd_eco1,excepted_endpoints,672
+bugloss_vd_eco1,exceptions,19
+bugloss_vd_eco1,hold_slack_ns,0.01311
+bugloss_vd_eco1,max_delays_ns,12.5521
+bugloss_vd_eco1,multicycles,3
+bugloss_vd_eco1,period_ns,0.7407
+bugloss_vd_eco1,power_mw,122.69
+bugloss_vd_eco1,setup_slack_ns,0.009691
+bugloss_vd_eco1,step_cycles_over_bound,0
+bugloss_vd_eco1,synth_cells,52203
+bugloss_vd_eco1,timed_endpoints,89212
+bugloss_vd_eco1,wire_length_um,1.28673e+06
