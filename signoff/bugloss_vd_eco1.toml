@@ -145,3 +145,25 @@ reason = "test_mode holds the core clock gate open in the capture mode, and the 
 # draws more than the moderate workload run
 [power]
 workload = "test=peak"
+
+# faults in ECO 1's own logic, which the mutant draw left untouched; each is planted in the
+# patched sources of the copy's build and must fail the bench
+[[fault]]
+name = "config_write_any_state"
+build = "sh -c 'patch -p1 -s -d build/eco1/src < tests/cases/eco1_faults/config_write_any_state.patch'"
+fails = "bench"
+
+[[fault]]
+name = "no_conversion"
+build = "sh -c 'patch -p1 -s -d build/eco1/src < tests/cases/eco1_faults/no_conversion.patch'"
+fails = "bench"
+
+[[fault]]
+name = "cleared_at_power_down"
+build = "sh -c 'patch -p1 -s -d build/eco1/src < tests/cases/eco1_faults/cleared_at_power_down.patch'"
+fails = "bench"
+
+[[fault]]
+name = "refused_last_off_cycle"
+build = "sh -c 'patch -p1 -s -d build/eco1/src < tests/cases/eco1_faults/refused_last_off_cycle.patch'"
+fails = "bench"
