@@ -546,6 +546,51 @@ count where it ran. The records give the paths and the fixes.
      - 14,969 edges
      - not run
      - not recorded
+   * - 48
+     - Release 1.1: ECO 1, two's complement symbols
+     - ECO 1 trials on release 1.0's routed database, routed; equivalence with the patched RTL failed twice (head hold path, then a reused gate), then passed
+     - +6.5
+     - not recorded
+     - +14.7
+     - not run
+     - 0 router
+     - not recorded
+   * - 49
+     - Release 1.1: ECO 1, two's complement symbols
+     - whole sign-off of ECO 1 (on an earlier commit, not in the history); FAIL in frozen (no exceptions listed), goals (72 nets routed again against 70) and record (no row)
+     - +9.7
+     - 0
+     - +13.1
+     - not run
+     - 0 deck
+     - 87,688
+   * - 50
+     - Release 1.1: ECO 1, two's complement symbols
+     - whole sign-off of ECO 1 with ``--record`` (on an earlier commit, not in the history); FAIL in drc and lvs only, on a GDS older than the layout; ``--only lvs`` passed on the rebuilt GDS
+     - +9.7
+     - 0
+     - +13.1
+     - not run
+     - not judged
+     - 87,688
+   * - 51
+     - Release 1.1: ECO 1, two's complement symbols
+     - ``make signoff`` on a clean checkout of an earlier release commit of ECO 1, not in the history, whose files are in 2262e7f to d8fe464; release 1.0 and ECO 1 to GDS; SIGNOFF PASS for both configurations, then both views checks passed
+     - +9.7
+     - 0
+     - +13.1
+     - 677 edges (release 1.0's global route)
+     - 0 deck
+     - 87,688
+   * - 52
+     - Release 1.1: ECO 1, two's complement symbols
+     - ``make signoff`` on a clean checkout of dc43e15, release 1.0 and ECO 1 to GDS; SIGNOFF PASS for both configurations (31 checks for ECO 1, ``faults`` with its four entries among them), then both views checks passed
+     - +9.7
+     - 0
+     - +13.1
+     - 677 edges (release 1.0's global route)
+     - 0 deck
+     - 87,688
 
 Releases
 --------
@@ -554,12 +599,18 @@ Releases
    :header-rows: 1
 
    * - Release
-     - Tag and commit
+     - Commit
      - Release run
      - Record
    * - 1.0
-     - ``v1.0``, 8a94106
+     - 8a94106
      - run 32: ``make signoff`` on a clean checkout, SIGNOFF PASS in 42.3
        minutes, then ``make views-check`` passed; the DRC passed on two more
        draws of 286 windows
      - Release 1.0
+   * - 1.1
+     - dc43e15
+     - run 52: ``make signoff`` on a clean checkout, SIGNOFF PASS for
+       ``bugloss_vd`` and ``bugloss_vd_eco1`` in 143.5 minutes, then ``make
+       views-check`` and ``make eco1-views-check`` passed
+     - Release 1.1: ECO 1, two's complement symbols

@@ -6,63 +6,80 @@ ASIC. It decodes 4.96 Mb/s at 1.35 GHz in ASAP7 with 64 ACS units, 28
 `fakeram7_256x256` macros (two copies of the 16,384 path metrics and 80 steps
 of decisions) and about 52,000 synthesized cells. Its decoder core is on a
 switched supply, VDD_SW, and a small always-on controller on VDD holds the APB
-registers and the four-phase power handshake.
+registers and the four-phase power handshake. Release 1.1 adds a register bit,
+`CONFIG.SYM_SIGNED`, that takes the soft symbols as two's complement, as an
+ECO on release 1.0's routed layout.
 
 ![routed layout](runs/layout_small.png)
 
-The routed layout of the release, each cell coloured by power domain and
+The routed layout of release 1.0, each cell coloured by power domain and
 unit; the west always-on strip, the south band and the east strip frame the
 switched region. `runs/layout.png` is the full-size picture with its legend.
+Release 1.1 adds 28 cells to it and removes 7, circled in
+`runs/eco1_layout.png` and drawn at scale in `runs/eco1_cells.png`.
 
 ## Status
 
-Release 1.0, the commit tagged `v1.0`, is signed off: `make signoff` on a
-clean checkout of it, with `build/` empty and the locked limits beside the
-checkout, ended SIGNOFF PASS (run 32 of `runs/runs.rst`; its record,
-`runs/12_release.rst`, follows the release commit). Every figure below comes from that run unless its
-source says otherwise. The later flow of f1a2bb4 builds the same netlist and
-routed layout, and passed the same sign-off again (run 46,
-`runs/13_routing_margin.rst`). The commits after it add a capture-mode
-equivalence proof, which `make ci` runs, and records. Run history and the
-trials behind each choice are in `runs/`.
+Release 1.1 is release 1.0 with ECO 1 (two's complement symbols), commit
+dc43e15. `make signoff` on a clean checkout of it, with `build/` empty and the
+locked limits beside the checkout, rebuilt release 1.0 and then the ECO, and
+ended SIGNOFF PASS for both configurations, `bugloss_vd` (release 1.0's
+layout, its figures unchanged) and `bugloss_vd_eco1`, with the project's own
+checks passing on both layouts (run 52 of `runs/runs.rst`, recorded in
+`runs/14_eco1.rst`, which follows the release commit with records only).
+Every figure below comes from that run unless its source says otherwise.
+
+Release 1.0 is commit 8a94106, signed off by run 32 (`runs/12_release.rst`)
+and again by run 46 on the later flow of f1a2bb4, which builds the same
+netlist and routed layout. Run history and the trials behind each choice are
+in `runs/`.
 
 ## Targets
+
+Release 1.1, run 52 (the ECO's layout, `bugloss_vd_eco1`). Release 1.0's
+layout gave the same figures in the same run, except where a row names its
+own.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup at 1.35 GHz | slack >= 0 in every mode and corner, 22 ps uncertainty, 5% OCV | +9.7 ps (`func`, SS, a decision bank's read) | sign-off `slack` |
 | Hold | slack >= 0, 8 ps uncertainty | +13.1 ps (FF, into a decision macro) | sign-off `slack` |
-| Modes | `func`, `off`, `shift`, `capture`, each at SS, TT and FF | all met | sign-off `slack` |
+| Modes | `func`, `off`, `shift`, `capture`, each at SS, TT and FF | all met; `shift` and `capture` setup +201.1 ps at SS (`CONFIG` into the pair sums), +234.2 ps on release 1.0's layout | sign-off `slack` |
 | Slew, capacitance | at most 0.32 ns; Liberty's capacitance limits | 0 pins over | sign-off `electrical` |
-| Static IR drop | at most 2.4% on each rail at the peak workload | VDD 1.39%, VDD_SW 1.28%, VSS 1.09% with each bump's 16 um pad; VDD 1.45%, VDD_SW 2.36%, VSS 2.35% with each bump fed at its centre (estimates) | sign-off `ir`; the centre feed by `-D feed=point_bumps --only power,ir` on the same build (run 31) |
+| Static IR drop | at most 2.4% on each rail at the peak workload | VDD 1.39%, VDD_SW 1.28%, VSS 1.09% with each bump's 16 um pad (estimates); with each bump fed at its centre, 1.45, 2.36 and 2.35% on release 1.0's layout (run 31) | sign-off `ir`; `-D feed=point_bumps --only power,ir` |
 | Power at the peak workload | plan | 122.7 mW (estimate) | sign-off `power` |
 | Macro power against its plan | at least 5 mW a metric macro, 1.5 mW a decision macro | 5.41 to 5.60 mW metric, 1.71 to 1.72 mW decision | `scripts/check_macro_power.py` |
 | Trellis step | at most 16,384/P + 16 = 272 cycles | 272 cycles | sign-off bench |
 | Throughput | 4.96 Mb/s | 4.963 Mb/s | sign-off goal `decoded_mbps` |
 | ACS units P | 32 to 64 | 64 | sign-off bench |
 | Die area | at most 141,300 um2 | 647.46 x 218.16 um, 141,250 um2 | sign-off goal `die_area_um2` |
-| Utilization at the floorplan | 62% | 62.3%; 63.2% after routing | `make check-floorplan`; sign-off figures |
-| SLVT share | at most 28% of cells | 9.8% of 60,548 placed cells | `make check-floorplan` |
-| DRC, LVS | clean | 0 markers in the windows that the deck ran on (286 of 1,430 in each of three draws); LVS pass (metal traced to pins; the kit has no device extraction) | sign-off `drc`, `lvs` |
+| Utilization at the floorplan | 62% | 62.3% (release 1.0's floorplan, which the ECO keeps) | `make check-floorplan` |
+| SLVT share | at most 28% of cells | 9.8% of 60,548 placed cells at placement; 13.6% of the 66,483 routed cells (without fill, decaps and taps) of the ECO's layout | `make check-floorplan`, `make eco1-floorplan` |
+| DRC, LVS | clean | 0 markers in the 286 of 1,430 windows that the deck ran on; LVS pass (metal traced to pins; the kit has no device extraction) | sign-off `drc`, `lvs` |
 | Router | no markers | 0 | route report; sign-off `routing` |
-| Stream order at a fall of `rst_n` | `dec_valid` falls before any `dec_data` bit | +16.9, +11.6 and +9.1 ps at SS, TT and FF | `make stream-order` |
-| Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass on the RTL and on the routed netlist | `make powercycle`, `make powercycle-gate` |
-| Reset from unknown state | no control output unknown after reset | pass | `make reset-x` |
-| Scan shift | every chain shifts at its length | 16 chains pass on the routed netlist | `make scan-shift` |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 29 of 30 mutants caught, 20 of 20 in control | sign-off `bench`, `coverage`, `mutants` |
-| Equivalence of the layout netlist | proof | proved with `scan_en` and `test_mode` at 0 (sign-off `equiv`, run 32; `make equiv`), and in the scan capture mode, `test_mode` at 1 and `scan_en` at 0 (`make equiv` on the released layout, after run 46) | sign-off `equiv`; `make equiv` |
-| Timing models | the routed block's port slack | within 5 ps at SS and FF but for 7 figures a corner, each explained; the widest is `dec_ready`, whose 24 fF port net the model lumps (11.6 ps more hold slack than the block at SS) | `make views-check` after the release run |
-| Size | planned 75,000 instances | 52,242 synthesized cells; 60,548 placed cells before the tree, fill and decap | sign-off figures; `make check-floorplan` |
+| ECO cells added, removed, moved, resized | at most 28, 7, 0 and 0 (the ECO's goals, set from its patch) | 28, 7, 0, 0 | sign-off `frozen`, goals |
+| ECO nets routed again | at most 70 | 70 | sign-off `frozen`, goal |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged from release 1.0 but for the listed exceptions | pass; the added register and the 7 removed cells are the exceptions | sign-off `frozen` |
+| Stream order at a fall of `rst_n` | `dec_valid` falls before any `dec_data` bit | +16.9, +11.6 and +9.1 ps at SS, TT and FF | `make stream-order` on each layout |
+| Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass on the RTL and on the routed netlist of each release | `make powercycle`, `make powercycle-gate` |
+| Reset from unknown state | no control output unknown after reset | pass on each release's RTL | `make reset-x` |
+| Scan shift | every chain shifts at its length | 16 chains pass on each routed netlist; the `pclk` chain has 81 flops in release 1.1 | `make scan-shift` |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 29 of 30 mutants caught, 20 of 20 in control, on each release; the 4 planted faults in ECO 1's logic each fail the bench | sign-off `bench`, `coverage`, `mutants`, `faults` |
+| Equivalence of the layout netlist | proof | proved against the resynthesized netlist (sign-off) and against the patched RTL in functional mode, from reset and in the scan capture mode (`make eco1-equiv`) | sign-off `equiv`; `make equiv`, `make eco1-equiv` |
+| Timing models | the routed block's port slack | within 5 ps at SS and FF but for the explained ports, on each release | `make views-check`, `make eco1-views-check` |
+| Size | planned 75,000 instances | 52,203 synthesized cells of the patched RTL; 66,483 routed cells without fill, decaps and taps | sign-off figures; `make eco1-floorplan` |
 
 ## Closed and open
 
-Closed in this release: the capture mode, the two faults at a fall of
-`rst_n` (the status bits into the power controller and the order at the east
-edge), the peak workload for power and drop, the pins grouped by interface,
-the drop with each bump fed at its centre, timing models that match the
-sign-off's port slack, the power intent's isolation strategies, the power
-cycle on the routed netlist, and the integration notes
-(`doc/design_review.rst`, H1 to H10 and J1 to J6).
+Closed in release 1.1: ECO 1, `CONFIG.SYM_SIGNED` at 0x008, with its review
+(`doc/design_review.rst`, K1 to K9), its patch, bench runs and cases, its
+stage on the routed database and its own sign-off configuration with the
+`[frozen]` table and goals. Closed in release 1.0: the capture mode, the two
+faults at a fall of `rst_n`, the peak workload for power and drop, the pins
+grouped by interface, the drop with each bump fed at its centre, timing models
+that match the sign-off's port slack, the power intent's isolation
+strategies, the power cycle on the routed netlist, and the integration notes
+(H1 to H10 and J1 to J6).
 
 Open, or resting on assumptions:
 
@@ -94,6 +111,14 @@ Open, or resting on assumptions:
   gives is checked by `make stream-order` on the layout.
 - The bench checks the `rst_n` test bypass only as released, and leaves
   power-down in test mode unchecked.
+- ECO 1: no mutant of the sign-off's draw falls in the new logic; four faults
+  in it (`tests/cases/eco1_faults/`) are entries of the sign-off
+  configuration, and each fails the bench. The gate-level power
+  cycle and scan shift run with `SYM_SIGNED` at 0; two's complement decoding
+  runs at gate level in the sign-off's gate simulation of the bench. The
+  bench's timed refusals in `UP` and `ABORT` count `pclk` edges through the
+  two-stage `pwr_ack` synchronizer, which the interface does not state
+  (`runs/14_eco1.rst`).
 
 The RTL was frozen at commit 85d8168. The later changes each name their
 report or review finding in the commit message.
@@ -113,22 +138,28 @@ report or review finding in the commit message.
 ## Building and testing
 
 The build needs the installed synthesis, place-and-route, simulation and
-equivalence tools named in `tools/README.rst`, Verilator, OpenROAD and
-Python's matplotlib for pictures, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
-sign-off command `signoff`, which is the project's sign-off: only its
-SIGNOFF PASS counts as signed off. `build/` holds every result; it may be a
-link to a cache folder.
+equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout,
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off
+command `signoff`, which is the project's sign-off: only its SIGNOFF PASS
+counts as signed off. Python 3 needs NumPy and pytest (the model tests, which
+`make ci` and `make signoff` run; `python3 -m pip install pytest`), and
+matplotlib for the pictures; `git`, `patch` and `rsync` make the ECO's
+patched copy of the sources. `build/` holds every result; it may be a link to
+a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants through the sign-off command, synthesis, the whole layout flow to the routed ECO database, the route check, the stream-order check, equivalence of the layout netlist with the RTL, the early sign-off run on the placed design, the floorplan and scan check, and the four-state power-cycle (RTL and routed netlist), reset and scan-shift runs |
+| `make ci` | the test command: model tests, bench and mutants through the sign-off command, synthesis, the whole layout flow to the routed ECO database, the route check, the stream-order check, equivalence of the layout netlist with the RTL, the early sign-off run on the placed design, the floorplan and scan check, and the four-state power-cycle (RTL and routed netlist), reset and scan-shift runs; then for ECO 1 the bench, coverage and mutants of the patched sources, the ECO stage through detailed routing with its route check, and equivalence of its netlist with the patched RTL |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | the flow stage by stage; a stage is redone when the content of its inputs changes |
 | `make clock-report` | the routed clock trees at the slow and fast corners: insertion delay and spread per clock and branch, the macros' lead on the core registers, levels, tree buffers and hold buffers |
 | `make powercycle`, `make powercycle-gate`, `make reset-x`, `make scan-shift` | the project's own four-state runs: the power cycle on the RTL and on the routed netlist, the reset from unknown state on the RTL, the scan shift on the routed netlist |
 | `make stream-order` | the order of `dec_valid` and `dec_data` at a fall of `rst_n` on the routed layout, at SS, TT and FF |
 | `make model-test` | the reference model's own tests |
 | `make views` | the hand-off views of the routed block (below) |
-| `make signoff` | every stage to the GDS, the views, the stream-order check, the model tests, equivalence, the early run, the floorplan check and the four-state runs, then the whole sign-off and the macro power check on its power report; outside CI, and only with the default `BUILD=build` |
+| `make eco1-src`, `make eco1-synth`, `make eco1`, `make eco1-report`, `make eco1-gds`, `make eco1-views` | ECO 1: the patched copy of the sources in `build/eco1/src`, its synthesis, the ECO stage on release 1.0's routed database (`build/eco1/pnr/6_eco.odb`), its route check, GDS and hand-off views (`build/eco1/views/`) |
+| `make eco1-equiv`, `make eco1-checks`, `make eco1-floorplan`, `make eco1-function`, `make eco1-views-check` | ECO 1's equivalence with the patched RTL, its own checks (model tests, stream order, power cycle on the RTL and the routed netlist, reset, scan shift, floorplan and scan targets), its bench, coverage and mutants, and its views against its sign-off run |
+| `make eco1-cases`, `make eco1-picture PICTURE_CAPTION="..."` | rewrite the two's complement cases with release 1.1's generator; draw `runs/eco1_layout.png` and `runs/eco1_cells.png` |
+| `make signoff` | release 1.0: every stage to the GDS, the views, the stream-order check, the model tests, equivalence, the early run, the floorplan check and the four-state runs; then ECO 1: its stage, report, GDS, views, equivalence and own checks; then the whole sign-off of each (`signoff/bugloss_vd.toml`, `signoff/bugloss_vd_eco1.toml`) and the macro power check on each power report; outside CI, and only with the default `BUILD=build` |
 | `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` (about 45 minutes with `-j 8`); `--record` writes `runs/signoff.csv`; `-D feed=point_bumps --only power,ir` gives the drop with each bump fed at its centre |
 | `python3 flow/bumps.py --def build/pnr/1_floorplan.def --toml signoff/bugloss_vd.bumps.toml` | rewrites the drop analysis's feed points (a generated file, committed) after a floorplan change |
 | `make pictures PICTURE_CAPTION="..."` | redraws `runs/layout.png`, `runs/layout_small.png`, the drop maps `runs/ir_*.png` (from the sign-off run in `build/signoff/bugloss_vd`) and `runs/congestion.png` (from the saved global route) of a build, each captioned with the run or build named; `make layout-picture`, `make ir-maps` and `make congestion-map` draw one kind; `make congestion-table` prints the tracks in use on the horizontal layers, in the band and over the macro rows, from the same global route |
@@ -138,19 +169,16 @@ link to a cache folder.
 
 `make signoff` fails when any step fails. The macro power check still runs
 after a failed verdict whenever the sign-off wrote its power report, and the
-target then exits with the sign-off's status.
+target then exits with the worst status of the two sign-offs and checks.
 
 ## Hand-off views
 
-`make views` writes the views of the routed block into `build/views/`, from
-the ECO stage's database (`build/pnr/6_eco.odb`) and the merged GDS. Like the
-stages, a view is redone when the content of its inputs changes.
-
-## Hand-off views
-
-`make views` writes the views of the routed block into `build/views/`, from
-the ECO stage's database (`build/pnr/6_eco.odb`) and the merged GDS. Like the
-stages, a view is redone when the content of its inputs changes.
+`make views` writes the views of release 1.0's routed block into
+`build/views/`, from the last stage's database (`build/pnr/6_eco.odb`) and
+the merged GDS, and `make eco1-views` writes release 1.1's into
+`build/eco1/views/`, from the ECO's database. Like the stages, a view is
+redone when the content of its inputs changes. Release 1.1's LEF has release
+1.0's pins and header byte for byte; its obstructions carry the ECO's wires.
 
 | Target | Files in `build/views/` | Contents |
 |---|---|---|
