@@ -210,8 +210,8 @@ locked limits beside the checkout, at the default eight threads, followed by
        chains, macro power (5.41 to 5.60 mW metric, 1.71 to 1.72 mW decision)
 
 Runs 48 to 51 ran on earlier commits of this work, which are not in the
-repository's history: the same files were committed again as 2262e7f to
-d8fe464, and run 52 is the release run of the commit that adds the four
+repository's history: the work's last state, after run 51 and a tidying
+of the ECO stage, was committed again as 2262e7f to d8fe464, and run 52 is the release run of the commit that adds the four
 faults to the configuration. Run 51 (``make signoff`` on a clean checkout,
 64.5 minutes) had ended SIGNOFF PASS for both configurations with the same
 figures, 30 checks passing for ``bugloss_vd_eco1`` with ``faults`` not

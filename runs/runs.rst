@@ -575,7 +575,7 @@ count where it ran. The records give the paths and the fixes.
      - 87,688
    * - 51
      - Release 1.1: ECO 1, two's complement symbols
-     - ``make signoff`` on a clean checkout of an earlier release commit of ECO 1, not in the history, whose files are in 2262e7f to d8fe464; release 1.0 and ECO 1 to GDS; SIGNOFF PASS for both configurations, then both views checks passed
+     - ``make signoff`` on a clean checkout of an earlier release commit of ECO 1, not in the history, whose work's last state is in 2262e7f to d8fe464; release 1.0 and ECO 1 to GDS; SIGNOFF PASS for both configurations, then both views checks passed
      - +9.7
      - 0
      - +13.1
