@@ -28,7 +28,7 @@ set_register_policy keep
 set_keep_registers
 
 set vd_mode func
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff -read_dir [pwd] constraints/func.sdc
 
 set_thread_count $threads
 synthesize -effort medium -stages $out/stages

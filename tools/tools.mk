@@ -9,3 +9,6 @@ EQUIV_HINTS = $(dir $(SYNTH_NETLIST))stages
 EQUIV_THREADS ?= $(THREADS)
 EQUIV_WALL ?= 1200
 export EQUIV_THREADS EQUIV_WALL
+
+# a constraint line that synthesis could not run is only a warning there; the flow stops on it
+SYNTH_SDC_FAILED = grep -n 'SDC-002'
