@@ -11,7 +11,7 @@ include tools/sim.mk
 RTL := rtl/vd_pkg.sv $(filter-out rtl/vd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # timing constraints; the power intent is read by its view alone (views-upf), and its edits
 # leave synthesis and the layout as they are
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS := $(wildcard constraints/*.sdc) design.json
 SYNTH_NETLIST := $(BUILD)/synth/bugloss_vd.synth.v
 PNR := $(BUILD)/pnr
 
@@ -37,6 +37,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha
 	@mkdir -p $(@D)
 	$(SYNTH_RUN) $(@D) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@if $(SYNTH_SDC_FAILED) $(@D)/synth.log; then rm -f $@; echo "synth: constraints not applied"; exit 1; fi
 	@grep -E 'cells|WNS|TNS|worst' $(@D)/synth.log | tail -12
 
 floorplan: $(PNR)/1_floorplan.odb
@@ -212,77 +213,7 @@ stream-order: $(PNR)/6_eco.odb
 		grep '^stream-order' $$log || { tail -20 $$log; status=1; }; \
 	done; exit $$status
 
-ci: model-test function eco route-report stream-order equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift \
-	eco1-function eco1-report eco1-equiv
-
-# ECO 1 on release 1.0, two's complement symbols. Its patch applies to a copy of the sources,
-# whose own make synthesizes the patched RTL and runs the report, views and checks on the ECO
-# build, which keeps a release build's stage names. The copy's make takes the ECO's routed
-# database as built, since the ECO stage below makes it.
-ECO1 := $(BUILD)/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PNR := $(ECO1)/pnr
-ECO1_SYNTH := $(ECO1)/synth/bugloss_vd.synth.v
-ECO1_PATCH := eco/eco1/eco1.patch
-ECO1_SIGNOFF := build/signoff/bugloss_vd_eco1
-ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1_SRC) BUILD=$(abspath $(ECO1)) THREADS=$(THREADS) \
-	SIGNOFF_DIR=$(abspath $(ECO1_SIGNOFF)) -o $(abspath $(ECO1))/stamps/eco.sha
-ECO1_LIBERTY = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,R L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
-
-.PHONY: eco1-src eco1-cases eco1-synth eco1 eco1-report eco1-gds eco1-views eco1-checks eco1-function eco1-equiv eco1-floorplan
-
-# the patched copy; a file whose content is unchanged keeps its date
-eco1-src:
-	@rm -rf $(ECO1)/stage && mkdir -p $(ECO1)/stage $(ECO1_SRC)
-	@git ls-files -z | xargs -0 cp --parents -t $(ECO1)/stage
-	@patch -s -p1 -d $(ECO1)/stage < $(ECO1_PATCH)
-	@rsync -rlc --delete $(ECO1)/stage/ $(ECO1_SRC)/
-	@python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1)/design.json
-
-# the two's complement cases, which release 1.1's case generator writes
-eco1-cases: eco1-src
-	python3 $(ECO1_SRC)/model/gen_cases.py --out tests/cases
-
-eco1-synth: $(ECO1_SYNTH)
-$(ECO1_SYNTH): eco1-src FORCE
-	@$(ECO1_MAKE) synth
-
-# the patch from the resynthesized netlist, then the ECO on release 1.0's routed database
-STAMP_eco1 = $(PNR)/6_eco.odb $(ECO1_SYNTH) scripts/eco_cones.py eco/eco1/eco.tcl flow/setup.tcl flow/supplies.tcl flow/fill.tcl $(CONSTRAINTS)
-eco1: $(ECO1_PNR)/6_eco.odb
-$(BUILD)/stamps/eco1.sha: $(PNR)/6_eco.odb $(ECO1_SYNTH)
-$(ECO1_PNR)/6_eco.odb: $(BUILD)/stamps/eco1.sha
-	@mkdir -p $(ECO1_PNR)
-	python3 scripts/eco_cones.py $(ECO1_SYNTH) --database $(PNR)/6_eco.v --top bugloss_vd --scope u_aon \
-		--register 'u_aon/u_apb_regs.sym_signed$$_SDFFE_PP0P_' --output pslverr --output 'prdata[0]' \
-		--prefix u_aon/eco1 --liberty $(ECO1_LIBERTY) --patch $(ECO1_PNR)/eco1_cones.txt > $(ECO1_PNR)/eco1_cones.log \
-		|| (cat $(ECO1_PNR)/eco1_cones.log; exit 1)
-	@head -1 $(ECO1_PNR)/eco1_cones.log
-	ECO_START=$(PNR)/6_eco.odb ECO_PATCH=$(ECO1_PNR)/eco1_cones.txt PNR_CORNERS="slow fast" BUILD_DIR=$(ECO1_PNR) \
-		$(PNR_RUN) eco/eco1/eco.tcl > $(ECO1_PNR)/6_eco.log 2>&1 || (tail -30 $(ECO1_PNR)/6_eco.log; exit 1)
-	@grep '^eco: [0-9]' $(ECO1_PNR)/6_eco.log
-
-eco1-report: eco1
-	@$(ECO1_MAKE) route-report
-
-eco1-gds: eco1
-	@$(ECO1_MAKE) gds
-
-eco1-views: eco1
-	@$(ECO1_MAKE) views
-
-eco1-equiv: eco1
-	@$(ECO1_MAKE) equiv
-
-# the own checks on the ECO layout and the patched sources
-eco1-checks: eco1 eco1-floorplan
-	@$(ECO1_MAKE) model-test stream-order powercycle powercycle-gate reset-x scan-shift
-
-eco1-floorplan: eco1
-	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(ECO1_PNR)/6_eco.def
-
-eco1-function: eco1-src
-	signoff run signoff/bugloss_vd_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1_function
+ci: model-test function eco route-report stream-order equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
 
 # the routed netlist proved equal to the RTL, in functional mode and in the scan capture mode
 .PHONY: equiv
@@ -290,46 +221,34 @@ equiv: $(BUILD)/equiv/equiv.ok
 $(BUILD)/equiv/equiv.ok: $(PNR)/6_eco.odb $(SYNTH_NETLIST) $(RTL) tools/equiv.sh
 	$(EQUIV_RUN) $(@D) $(PNR)/6_eco.v $(EQUIV_HINTS) $(RTL)
 
-# every stage, the views and our own checks, then the whole sign-off, for release 1.0 and
-# then for ECO 1 on it. The macro power check reads a sign-off's power report, so it also
-# runs after a failed verdict whenever that report exists, and the target keeps the worst
-# status.
-.PHONY: signoff eco1-views-check
+# release 1.1's floorplan, built from its own commit, which the frozen check holds the ports,
+# pins, pin order and outline to
+RELEASE_1_1 := dc43e15
+RELEASE_1_1_DIR := $(BUILD)/release_1.1
+.PHONY: release-floorplan
+release-floorplan: $(RELEASE_1_1_DIR)/pnr/1_floorplan.def
+$(RELEASE_1_1_DIR)/pnr/1_floorplan.def:
+	scripts/release_floorplan.sh $(RELEASE_1_1) $(RELEASE_1_1_DIR) $(THREADS) > $(BUILD)/release_1.1.log 2>&1 || (tail -30 $(BUILD)/release_1.1.log; exit 1)
+
+# every stage, the views and our own checks, then the whole sign-off. The macro power check
+# reads a sign-off's power report, so it also runs after a failed verdict whenever that report
+# exists, and the target keeps the worst status.
+.PHONY: signoff
 SIGNOFF_POWER = build/signoff/bugloss_vd/power/instances.tsv
-ECO1_SIGNOFF_POWER = $(ECO1_SIGNOFF)/power/instances.tsv
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error make signoff needs BUILD=build, the folder that signoff/bugloss_vd.toml reads)
 endif
 endif
-signoff: synth floorplan place cts route eco route-report gds views \
-		stream-order model-test equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift \
-		eco1 eco1-report eco1-gds eco1-views eco1-equiv eco1-checks
-	@rm -f $(SIGNOFF_POWER) $(ECO1_SIGNOFF_POWER)
-	@status=0; \
-	for config in bugloss_vd bugloss_vd_eco1; do \
-		power=build/signoff/$$config/power/instances.tsv; verdict=0; check=0; \
-		signoff run signoff/$$config.toml -j $(THREADS) || verdict=$$?; \
-		if [ $$verdict -eq 0 ] || [ -f $$power ]; then \
-			python3 scripts/check_macro_power.py $$power || check=$$?; \
-		fi; \
-		if [ $$verdict -ne 0 ] || [ $$check -ne 0 ]; then status=1; fi; \
-	done; \
-	exit $$status
-
-# the ECO's layout with its added cells circled, and a picture of them at scale
-.PHONY: eco1-picture
-eco1-picture: picture-caption eco1
-	@mkdir -p $(ECO1)/pictures
-	PICTURE_DEF=$(ECO1_PNR)/6_eco.def PICTURE_CELLS=$(ECO1)/pictures/layout_cells.txt $(PICTURE_RUN) flow/picture.tcl \
-		> $(ECO1)/pictures/layout.log 2>&1 || (tail -20 $(ECO1)/pictures/layout.log; exit 1)
-	python3 scripts/layout_map.py $(ECO1)/pictures/layout_cells.txt $(PICTURE_DIR)/eco1_layout.png \
-		--mark 'eco1_|sym_signed' --mark-label "cells added by ECO 1" --zoom $(PICTURE_DIR)/eco1_cells.png \
-		--caption "$(PICTURE_CAPTION)"
-
-# the ECO's views against its own sign-off run
-eco1-views-check: eco1-views
-	@$(ECO1_MAKE) views-check
+signoff: synth floorplan place cts route eco route-report gds views release-floorplan \
+		stream-order model-test equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
+	@rm -f $(SIGNOFF_POWER)
+	@verdict=0; check=0; \
+	signoff run signoff/bugloss_vd.toml -j $(THREADS) || verdict=$$?; \
+	if [ $$verdict -eq 0 ] || [ -f $(SIGNOFF_POWER) ]; then \
+		python3 scripts/check_macro_power.py $(SIGNOFF_POWER) || check=$$?; \
+	fi; \
+	[ $$verdict -eq 0 ] && [ $$check -eq 0 ]
 
 # pictures of a build, written into runs/: the layout by domain and unit, each rail's drop map
 # from a sign-off run's drop analysis, and the congestion of the saved global route. The caption

@@ -34,8 +34,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.7407,
-   "target_ns": 0.7407
+   "period_ns": 0.6666,
+   "target_ns": 0.6666
   },
   {
    "port": "pclk",
@@ -70,7 +70,7 @@
    "+test=workload",
    "+test=peak",
    "+test=backpressure +seed=1",
-   "+test=backpressure +seed=2",
+   "+test=signed +seed=2",
    "+test=slow",
    "+test=rst_reset",
    "+test=preset_reset",
@@ -95,7 +95,7 @@
  },
  "goal": {
   "figure": "decoded_mbps",
-  "claimed": 4.96
+  "claimed": 5.51
  },
  "lineage": {
   "kind": "own",

@@ -4,11 +4,20 @@ source /opt/signoff/sdc.tcl
 # the tester's modes run every clock at 10 ns
 set vd_test_mode [expr {$vd_mode in {shift capture}}]
 
+# the core clock's period is stated once, in design.json, in ns
+set vd_design_file [open design.json]
+set vd_design_text [read $vd_design_file]
+close $vd_design_file
+if {![regexp {"port": "clk",\s*"period_ns": ([0-9.]+)} $vd_design_text -> vd_clk_period_ns]} {
+  error "constraints: design.json states no period for clk"
+}
+set vd_clk_period [expr {1000.0 * $vd_clk_period_ns}]
+
 # clocks
 if {$vd_test_mode} {
   set clk_period 10000.0
 } else {
-  set clk_period 740.7
+  set clk_period $vd_clk_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
@@ -88,20 +97,20 @@ if {$vd_test_mode} {
   set_input_delay {*}$pclk_outside -min 0 [get_ports presetn]
 } else {
   # asserted asynchronously: one core clock period to the synchronizers' clears and to what their outputs reach
-  set_max_delay -ignore_clock_latency 740.7 -from [get_ports {rst_n presetn}]
+  set_max_delay -ignore_clock_latency $vd_clk_period -from [get_ports {rst_n presetn}]
   # the assertion also reaches ports through the isolation and pwr_req gates: one core clock period after the port's own budget
-  set_max_delay [expr {740.7 + 330}] -from [get_ports rst_n] -to $stream_outputs
+  set_max_delay [expr {$vd_clk_period + 330}] -from [get_ports rst_n] -to $stream_outputs
   # and the APB outputs through pready, the pwr_req gate and its status bit
-  set_max_delay [expr {740.7 + 4500}] -from [get_ports {rst_n presetn}] -to $apb_outputs
+  set_max_delay [expr {$vd_clk_period + 4500}] -from [get_ports {rst_n presetn}] -to $apb_outputs
   # a reset's release is timed by its synchronizer, and its assertion has no hold requirement
   set_false_path -hold -from [get_ports {rst_n presetn}]
 }
 
 # clock domain crossings, all through two-stage synchronizers or held data qualified by one
 # clk to pclk: status and handshake levels into synchronizers, bounded to one core clock period
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $vd_clk_period -from [get_clocks clk] -to [get_clocks pclk]
 # pclk to clk: sequencer levels into synchronizers, and the polynomials, which change only while the core is off
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $vd_clk_period -from [get_clocks pclk] -to [get_clocks clk]
 # the two clocks have no phase relation, so no hold check applies across them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # the same in the other direction

@@ -5,9 +5,9 @@ Bugloss-VD decodes one downlink channel coded with a constraint-length-15,
 rate-1/4 convolutional code. It takes four 4-bit soft symbols per trellis step
 on a 16-bit valid/ready stream and returns the decoded bits eight to a byte on
 an 8-bit valid/ready stream. An APB3 port sets the four generator polynomials
-and controls the switched supply of the decoder core through a four-phase
-power handshake. This document gives what is seen at the ports and in the
-registers, in enough detail to verify the block from it.
+and the symbol format, and controls the switched supply of the decoder core
+through a four-phase power handshake. This document gives what is seen at the
+ports and in the registers, in enough detail to verify the block from it.
 
 Clocks and resets
 -----------------
@@ -20,7 +20,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.35 GHz (period 0.7407 ns). Clocks the decoder core and
+     - Core clock, 1.5 GHz (period 0.6666 ns). Clocks the decoder core and
        the always-on ``clk`` registers.
    * - ``pclk``
      - in
@@ -89,7 +89,9 @@ Ports
      - in
      - ``clk``
      - Symbol *i* of a step in ``sym_data[4i+3:4i]``, offset binary (0 is a
-       confident 0, 15 a confident 1). Symbol *i* belongs to polynomial *i*.
+       confident 0, 15 a confident 1), or two's complement (-8 is a confident
+       0, +7 a confident 1) while ``CONFIG.SYM_SIGNED`` is 1. Symbol *i*
+       belongs to polynomial *i*.
    * - ``dec_valid``
      - 1
      - out
@@ -172,8 +174,10 @@ takes old states 2j and 2j+1 to new states j (u = 0) and j + 8192 (u = 1).
 Metrics
 ~~~~~~~
 
-The branch metric of codeword c against symbols y is the sum over i of
-(c_i ? 15 - y_i : y_i), from 0 to 60. Path metrics are 16-bit and wrap modulo
+The branch metric of codeword c against offset-binary symbols y is the sum
+over i of (c_i ? 15 - y_i : y_i), from 0 to 60. With ``SYM_SIGNED`` at 1, bit 3
+of each received symbol is inverted first, which maps -8 to +7 onto 0 to 15,
+and the metric is taken of the result. Path metrics are 16-bit and wrap modulo
 2^16. Candidate a is smaller than candidate b when (a - b) mod 2^16, read as a
 signed 16-bit number, is negative. For each new state the smaller of its two
 candidates wins, and a tie takes the even predecessor. The decision bit of a
@@ -203,7 +207,7 @@ Step timing
 A step starts when the input buffer holds a symbol word, the output buffer has
 a free byte and no halt is pending. It takes exactly 272 ``clk`` cycles
 (16,384 / 64 + 16) from its start to the earliest start of the next step, so
-the decoder delivers one bit every 272 cycles, 4.96 Mb/s at 1.35 GHz, while
+the decoder delivers one bit every 272 cycles, 5.51 Mb/s at 1.5 GHz, while
 symbols arrive in time and the output is taken. The input buffer holds eight
 symbol words. Stalls happen only between steps.
 
@@ -237,6 +241,13 @@ bits not listed read 0 and ignore writes.
        bit 5 ``HALTED`` (core stopped at a step boundary), bit 6
        ``DECODING`` (80 steps stored since the last core reset), bits 10:8
        ``SEQ_STATE``.
+   * - 0x008
+     - ``CONFIG``
+     - RW
+     - 0x0
+     - bit 0 ``SYM_SIGNED``: 1 takes the symbols on ``sym_data`` as two's
+       complement, 0 as offset binary. From release 1.1. Release 1.0
+       refuses this address.
    * - 0x010, 0x014, 0x018, 0x01C
      - ``POLY0`` to ``POLY3``
      - RW
@@ -248,6 +259,10 @@ bits not listed read 0 and ignore writes.
 isolated. ``SEQ_STATE`` encodes the sequencer: 0 ``OFF``, 1 ``REQ``, 2 ``UP``,
 3 ``RUN``, 4 ``DOWN``, 5 ``DROP``, 6 ``ABORT``, 7 ``WAIT_LOW``.
 
+``CONFIG`` and the polynomials are always-on registers. They keep their values
+through a core power cycle and through ``rst_n``, and only ``presetn`` resets
+them.
+
 APB access rules
 ~~~~~~~~~~~~~~~~
 
@@ -255,13 +270,14 @@ APB access rules
   except while the ``pclk`` domain is in reset.
 * ``pslverr`` is high in the access phase of a refused access, which has no
   effect. A read of a refused access returns 0. Refused are: an address that
-  is not in the table or not a multiple of 4, and a write of ``POLY0`` to
-  ``POLY3`` while the sequencer is not in ``OFF``.
+  is not in the table or not a multiple of 4, and a write of ``CONFIG`` or
+  ``POLY0`` to ``POLY3`` while the sequencer is not in ``OFF``.
 * A write of ``STATUS`` is accepted. A 1 in bit 4 clears ``ACK_LOST``, and
   other bits are ignored.
 * ``prdata`` is 0 outside the access phase of a read.
-* The core reads the polynomials at every step. They can change only in
-  ``OFF``, when the core clock is stopped and the core is held in reset.
+* The core reads the polynomials and ``SYM_SIGNED`` at every step. They can
+  change only in ``OFF``, when the core clock is stopped and the core is held
+  in reset.
 
 Power sequence
 --------------
@@ -335,7 +351,10 @@ Requests that meet
 * A high pulse of ``pwr_ack`` in ``REQ`` that the synchronizer catches
   starts the power-up, and its fall then aborts it. One it misses has no
   effect.
-* A write of ``POLY0`` to ``POLY3`` is refused in every state but ``OFF``.
+* A write of ``CONFIG`` or ``POLY0`` to ``POLY3`` is refused in every state
+  but ``OFF``. The state is taken in the access phase, so a write whose access
+  phase is the last ``OFF`` cycle, in which the sequencer leaves for ``REQ``,
+  is accepted, and the core uses the new value from that power-up on.
 * An APB write to ``CTRL`` or ``STATUS`` in the same ``pclk`` cycle as a
   sequencer event is applied after the event: an ``ACK_LOST`` set by the
   event stays set if the same write clears it, and ``POWER_ON`` written 1 in

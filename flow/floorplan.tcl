@@ -27,8 +27,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d macros, %.0f um2; standard cells %.0f um2" [llength $macros] $macro_area $cell_area]
 
-# outline: 3:1, cells and macros at 62% of the core; the core height is a whole number of
-# row pairs that also falls on the M4 track grid, and the width a whole number of site pairs
+# outline: release 1.1's, which the chip's floorplan holds for either grade. It was sized at
+# 3:1 for cells and macros at 62% of the core, the height a whole number of row pairs on the
+# M4 track grid and the width a whole number of site pairs.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -40,12 +41,11 @@ set row_height [um [$site getHeight]]
 set site_pair [expr {2 * $site_width}]
 set height_step [expr {8 * $row_height}]
 set margin [expr {4 * $row_height}]
-set utilization 0.62
-set core_area [expr {($macro_area + $cell_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 3.0) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_pair) * $site_pair}]
+set core_width [expr {5975 * $site_pair}]
+set core_height [expr {100 * $height_step}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells and macros at %.1f%% of the core" [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

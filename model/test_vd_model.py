@@ -203,9 +203,57 @@ def test_restart_is_decode_of_later_stream():
     assert len(after) == 8
 
 
+def test_sign_bit_conversion():
+    for value in range(-8, 8):
+        for i in range(4):
+            offset = vd.flip_sign_bits((value & 0xF) << (4 * i))
+            assert vd.unpack_symbols(offset) == [value + 8 if j == i else 8 for j in range(4)]
+    assert vd.flip_sign_bits(0x7F80) == 0xF708
+    assert vd.flip_sign_bits(vd.flip_sign_bits(0x1234)) == 0x1234
+
+
+def test_signed_branch_metrics_are_offset_binary_metrics():
+    for word in (0x0000, 0x7777, 0x8888, 0xF08C, 0x3C96):
+        signed = vd.branch_metric_table(vd.flip_sign_bits(word), sym_signed=True)
+        assert list(signed) == list(vd.branch_metric_table(word))
+    assert list(vd.branch_metric_table(0x8888, sym_signed=True)) == [0, 15, 15, 30, 15, 30, 30, 45,
+                                                                     15, 30, 30, 45, 30, 45, 45, 60]
+
+
+def test_signed_decode_matches_offset_binary():
+    rng = np.random.default_rng(31)
+    polys = (0x692B, 0x5CB3, 0x7C0F, 0x5B93)
+    bits = [int(b) for b in rng.integers(0, 2, 180)]
+    words = vd.soft_symbols(vd.encode(bits, polys), -5.5, rng)
+    signed_words = [vd.flip_sign_bits(word) for word in words]
+    offset = vd.decode(words, polys)
+    signed = vd.decode(signed_words, polys, sym_signed=True)
+    assert signed.bytes == offset.bytes
+    assert signed.best_states == offset.best_states
+    assert signed.best_metrics == offset.best_metrics
+    assert vd.decode(signed_words, polys).best_metrics != offset.best_metrics
+
+
+def test_signed_noiseless_decode():
+    rng = np.random.default_rng(32)
+    bits = [int(b) for b in rng.integers(0, 2, 200)]
+    signed_words = [vd.flip_sign_bits(word) for word in noiseless(bits)]
+    result = vd.decode(signed_words, sym_signed=True)
+    assert result.bits == bits[:120]
+    assert result.best_metrics[-1] == 0
+    assert vd.expected_after_restart(signed_words[100:], sym_signed=True) == vd.decode(noiseless(bits)[100:]).bytes
+
+
+def case_names():
+    names = []
+    for listing in ("cases.txt", "signed_cases.txt"):
+        names += [line for line in (CASES / listing).read_text().splitlines()
+                  if line and not line.startswith("//")]
+    return names
+
+
 def test_generated_cases_match_model():
-    names = [line for line in (CASES / "cases.txt").read_text().splitlines()
-             if line and not line.startswith("//")]
+    names = case_names()
     assert len(names) >= 7
     for name in names:
         words = vd.read_hex(CASES / f"{name}.sym.hex")
@@ -213,7 +261,18 @@ def test_generated_cases_match_model():
         expected = vd.read_hex(CASES / f"{name}.dec.hex")
         assert len(polys) == 4
         assert len(expected) == (len(words) - 80) // 8
-        assert vd.decode(words, polys).bytes == expected, name
+        assert vd.decode(words, polys, sym_signed=name.endswith("_signed")).bytes == expected, name
+
+
+def test_signed_cases_are_copies_of_their_sources():
+    signed = [name for name in case_names() if name.endswith("_signed")]
+    assert {"noisy_signed", "peak_signed"} <= set(signed)
+    for name in signed:
+        source = name.removesuffix("_signed")
+        words = vd.read_hex(CASES / f"{source}.sym.hex")
+        assert vd.read_hex(CASES / f"{name}.sym.hex") == [vd.flip_sign_bits(word) for word in words]
+        for kind in ("dec", "poly"):
+            assert vd.read_hex(CASES / f"{name}.{kind}.hex") == vd.read_hex(CASES / f"{source}.{kind}.hex")
 
 
 if __name__ == "__main__":

@@ -19,6 +19,10 @@ ROW_STATES = 32
 
 SOFT_SCALE = 4
 
+CONFIG_ADDRESS = 0x008
+SYM_SIGNED = 0x1
+SIGN_BITS = 0x8888
+
 
 def parity(values):
     x = np.asarray(values, dtype=np.uint32)
@@ -61,12 +65,22 @@ def soft_symbols(codewords, esn0_db=None, rng=None):
     return [int(sum(int(row[i]) << (4 * i) for i in range(4))) for row in symbols]
 
 
+def flip_sign_bits(word):
+    """Convert a symbol word between two's complement and offset binary.
+
+    Inverting bit 3 of each symbol maps -8..7 onto 0..15 and back, so the
+    same function serves both directions.
+    """
+    return int(word) ^ SIGN_BITS
+
+
 def unpack_symbols(word):
     return [(word >> (4 * i)) & 0xF for i in range(4)]
 
 
-def branch_metric_table(word):
-    symbols = unpack_symbols(word)
+def branch_metric_table(word, sym_signed=False):
+    """Branch metric of each codeword, defined on offset-binary symbols."""
+    symbols = unpack_symbols(flip_sign_bits(word) if sym_signed else word)
     table = np.zeros(16, dtype=np.uint16)
     for c in range(16):
         table[c] = sum(15 - y if (c >> i) & 1 else y for i, y in enumerate(symbols))
@@ -82,7 +96,8 @@ def modulo_less(a, b):
 class Trellis:
     """Codewords of both branches into every new state, for one set of polynomials."""
 
-    def __init__(self, polys=DEFAULT_POLYS):
+    def __init__(self, polys=DEFAULT_POLYS, sym_signed=False):
+        self.sym_signed = bool(sym_signed)
         self.polys = tuple(int(p) & 0x7FFF for p in polys)
         new_state = np.arange(STATES, dtype=np.uint32)
         u = new_state >> 13
@@ -92,7 +107,7 @@ class Trellis:
 
     def candidates(self, metrics, word):
         """Candidates of every new state through its even and its odd predecessor."""
-        table = branch_metric_table(word)
+        table = branch_metric_table(word, self.sym_signed)
         candidate0 = np.tile(metrics[0::2], 2) + table[self.even_codeword]
         candidate1 = np.tile(metrics[1::2], 2) + table[self.odd_codeword]
         return candidate0, candidate1
@@ -139,14 +154,15 @@ class DecodeResult:
     best_metrics: list = field(default_factory=list)
 
 
-def decode(words, polys=DEFAULT_POLYS, best=best_state):
+def decode(words, polys=DEFAULT_POLYS, best=best_state, sym_signed=False):
     """Decode symbol words from a core reset exactly as the hardware does.
 
     The bit of step s-80 is emitted in step s, so a stream of N steps gives
     N-80 bits and (N-80)//8 bytes. best picks the best state of a step from
-    its metrics and is only replaced to study other rules.
+    its metrics and is only replaced to study other rules. sym_signed is
+    CONFIG.SYM_SIGNED and is ignored when polys is already a Trellis.
     """
-    trellis = polys if isinstance(polys, Trellis) else Trellis(polys)
+    trellis = polys if isinstance(polys, Trellis) else Trellis(polys, sym_signed)
     metrics = np.zeros(STATES, dtype=np.uint16)
     slots = np.zeros((DECISION_SLOTS, STATES), dtype=np.uint8)
     result = DecodeResult()
@@ -169,13 +185,14 @@ def decode(words, polys=DEFAULT_POLYS, best=best_state):
     return result
 
 
-def expected_after_restart(words, polys=DEFAULT_POLYS):
+def expected_after_restart(words, polys=DEFAULT_POLYS, sym_signed=False):
     """Bytes expected for the symbols taken after a core power-up or reset.
 
     The core restarts from equal metrics at step 0, so this is decode() of
     that stream alone. A core halted later delivers a prefix of these bytes.
+    CONFIG keeps its value through the power cycle.
     """
-    return decode(words, polys).bytes
+    return decode(words, polys, sym_signed=sym_signed).bytes
 
 
 def read_hex(path):
@@ -188,13 +205,16 @@ def read_hex(path):
 
 
 def main(argv):
-    if len(argv) != 2:
-        print("usage: vd_model.py CASE_PREFIX   (reads CASE_PREFIX.sym.hex and .poly.hex)")
+    sym_signed = "--signed" in argv[1:]
+    arguments = [argument for argument in argv[1:] if argument != "--signed"]
+    if len(arguments) != 1:
+        print("usage: vd_model.py [--signed] CASE_PREFIX   (reads CASE_PREFIX.sym.hex and .poly.hex;")
+        print("       --signed takes the symbols as two's complement, as with CONFIG.SYM_SIGNED at 1)")
         return 2
-    prefix = argv[1]
+    prefix = arguments[0]
     words = read_hex(prefix + ".sym.hex")
     polys = read_hex(prefix + ".poly.hex")
-    result = decode(words, polys)
+    result = decode(words, polys, sym_signed=sym_signed)
 
     print("step  symbols  best_state  best_metric  bit")
     for step, word in enumerate(words):

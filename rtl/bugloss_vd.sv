@@ -31,6 +31,7 @@ module bugloss_vd (
   logic [14:0] poly1;
   logic [14:0] poly2;
   logic [14:0] poly3;
+  logic        sym_signed;
   logic        halt_req;
   logic        halted;
   logic        decoding;
@@ -72,6 +73,7 @@ module bugloss_vd (
     .poly1                 (poly1),
     .poly2                 (poly2),
     .poly3                 (poly3),
+    .sym_signed            (sym_signed),
     .halt_req              (halt_req),
     .halted                (halted),
     .decoding              (decoding),
@@ -124,6 +126,7 @@ module bugloss_vd (
     .poly1     (poly1),
     .poly2     (poly2),
     .poly3     (poly3),
+    .sym_signed (sym_signed),
     .halt_req  (halt_req),
     .halted    (core_halted),
     .decoding  (core_decoding),

@@ -25,6 +25,7 @@ module vd_aon (
   output logic [14:0] poly1,
   output logic [14:0] poly2,
   output logic [14:0] poly3,
+  output logic        sym_signed,
   output logic        halt_req,
   input  logic        halted,
   input  logic        decoding,
@@ -92,7 +93,8 @@ module vd_aon (
     .poly0          (poly0),
     .poly1          (poly1),
     .poly2          (poly2),
-    .poly3          (poly3)
+    .poly3          (poly3),
+    .sym_signed     (sym_signed)
   );
 
   // power sequencer

@@ -23,11 +23,13 @@ module vd_apb_regs (
   output logic [14:0] poly0,
   output logic [14:0] poly1,
   output logic [14:0] poly2,
-  output logic [14:0] poly3
+  output logic [14:0] poly3,
+  output logic        sym_signed
 );
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_CONFIG = 12'h008;
   localparam logic [7:0] ADDR_POLY_ROW = 8'h01;
   localparam logic [2:0] SEQ_OFF = 3'd0;
   localparam int ACK_LOST_BIT = 4;
@@ -35,6 +37,7 @@ module vd_apb_regs (
   logic        access;
   logic        select_ctrl;
   logic        select_status;
+  logic        select_config;
   logic        select_poly;
   logic [1:0]  poly_index;
   logic        refused;
@@ -52,10 +55,12 @@ module vd_apb_regs (
   // address decode
   assign select_ctrl = paddr == ADDR_CTRL;
   assign select_status = paddr == ADDR_STATUS;
+  assign select_config = paddr == ADDR_CONFIG;
   assign select_poly = paddr[11:4] == ADDR_POLY_ROW && paddr[1:0] == 2'b00;
   assign poly_index = paddr[3:2];
 
-  assign refused = !(select_ctrl || select_status || select_poly) || (pwrite && select_poly && seq_state != SEQ_OFF);
+  assign refused = !(select_ctrl || select_status || select_config || select_poly)
+    || (pwrite && (select_config || select_poly) && seq_state != SEQ_OFF);
   assign write = access && pwrite && !refused;
   assign pslverr = access && refused;
 
@@ -92,6 +97,15 @@ module vd_apb_regs (
     end
   end
 
+  // symbol format, written like the polynomials only while the core is off
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      sym_signed <= 1'b0;
+    end else if (write && select_config) begin
+      sym_signed <= pwdata[0];
+    end
+  end
+
   assign poly0 = poly[0];
   assign poly1 = poly[1];
   assign poly2 = poly[2];
@@ -122,6 +136,9 @@ module vd_apb_regs (
     end
     if (select_status) begin
       read_data = status;
+    end
+    if (select_config) begin
+      read_data[0] = sym_signed;
     end
     if (select_poly) begin
       read_data[14:0] = poly[poly_index];

@@ -2,12 +2,14 @@ module vd_bm (
   input  logic                  clk,
   input  logic                  table_load,
   input  logic [15:0]           sym_word,
+  input  logic                  sym_signed,
   input  logic [7:0]            read_row,
   input  logic [3:0][14:0]      poly,
   output logic [15:0][5:0]      bm_table,
   output logic [3:0]            row_term
 );
 
+  logic [15:0]     sym_offset;
   logic [3:0][4:0] pair_low;
   logic [3:0][4:0] pair_high;
   logic [3:0]      term_read;
@@ -21,13 +23,17 @@ module vd_bm (
     return 5'(first) + 5'(second);
   endfunction
 
+  // two's complement symbols become offset binary with their sign bit inverted.
+  // sym_signed is a pclk register that changes only while the core clock is stopped.
+  assign sym_offset = sym_word ^ {4{sym_signed, 3'b000}};
+
   // pair sums of symbols 0 and 1 and of symbols 2 and 3, every cycle. the head of
   // the input buffer holds the word of a step from the cycle before step_start to
   // the pop, so these registers hold that word's sums in cycle 0.
   always_ff @(posedge clk) begin
     for (int code = 0; code < 4; code++) begin
-      pair_low[code] <= pair_metric(sym_word[7:0], 2'(code));
-      pair_high[code] <= pair_metric(sym_word[15:8], 2'(code));
+      pair_low[code] <= pair_metric(sym_offset[7:0], 2'(code));
+      pair_high[code] <= pair_metric(sym_offset[15:8], 2'(code));
     end
   end
 

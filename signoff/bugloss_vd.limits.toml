@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 150000
+cells = 100000
 
 [limits]
 ir_drop_pct = 2.4
@@ -15,7 +15,7 @@ macro_mw = { fakeram7_256x256 = 1.5 }
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "off"]
-period_ns = 0.7407
+period_ns = 0.6666
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]
@@ -69,7 +69,8 @@ max = 64
 
 [[goal]]
 figure = "decoded_mbps"
-value = "1350.0 / bench_step_cycles"
+value = "1500.0 / bench_step_cycles"
+min = 5.5
 
 [[goal]]
 figure = "die_area_um2"

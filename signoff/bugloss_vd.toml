@@ -6,11 +6,12 @@ patience = 3
 
 [vars]
 feed = "bumps"
+build = "build"
 
 [files]
-synth = "build/synth/bugloss_vd.synth.v"
-def = "build/pnr/6_eco.def"
-gds = "build/pnr/bugloss_vd.gds"
+synth = "$build/synth/bugloss_vd.synth.v"
+def = "$build/pnr/6_eco.def"
+gds = "$build/pnr/bugloss_vd.gds"
 
 [[mode]]
 name = "func"
@@ -111,3 +112,31 @@ reason = "test_mode holds the core clock gate open in the capture mode, and the 
 # draws more than the moderate workload run
 [power]
 workload = "test=peak"
+
+# the block stays footprint-compatible with release 1.1, whose floorplan is built from its
+# own commit (make release-floorplan)
+[frozen]
+start = "$build/release_1.1/pnr/1_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip takes either grade, 1.35 GHz or 1.5 GHz, in the same place and with the same wiring"
+
+# faults in the CONFIG register and the symbol conversion, where the mutants' draw falls on none
+[[fault]]
+name = "config_write_any_state"
+patch = "tests/cases/faults/config_write_any_state.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_conversion"
+patch = "tests/cases/faults/no_conversion.patch"
+fails = "bench"
+
+[[fault]]
+name = "cleared_at_power_down"
+patch = "tests/cases/faults/cleared_at_power_down.patch"
+fails = "bench"
+
+[[fault]]
+name = "refused_last_off_cycle"
+patch = "tests/cases/faults/refused_last_off_cycle.patch"
+fails = "bench"

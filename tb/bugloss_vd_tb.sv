@@ -7,6 +7,7 @@ module bugloss_vd_tb;
 
   localparam logic [11:0] ADDR_CTRL   = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_CONFIG = 12'h008;
   localparam logic [11:0] ADDR_POLY0  = 12'h010;
 
   localparam logic [31:0] STATUS_PWR_REQ   = 32'h001;
@@ -20,8 +21,10 @@ module bugloss_vd_tb;
 
   localparam int SEQ_OFF      = 0;
   localparam int SEQ_REQ      = 1;
+  localparam int SEQ_UP       = 2;
   localparam int SEQ_RUN      = 3;
   localparam int SEQ_DOWN     = 4;
+  localparam int SEQ_ABORT    = 6;
   localparam int SEQ_WAIT_LOW = 7;
 
   localparam logic [31:0] STATUS_AT_RESET = STATUS_CORE_OFF;
@@ -50,7 +53,9 @@ module bugloss_vd_tb;
   localparam int CASE_TAPS      = 8;
   localparam int CASE_PEAK      = 9;
   localparam int CASE_ONES      = 10;
-  localparam int CASE_COUNT     = 11;
+  localparam int CASE_NOISY_SIGNED = 11;
+  localparam int CASE_PEAK_SIGNED  = 12;
+  localparam int CASE_COUNT     = 13;
 
   localparam int SOURCE_FULL  = 0;
   localparam int SOURCE_GAPS  = 1;
@@ -144,7 +149,7 @@ module bugloss_vd_tb;
 
   // cases
   string       case_name [CASE_COUNT] = '{"workload", "ties", "altpoly", "noisy", "restart_a", "restart_b", "tiecase", "wrap", "taps", "peak",
-                                          "ones"};
+                                          "ones", "noisy_signed", "peak_signed"};
   logic [15:0] case_words [CASE_COUNT][MAX_WORDS];
   logic [7:0]  case_bytes [CASE_COUNT][MAX_BYTES];
   logic [14:0] case_polys [CASE_COUNT][4];
@@ -463,6 +468,12 @@ module bugloss_vd_tb;
   int          pready_low_seen = 0;
   logic [31:0] apb_rdata;
   logic        apb_err;
+  logic        apb_pwr_req;
+  int          apb_done_edge = 0;
+  int          pclk_edges = 0;
+  int          pwr_req_rise_edge = -1;
+
+  always @(posedge pwr_req) pwr_req_rise_edge = pclk_edges;
 
   always @(posedge pclk or negedge presetn) begin
     if (!presetn) preset_edges <= 0;
@@ -470,6 +481,7 @@ module bugloss_vd_tb;
   end
 
   always @(posedge pclk) begin
+    pclk_edges++;
     if (psel && penable) begin
       if (test_mode ? !presetn : (preset_edges < 2)) begin
         if (pready) fail("pready high while the pclk domain is in reset");
@@ -481,6 +493,8 @@ module bugloss_vd_tb;
         apb_done++;
         apb_rdata = prdata;
         apb_err = pslverr;
+        apb_pwr_req = pwr_req;
+        apb_done_edge = pclk_edges;
       end
     end
     if (preset_edges == 2 && !(psel && penable && !pwrite) && prdata !== 32'h0)
@@ -558,6 +572,38 @@ module bugloss_vd_tb;
   task automatic check_poly_refused(input int index, input logic [14:0] current);
     apb_write(ADDR_POLY0 + 12'(4 * index), {17'h0, ~current}, 1'b1);
     apb_check(ADDR_POLY0 + 12'(4 * index), {17'h0, current});
+  endtask
+
+  task automatic check_config_refused(input logic current);
+    apb_write(ADDR_CONFIG, {31'h0, ~current}, 1'b1);
+    apb_check(ADDR_CONFIG, {31'h0, current});
+  endtask
+
+  // a stale pwr_ack holds the sequencer in OFF with POWER_ON set. It falls at a negedge, and
+  // the write starts at once, so that its access phase is the last OFF cycle, or one cycle
+  // later (late), so that it is the first REQ cycle. pwr_req rises at the edge that leaves OFF.
+  task automatic config_write_at_request(input logic value, input bit late);
+    pwr_req_rise_edge = -1;
+    @(negedge pclk);
+    pwr_ack = 1'b0;
+    if (late) @(negedge pclk);
+    apb_write(ADDR_CONFIG, {31'h0, value}, late);
+    if (pwr_req_rise_edge != apb_done_edge - int'(late))
+      fail($sformatf("CONFIG write ended at pclk edge %0d and pwr_req rose at %0d, expected the %s",
+                     apb_done_edge, pwr_req_rise_edge, late ? "edge before" : "same edge"));
+  endtask
+
+  // back-to-back refused CONFIG writes from a power-down request until pwr_req falls. A write
+  // that ends at the edge where pwr_req falls had its access phase in DROP.
+  int config_drop_writes = 0;
+
+  task automatic config_writes_until_drop(input logic current, input int delay);
+    repeat (delay) @(negedge pclk);
+    while (pwr_req) begin
+      apb_write(ADDR_CONFIG, {31'h0, ~current}, 1'b1);
+      if (apb_pwr_req && !pwr_req) config_drop_writes++;
+    end
+    apb_check(ADDR_CONFIG, {31'h0, current});
   endtask
 
   // waits
@@ -721,17 +767,71 @@ module bugloss_vd_tb;
     source_mode = SOURCE_GAPS;
     sink_mode = SINK_RANDOM;
     power_up();
-    wait_bytes(3, 400 * STEP_CYCLES, "noisy under backpressure");
+    check_backpressure(CASE_NOISY);
+  endtask
+
+  task automatic check_backpressure(input int id);
+    wait_bytes(3, 400 * STEP_CYCLES, $sformatf("%s under backpressure", case_name[id]));
     sink_mode = SINK_HELD;
     wait_cycles(random_range(60, 80) * STEP_CYCLES);
     sink_mode = SINK_RANDOM;
-    wait_bytes(case_byte_count[CASE_NOISY], 1200 * STEP_CYCLES, "noisy under backpressure");
+    wait_bytes(case_byte_count[id], 1200 * STEP_CYCLES, $sformatf("%s under backpressure", case_name[id]));
     sink_mode = SINK_READY;
     wait_cycles(4 * STEP_CYCLES);
     $display("backpressure: %0d cycles output held, %0d input idle, %0d input full (longest %0d)",
              out_stall_cycles, in_idle_cycles, in_full_cycles, in_full_run_max);
     if (in_full_run_max <= STEP_CYCLES) fail("the output never stalled a step");
     if (in_idle_cycles < 10 * STEP_CYCLES) fail("the input buffer never ran dry");
+  endtask
+
+  task automatic run_signed();
+    load_case(CASE_NOISY_SIGNED);
+    load_case(CASE_PEAK_SIGNED);
+    load_case(CASE_RESTART_A);
+    wait_pclk(10);
+    apb_check(ADDR_CONFIG, 32'h0);
+
+    // SYM_SIGNED set in the cycle in which POWER_ON starts the power-up
+    board_auto = 1'b0;
+    pwr_ack = 1'b1;
+    wait_pclk(5);
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_pclk(10);
+    apb_check(ADDR_STATUS, STATUS_CORE_OFF | STATUS_PWR_ACK);
+    start_stream(CASE_NOISY_SIGNED, case_word_count[CASE_NOISY_SIGNED], case_byte_count[CASE_NOISY_SIGNED]);
+    source_mode = SOURCE_GAPS;
+    sink_mode = SINK_RANDOM;
+    config_write_at_request(1'b1, 1'b0);
+    board_auto = 1'b1;
+    power_up(1'b0);
+    apb_check(ADDR_CONFIG, 32'h1);
+    check_config_refused(1'b1);
+    check_backpressure(CASE_NOISY_SIGNED);
+
+    // through a power cycle
+    power_down();
+    apb_check(ADDR_CONFIG, 32'h1);
+    source_mode = SOURCE_FULL;
+    source_late_cycles = 0;
+    out_stall_cycles = 0;
+    run_full_rate(CASE_PEAK_SIGNED);
+    apb_check(ADDR_CONFIG, 32'h1);
+
+    // back to offset binary, with a write in the first REQ cycle refused
+    power_down();
+    apb_write(ADDR_CONFIG, 32'h0);
+    apb_check(ADDR_CONFIG, 32'h0);
+    board_auto = 1'b0;
+    pwr_ack = 1'b1;
+    wait_pclk(5);
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_pclk(10);
+    start_stream(CASE_RESTART_A, TRACEBACK_STEPS + 32, 4);
+    config_write_at_request(1'b1, 1'b1);
+    apb_check(ADDR_CONFIG, 32'h0);
+    board_auto = 1'b1;
+    power_up(1'b0);
+    wait_bytes(4, 200 * STEP_CYCLES, "restart_a after SYM_SIGNED was cleared");
   endtask
 
   task automatic run_slow();
@@ -856,6 +956,18 @@ module bugloss_vd_tb;
     if (status !== (STATUS_RUNNING | STATUS_DECODING))
       fail($sformatf("STATUS 0x%08h after rst_n, expected 0x%08h", status, STATUS_RUNNING | STATUS_DECODING));
     pwr_req_hold = 1'b0;
+
+    // CONFIG is kept through rst_n
+    power_down();
+    apb_write(ADDR_CONFIG, 32'h1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(RESTART_EDGES);
+    apb_check(ADDR_CONFIG, 32'h1);
+    apb_check(ADDR_STATUS, STATUS_AT_RESET);
   endtask
 
   task automatic run_preset_reset();
@@ -907,11 +1019,24 @@ module bugloss_vd_tb;
     power_up();
     wait_bytes(case_byte_count[CASE_RESTART_A], 2 * case_word_count[CASE_RESTART_A] * STEP_CYCLES, "restart_a after presetn");
     apb_check(ADDR_STATUS, STATUS_RUNNING | STATUS_DECODING);
+
+    // CONFIG is cleared by presetn
+    power_down();
+    apb_write(ADDR_CONFIG, 32'h1);
+    apb_check(ADDR_CONFIG, 32'h1);
+    @(posedge pclk);
+    #(random_range(5, 95) / 10.0);
+    presetn = 1'b0;
+    wait_pclk(6);
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_check(ADDR_CONFIG, 32'h0);
+    wait_off(STATUS_AT_RESET);
   endtask
 
   task automatic run_apb();
     logic [31:0] status;
-    logic [11:0] refused [16] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h008, 12'h00C, 12'h011, 12'h013,
+    logic [11:0] refused [16] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h009, 12'h00C, 12'h011, 12'h013,
                                 12'h01D, 12'h020, 12'h024, 12'h030, 12'h100, 12'h404, 12'h800, 12'hFFC};
     load_case(CASE_ALTPOLY);
     wait_pclk(10);
@@ -919,6 +1044,7 @@ module bugloss_vd_tb;
     // reset values
     apb_check(ADDR_CTRL, 32'h0);
     apb_check(ADDR_STATUS, STATUS_AT_RESET);
+    apb_check(ADDR_CONFIG, 32'h0);
     for (int i = 0; i < 4; i++) apb_check(ADDR_POLY0 + 12'(4 * i), {17'h0, POLY_AT_RESET[i]});
 
     // unmapped and misaligned addresses
@@ -926,10 +1052,16 @@ module bugloss_vd_tb;
     foreach (refused[i]) apb_write(refused[i], 32'hFFFF_FFFF, 1'b1);
     apb_check(ADDR_CTRL, 32'h0);
     apb_check(ADDR_STATUS, STATUS_AT_RESET);
+    apb_check(ADDR_CONFIG, 32'h0);
     for (int i = 0; i < 4; i++) apb_check(ADDR_POLY0 + 12'(4 * i), {17'h0, POLY_AT_RESET[i]});
     if (pwr_req !== 1'b0) fail("pwr_req high after refused writes");
 
     // unlisted bits
+    apb_write(ADDR_CONFIG, 32'hFFFF_FFFF);
+    apb_check(ADDR_CONFIG, 32'h1);
+    apb_write(ADDR_CONFIG, 32'hFFFF_FFFE);
+    apb_check(ADDR_CONFIG, 32'h0);
+    apb_write(ADDR_CONFIG, 32'h1);
     apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
     apb_check(ADDR_CTRL, 32'h0);
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -940,6 +1072,9 @@ module bugloss_vd_tb;
       apb_write(ADDR_POLY0 + 12'(4 * i), 32'hA5A5_0000 | (32'h1234 << i));
       apb_check(ADDR_POLY0 + 12'(4 * i), (32'h1234 << i) & 32'h7FFF);
     end
+    apb_check(ADDR_CONFIG, 32'h1);
+    apb_write(ADDR_CONFIG, 32'h0);
+    apb_check(ADDR_CONFIG, 32'h0);
     wait_pclk(20);
     if (pwr_req !== 1'b0) fail("pwr_req high with POWER_ON clear");
 
@@ -951,9 +1086,11 @@ module bugloss_vd_tb;
     apb_write(ADDR_CTRL, 32'h1);
     apb_check(ADDR_STATUS, STATUS_IN_REQ);
     check_poly_refused(0, case_polys[CASE_ALTPOLY][0]);
+    check_config_refused(1'b0);
     power_up(1'b0);
     apb_check(ADDR_CTRL, 32'h1);
     for (int i = 0; i < 4; i++) check_poly_refused(i, case_polys[CASE_ALTPOLY][i]);
+    check_config_refused(1'b0);
     wait_bytes(case_byte_count[CASE_ALTPOLY], 2 * case_word_count[CASE_ALTPOLY] * STEP_CYCLES, "altpoly");
 
     // WAIT_LOW while the board is slow to remove the supply
@@ -965,6 +1102,7 @@ module bugloss_vd_tb;
     dec_quiet = 1'b1;
     apb_check(ADDR_STATUS, STATUS_WAIT_LOW);
     check_poly_refused(3, case_polys[CASE_ALTPOLY][3]);
+    check_config_refused(1'b0);
     wait_off(STATUS_AT_RESET);
     board_min = 2;
     board_max = 12;
@@ -997,12 +1135,16 @@ module bugloss_vd_tb;
       wait_bytes(2, 12 * STEP_CYCLES, $sformatf("fill %0d", fill));
       wait_cycles(10 * STEP_CYCLES);
       apb_write(ADDR_CTRL, 32'h0);
-      wait_sym_ready_low(100);
+      fork
+        wait_sym_ready_low(100);
+        config_writes_until_drop(1'b0, fill % 3);
+      join
       stream_word_limit = case_word_count[id];
       wait_off(STATUS_AT_RESET);
       if (stream_bytes != 2) fail($sformatf("fill %0d: %0d bytes, expected 2", fill, stream_bytes));
       if (stream_taken != words) fail($sformatf("fill %0d: %0d words taken, expected %0d", fill, stream_taken, words));
     end
+    if (config_drop_writes == 0) fail("no refused CONFIG write had its access phase in DROP");
 
     // a byte offered while dec_ready is low is kept through the halt, and no other follows
     start_stream(CASE_RESTART_A, case_word_count[CASE_RESTART_A], case_byte_count[CASE_RESTART_A]);
@@ -1019,6 +1161,7 @@ module bugloss_vd_tb;
         != (STATUS_PWR_REQ | STATUS_DECODING))
       fail($sformatf("STATUS 0x%08h while a byte is held in DOWN", status));
     check_poly_refused(1, POLY_AT_RESET[1]);
+    check_config_refused(1'b0);
     if (!pwr_req || sym_ready || !dec_valid) fail("ports not as expected while a byte is held in DOWN");
     sym_quiet = 1'b1;
     halt_keep_pending = 1'b1;
@@ -1031,6 +1174,52 @@ module bugloss_vd_tb;
     power_up();
     wait_bytes(case_byte_count[CASE_RESTART_B], 2 * case_word_count[CASE_RESTART_B] * STEP_CYCLES, "restart_b");
     power_down();
+  endtask
+
+  // pwr_ack rises at a negedge and falls three pclk edges later. An access issued a cycle after
+  // the rise ends at the fourth edge, in the first UP cycle, and the next at the seventh, in the
+  // first ABORT cycle. STATUS reads show the states, and CONFIG writes at the same edges are refused.
+  task automatic ack_pulse_abort(input bit config_writes);
+    logic [31:0] status;
+    int rise_edge;
+    int expected_state [2] = '{SEQ_UP, SEQ_ABORT};
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_pwr_req(1'b1, 20);
+    abort_window = 1'b1;
+    sym_quiet = 1'b0;
+    dec_quiet = 1'b0;
+    core_isolated = 1'b0;
+    @(negedge pclk);
+    pwr_ack = 1'b1;
+    rise_edge = pclk_edges;
+    fork
+      begin
+        wait_pclk(3);
+        @(negedge pclk);
+        pwr_ack = 1'b0;
+      end
+      begin
+        @(negedge pclk);
+        for (int i = 0; i < 2; i++) begin
+          if (config_writes) begin
+            apb_write(ADDR_CONFIG, 32'h1, 1'b1);
+          end else begin
+            read_status(status);
+            if (status[10:8] != 3'(expected_state[i]))
+              fail($sformatf("SEQ_STATE %0d at pclk edge %0d after the pwr_ack pulse, expected %0d",
+                             status[10:8], apb_done_edge - rise_edge, expected_state[i]));
+          end
+          if (apb_done_edge != rise_edge + 4 + 3 * i)
+            fail($sformatf("access ended %0d pclk edges after pwr_ack rose", apb_done_edge - rise_edge));
+        end
+      end
+    join
+    wait_off(STATUS_AT_RESET | STATUS_ACK_LOST);
+    apb_check(ADDR_CTRL, 32'h0);
+    apb_check(ADDR_CONFIG, 32'h0);
+    apb_write(ADDR_STATUS, STATUS_ACK_LOST);
+    apb_check(ADDR_STATUS, STATUS_AT_RESET);
+    abort_window = 1'b0;
   endtask
 
   task automatic run_pwrack();
@@ -1102,22 +1291,8 @@ module bugloss_vd_tb;
     // a pulse that the synchronizer catches starts the power-up, and its fall aborts it
     source_enable = 1'b0;
     board_auto = 1'b0;
-    apb_write(ADDR_CTRL, 32'h1);
-    wait_pwr_req(1'b1, 20);
-    abort_window = 1'b1;
-    sym_quiet = 1'b0;
-    dec_quiet = 1'b0;
-    core_isolated = 1'b0;
-    @(negedge pclk);
-    pwr_ack = 1'b1;
-    wait_pclk(3);
-    @(negedge pclk);
-    pwr_ack = 1'b0;
-    wait_off(STATUS_AT_RESET | STATUS_ACK_LOST);
-    apb_check(ADDR_CTRL, 32'h0);
-    apb_write(ADDR_STATUS, STATUS_ACK_LOST);
-    apb_check(ADDR_STATUS, STATUS_AT_RESET);
-    abort_window = 1'b0;
+    ack_pulse_abort(1'b0);
+    ack_pulse_abort(1'b1);
 
     // POWER_ON cleared in REQ
     apb_write(ADDR_CTRL, 32'h1);
@@ -1251,6 +1426,7 @@ module bugloss_vd_tb;
       "rst_reset":    watchdog_cycles = 450_000;
       "ties":         watchdog_cycles = 1_000_000;
       "backpressure": watchdog_cycles = 400_000;
+      "signed":       watchdog_cycles = 800_000;
       "slow", "pwrack": watchdog_cycles = 350_000;
       "powercycle":   watchdog_cycles = 800_000;
       default:        watchdog_cycles = 300_000;
@@ -1280,6 +1456,7 @@ module bugloss_vd_tb;
       "workload":     run_full_rate(CASE_WORKLOAD);
       "peak":         run_full_rate(CASE_PEAK);
       "backpressure": run_backpressure();
+      "signed":       run_signed();
       "slow":         run_slow();
       "rst_reset":    run_rst_reset();
       "preset_reset": run_preset_reset();
