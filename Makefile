@@ -5,6 +5,9 @@ export PLATFORM_DIR
 export SYNTH_THREADS = $(THREADS)
 export PNR_THREADS = $(THREADS)
 
+# the clk period that the benches run at
+PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+
 include tools/tools.mk
 include tools/sim.mk
 
@@ -176,7 +179,8 @@ $(VIEW_CHECK)/routed_%.tsv: $(PNR)/6_eco.def $(SIGNOFF_DIR)/parasitics/%.spef $(
 scan-shift: $(PNR)/6_eco.odb
 	$(SCAN_SHIFT_RUN)
 
-powercycle-gate: $(PNR)/6_eco.odb
+# a netlist from another build is taken as it is
+powercycle-gate: $(if $(filter $(PNR)/6_eco.v,$(POWERCYCLE_GATE_NETLIST)),$(PNR)/6_eco.odb)
 	$(POWERCYCLE_GATE_RUN)
 
 powercycle:

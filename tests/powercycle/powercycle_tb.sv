@@ -2,14 +2,13 @@
 
 module powercycle_tb;
 
-  localparam real CLK_HIGH = 0.3704;
-  localparam real CLK_LOW = 0.3703;
   localparam real PCLK_HALF = 5.0;
   localparam real ACK_RISE_DELAY = 400.0;
   localparam real ACK_FALL_DELAY = 150.0;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_CONFIG = 12'h008;
   localparam logic [11:0] ADDR_POLY0 = 12'h010;
 
   localparam int STATUS_CORE_ON = 2;
@@ -22,7 +21,7 @@ module powercycle_tb;
   localparam int MAX_WORDS = 1024;
   localparam int MAX_BYTES = 256;
 
-  // restart_a is cut after this many words, which leaves a few bytes to compare
+  // the first case is cut after this many words, which leaves a few bytes to compare
   localparam int WORDS_BEFORE_DOWN = 136;
   localparam int MIN_BYTES_BEFORE_DOWN = 4;
 
@@ -91,14 +90,26 @@ module powercycle_tb;
     if (error_count == 20) $display("further failures are counted, not shown");
   endtask
 
-  // clocks
+  // clocks. A run without the clk period fails, so that no stale period is taken.
+  real period_ns = 0.0;
+  real clk_high_ns;
+  real clk_low_ns;
+
   initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("FAIL: no clk period, give +period_ns=");
+      $fatal(1, "no clk period");
+    end
+    period_ps = int'(period_ns * 1000.0);
+    clk_high_ns = (period_ps / 2) / 1000.0;
+    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
     #0.2;
     forever begin
       clk = 1'b1;
-      #(CLK_HIGH);
+      #(clk_high_ns);
       clk = 1'b0;
-      #(CLK_LOW);
+      #(clk_low_ns);
     end
   end
 
@@ -116,8 +127,11 @@ module powercycle_tb;
   always @(posedge pwr_req) pwr_ack <= #(ACK_RISE_DELAY) 1'b1;
   always @(negedge pwr_req) pwr_ack <= #(ACK_FALL_DELAY) 1'b0;
 
-  // reference cases
+  // reference cases, two's complement ones with SYM_SIGNED at 1
+  int          sym_signed = 0;
   string       case_dir = "tests/cases";
+  string       case_a = "restart_a";
+  string       case_b = "restart_b";
   logic [31:0] load_buffer [MAX_WORDS];
   logic [15:0] words_a [MAX_WORDS];
   logic [15:0] words_b [MAX_WORDS];
@@ -143,18 +157,18 @@ module powercycle_tb;
   endfunction
 
   task automatic load_cases();
-    word_count_a = read_hex({case_dir, "/restart_a.sym.hex"});
+    word_count_a = read_hex({case_dir, "/", case_a, ".sym.hex"});
     for (int i = 0; i < word_count_a; i++) words_a[i] = load_buffer[i][15:0];
-    byte_count_a = read_hex({case_dir, "/restart_a.dec.hex"});
+    byte_count_a = read_hex({case_dir, "/", case_a, ".dec.hex"});
     for (int i = 0; i < byte_count_a; i++) bytes_a[i] = load_buffer[i][7:0];
-    void'(read_hex({case_dir, "/restart_a.poly.hex"}));
+    void'(read_hex({case_dir, "/", case_a, ".poly.hex"}));
     for (int i = 0; i < 4; i++) polys_a[i] = load_buffer[i][14:0];
 
-    word_count_b = read_hex({case_dir, "/restart_b.sym.hex"});
+    word_count_b = read_hex({case_dir, "/", case_b, ".sym.hex"});
     for (int i = 0; i < word_count_b; i++) words_b[i] = load_buffer[i][15:0];
-    byte_count_b = read_hex({case_dir, "/restart_b.dec.hex"});
+    byte_count_b = read_hex({case_dir, "/", case_b, ".dec.hex"});
     for (int i = 0; i < byte_count_b; i++) bytes_b[i] = load_buffer[i][7:0];
-    void'(read_hex({case_dir, "/restart_b.poly.hex"}));
+    void'(read_hex({case_dir, "/", case_b, ".poly.hex"}));
     for (int i = 0; i < 4; i++) polys_b[i] = load_buffer[i][14:0];
   endtask
 
@@ -223,6 +237,15 @@ module powercycle_tb;
       apb_read(ADDR_POLY0 + 12'(4 * i), data);
       if (data !== {17'h0, polys[i]}) fail($sformatf("POLY%0d reads 0x%08h after a write of 0x%04h", i, data, polys[i]));
     end
+  endtask
+
+  int config_reads = 0;
+
+  task automatic check_config(input string when);
+    logic [31:0] data;
+    apb_read(ADDR_CONFIG, data);
+    config_reads++;
+    if (data !== 32'(sym_signed)) fail($sformatf("CONFIG reads 0x%08h %s, SYM_SIGNED was written %0d", data, when, sym_signed));
   endtask
 
   task automatic power_up();
@@ -387,7 +410,7 @@ module powercycle_tb;
   task automatic start_stream(input string name, input logic [15:0] words [MAX_WORDS], input int word_count,
                               input logic [7:0] bytes [MAX_BYTES], input int byte_count);
     @(posedge clk);
-    #(CLK_HIGH / 2.0);
+    #(clk_high_ns / 2.0);
     stream_name = name;
     source_words = words;
     source_count = word_count;
@@ -413,6 +436,12 @@ module powercycle_tb;
 
   initial begin
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("sym_signed=%d", sym_signed));
+    if (sym_signed != 0) begin
+      sym_signed = 1;
+      case_a = "peak_signed";
+      case_b = "noisy_signed";
+    end
     void'($value$plusargs("vcd=%s", vcd_file));
     load_cases();
 
@@ -424,11 +453,13 @@ module powercycle_tb;
     repeat (4) @(posedge pclk);
     running = 1'b1;
 
-    // restart_a, cut in mid-stream
+    // first case, cut in mid-stream
     program_polys(polys_a);
-    start_stream("restart_a", words_a, word_count_a, bytes_a, byte_count_a);
+    apb_write(ADDR_CONFIG, 32'(sym_signed));
+    check_config("after the write");
+    start_stream(case_a, words_a, word_count_a, bytes_a, byte_count_a);
     power_up();
-    wait_clk_until(2 * WORDS_BEFORE_DOWN * STEP_CYCLES, source_taken, WORDS_BEFORE_DOWN, "restart_a words");
+    wait_clk_until(2 * WORDS_BEFORE_DOWN * STEP_CYCLES, source_taken, WORDS_BEFORE_DOWN, {case_a, " words"});
 
     if (vcd_file != "") begin
       $dumpfile(vcd_file);
@@ -444,34 +475,39 @@ module powercycle_tb;
     words_before_down = source_taken;
     bytes_before_down = received;
     if (bytes_before_down < MIN_BYTES_BEFORE_DOWN)
-      fail($sformatf("only %0d restart_a bytes before the power-down", bytes_before_down));
+      fail($sformatf("only %0d %s bytes before the power-down", bytes_before_down, case_a));
 
     // off: wait for the sequencer, reprogram and power up again
     wait_seq_off();
+    check_config("with the supply off");
     program_polys(polys_b);
     wait (scramble_done);
-    start_stream("restart_b", words_b, word_count_b, bytes_b, byte_count_b);
+    start_stream(case_b, words_b, word_count_b, bytes_b, byte_count_b);
     power_up();
     if (supply_off) fail("CORE_ON while the supply is still off");
+    check_config("after the power-up");
     if (vcd_file != "") begin
       repeat (20) @(posedge pclk);
       $dumpoff;
     end
 
-    // restart_b from its first word, decoded from equal metrics
-    wait_clk_until(2 * word_count_b * STEP_CYCLES, received, expected_count, "restart_b bytes");
+    // second case from its first word, decoded from equal metrics
+    wait_clk_until(2 * word_count_b * STEP_CYCLES, received, expected_count, {case_b, " bytes"});
     repeat (3 * STEP_CYCLES) @(posedge clk);
-    if (source_taken != word_count_b) fail($sformatf("restart_b: %0d of %0d words taken", source_taken, word_count_b));
+    if (source_taken != word_count_b) fail($sformatf("%s: %0d of %0d words taken", case_b, source_taken, word_count_b));
+    check_config("at the end");
 
-    $display("restart_a: %0d words taken, %0d bytes received before the power-down",
-             words_before_down, bytes_before_down);
+    $display("clk period %0.4f ns (%0.3f high, %0.3f low), SYM_SIGNED %0d, CONFIG read %0d times",
+             period_ns, clk_high_ns, clk_low_ns, sym_signed, config_reads);
+    $display("%s: %0d words taken, %0d bytes received before the power-down",
+             case_a, words_before_down, bytes_before_down);
     $display("off window: %0.1f ns, %0d clk edges checked, core clocked %0d cycles with garbage",
              off_time, off_clk_edges, SCRAMBLE_RANDOM_CYCLES + SCRAMBLE_UNKNOWN_CYCLES);
-    $display("restart_b: %0d words taken, %0d of %0d bytes received", source_taken, received, expected_count);
+    $display("%s: %0d words taken, %0d of %0d bytes received", case_b, source_taken, received, expected_count);
     if (error_count == 0) begin
-      $display("powercycle simulation: PASS");
+      $display("powercycle simulation, SYM_SIGNED=%0d: PASS", sym_signed);
     end else begin
-      $display("powercycle simulation: FAIL (%0d errors)", error_count);
+      $display("powercycle simulation, SYM_SIGNED=%0d: FAIL (%0d errors)", sym_signed, error_count);
       $error("powercycle failed");
     end
     $finish;

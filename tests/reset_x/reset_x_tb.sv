@@ -2,8 +2,6 @@
 
 module reset_x_tb;
 
-  localparam real CLK_HIGH = 0.3704;
-  localparam real CLK_LOW = 0.3703;
   localparam real PCLK_HALF = 5.0;
   localparam real POWER_ON_TIME = 100.0;
   // the shortest reset the interface allows
@@ -11,7 +9,8 @@ module reset_x_tb;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
-  localparam logic [11:0] ADDR_UNMAPPED = 12'h008;
+  localparam logic [11:0] ADDR_CONFIG = 12'h008;
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h00C;
   localparam logic [11:0] ADDR_POLY0 = 12'h010;
 
   localparam logic [31:0] STATUS_AT_RESET = 32'h0000_0008;
@@ -123,8 +122,21 @@ module reset_x_tb;
     end
   end
 
-  // clocks, started with the resets still low
+  // clocks, started with the resets still low. A run without the clk period fails, so that
+  // no stale period is taken.
+  real period_ns = 0.0;
+  real clk_high_ns;
+  real clk_low_ns;
+
   initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("FAIL: no clk period, give +period_ns=");
+      $fatal(1, "no clk period");
+    end
+    period_ps = int'(period_ns * 1000.0);
+    clk_high_ns = (period_ps / 2) / 1000.0;
+    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
     #(POWER_ON_TIME);
     sym_valid = 1'b0;
     sym_data = '0;
@@ -135,9 +147,9 @@ module reset_x_tb;
     scan_in = '0;
     forever begin
       clk = 1'b1;
-      #(CLK_HIGH);
+      #(clk_high_ns);
       clk = 1'b0;
-      #(CLK_LOW);
+      #(clk_low_ns);
     end
   end
 
@@ -234,10 +246,12 @@ module reset_x_tb;
       fail($sformatf("STATUS %h pslverr %b after %0d reads, expected %h", status, status_error, status_reads, STATUS_AT_RESET));
     apb_check(ADDR_CTRL, 32'h0, 1'b0);
     for (int i = 0; i < 4; i++) apb_check(ADDR_POLY0 + 12'(4 * i), {17'h0, POLY_AT_RESET[i]}, 1'b0);
+    apb_check(ADDR_CONFIG, 32'h0, 1'b0);
     apb_check(ADDR_UNMAPPED, 32'h0, 1'b1);
     repeat (20) @(posedge pclk);
 
     $display("power-on and reset: %0d checks of pwr_req, sym_ready, dec_valid with both resets low", held_checks);
+    $display("clk period %0.4f ns (%0.3f high, %0.3f low)", period_ns, clk_high_ns, clk_low_ns);
     $display("after the release: %0d edge checks, STATUS 0x%08h after %0d reads", released_checks, status, status_reads);
     if (error_count == 0) begin
       $display("reset_x simulation: PASS");
