@@ -1,7 +1,16 @@
 # func-mode port budgets around the block's timing model; times in ps, loads in fF
 
+# the core clock's period is stated once, in design.json, in ns
+set design_file [open design.json]
+set design_text [read $design_file]
+close $design_file
+if {![regexp {"port": "clk",\s*"period_ns": ([0-9.]+)} $design_text -> clk_period_ns]} {
+  error "views: design.json states no period for clk"
+}
+set clk_period [expr {1000.0 * $clk_period_ns}]
+
 # clocks
-create_clock -name clk -period 740.7 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
 set_propagated_clock [get_clocks {clk pclk}]
 
@@ -56,13 +65,13 @@ set_max_delay 5500 -to [get_ports scan_out[*]]
 
 # resets, asserted asynchronously. A bound from a reset port has no launching clock, so the
 # output budget counts without the latency that the output delays above hold.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports {rst_n presetn}]
-set_max_delay [expr {740.7 + 330 - $late_latency(clk)}] -from [get_ports rst_n] -to $stream_outputs
-set_max_delay [expr {740.7 + 4500 - $late_latency(pclk)}] -from [get_ports {rst_n presetn}] -to $apb_outputs
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n presetn}]
+set_max_delay [expr {$clk_period + 330 - $late_latency(clk)}] -from [get_ports rst_n] -to $stream_outputs
+set_max_delay [expr {$clk_period + 4500 - $late_latency(pclk)}] -from [get_ports {rst_n presetn}] -to $apb_outputs
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings between the two clocks
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
