@@ -29,7 +29,7 @@ $(BUILD)/stamps/%.sha: FORCE
 	@rm -f $@.new
 
 STAMP_synth = $(RTL) $(CONSTRAINTS) tools/synth.tcl
-STAMP_floorplan = $(SYNTH_NETLIST) $(CONSTRAINTS) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/domains.tcl flow/pdn.tcl flow/bumps.py flow/supplies.tcl
+STAMP_floorplan = $(SYNTH_NETLIST) $(CONSTRAINTS) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/domains.tcl flow/pdn.tcl flow/bumps.py flow/supplies.tcl
 STAMP_place = $(PNR)/1_floorplan.odb $(CONSTRAINTS) flow/setup.tcl flow/place.tcl flow/domain_cells.tcl flow/scan_stitch.tcl flow/supplies.tcl
 STAMP_cts = $(PNR)/2_place.odb $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl flow/domain_cells.tcl flow/supplies.tcl
 STAMP_route = $(PNR)/3_cts.odb $(CONSTRAINTS) flow/setup.tcl flow/route.tcl flow/domain_cells.tcl flow/supplies.tcl flow/fill.tcl

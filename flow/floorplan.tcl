@@ -160,44 +160,33 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $east_cells cells in the east strip"
 
-# pins by interface. West edge, south to north: the scan ports; clk and rst_n where the clock
-# gate and the reset synchronizers stand, at the foot of the central channel; the symbol stream
-# beside the input buffer, which the placement holds at the channel's middle; pclk, presetn, the
-# power handshake and APB beside the always-on controller. East edge: the decoded stream at the
-# channel, beside the output packer and the east clamp bank.
-proc port_pins {ports} {
-  set names {}
-  foreach port $ports {
-    foreach term [$::block getBTerms] {
-      if {[regexp "^${port}(\\\[\\d+\\\])?\$" [$term getName]]} {
-        lappend names [$term getName]
-      }
-    }
-  }
-  return $names
-}
-set channel_low [expr {$south_y + $macro_height}]
-set channel_high $north_y
-set channel_middle [expr {($channel_low + $channel_high) / 2.0}]
-set stream_half_span 12.0
-set pin_groups [list \
-  left [list $margin $channel_low] {scan_en test_mode scan_in scan_out} \
-  left [list $channel_low [expr {$channel_middle - $stream_half_span}]] {clk rst_n} \
-  left [list [expr {$channel_middle - $stream_half_span}] [expr {$channel_middle + $stream_half_span}]] {sym_valid sym_ready sym_data} \
-  left [list [expr {$channel_middle + $stream_half_span}] [expr {$margin + $core_height}]] {pclk presetn pwr_req pwr_ack psel penable pwrite paddr pwdata prdata pready pslverr} \
-  right [list $channel_low $channel_high] {dec_valid dec_ready dec_data}]
+# pins: release 1.1's shapes, so that the chip takes either grade unchanged. That floorplan
+# grouped them by interface: on the west edge the scan ports, clk and rst_n at the foot of the
+# central channel, the symbol stream at its middle beside the input buffer, and pclk, APB and
+# the power handshake beside the always-on controller; on the east edge the decoded stream.
+source flow/pins.tcl
 set placed_pins 0
-foreach {edge span ports} $pin_groups {
-  set names [port_pins $ports]
-  lassign $span low high
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $low $high]
-  puts [format "floorplan: %d pins on the %s edge from %.1f to %.1f um" [llength $names] $edge $low $high]
-  incr placed_pins [llength $names]
+foreach pin $release_pins {
+  lassign $pin name layer x0 y0 x1 y1
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "floorplan: release 1.1's pin $name is no port"
+  }
+  set bpin [odb::dbBPin_create $term]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
+  incr placed_pins
 }
-if {$placed_pins != [llength [$block getBTerms]]} {
-  error "floorplan: $placed_pins of [llength [$block getBTerms]] ports have a pin group"
+set signal_ports 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] eq "SIGNAL"} {
+    incr signal_ports
+  }
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.5
+if {$placed_pins != $signal_ports} {
+  error "floorplan: $placed_pins pins for $signal_ports signal ports"
+}
+puts "floorplan: $placed_pins pins as in release 1.1"
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
