@@ -145,10 +145,12 @@ set region_urx [expr {round($region_urx / $site_pair) * $site_pair}]
 source flow/domains.tcl
 
 # the east clamps and their handshake register stand in the east strip, beside the decoded-stream pins,
-# so that the single-cycle handshake enable reaches dec_valid within its output budget
+# so that the single-cycle handshake enable reaches dec_valid within its output budget. The bank
+# keeps to the height of the central channel, where the pins are: spread over the whole strip,
+# its gates needed repeaters that cost the 1.5 GHz output budget 50 ps.
 set east_region [odb::dbRegion_create $block east_bank]
-odb::dbBox_create $east_region [expr {round($region_urx * $dbu)}] [expr {round($margin * $dbu)}] \
-  [expr {round(($margin + $core_width) * $dbu)}] [expr {round(($margin + $core_height) * $dbu)}]
+odb::dbBox_create $east_region [expr {round($region_urx * $dbu)}] [expr {round(($south_y + $macro_height) * $dbu)}] \
+  [expr {round(($margin + $core_width) * $dbu)}] [expr {round($north_y * $dbu)}]
 $east_region setRegionType INCLUSIVE
 set east_group [odb::dbGroup_create $east_region east_bank]
 set east_cells 0

@@ -147,6 +147,10 @@ set band_low [expr {$channel_middle - $hold_half_height}]
 set band_high [expr {$channel_middle + $hold_half_height}]
 set west_x [expr {$core_west + 1.0}]
 set held [hold_cells "u_core/u_fifo.*" $west_x $band_low [expr {$west_x + $hold_width}] $band_high]
+# the output packer likewise at the east end, by the decoded-stream pins: at 1.5 GHz the port
+# budgets leave its registers no more than a short wire to the east clamps
+set east_x [expr {$core_east - 1.0 - $hold_width}]
+lappend held {*}[hold_cells "u_core/u_out.*" $east_x $band_low [expr {$east_x + $hold_width}] $band_high]
 
 # timing-driven placement with the chains in
 global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
