@@ -523,3 +523,121 @@ release's sign-off, run 46.
      - A routed gate is read in place of a gate of the new cone only once
        both truth tables over their leaves agree.
      - ECO sign-off (equiv), ``make eco1-equiv``
+
+The ECO targets named in K1 to K9 (``make eco1-equiv`` and the rest) stand
+in release 1.1's commit, dc43e15, since release 2.0 carries the register in
+its RTL.
+
+Release 2.0: the 1.5 GHz grade
+------------------------------
+
+Release 2.0 is a new layout of release 1.1's function at 666.6 ps, in release
+1.1's outline and with its pins. Five faults were found in the plan of the
+grade before the work began (G1 to G5), and the grade's own risks were worked
+through as the RTL, the flow and the floorplan changed (G6 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - With each bump fed at its centre, release 1.0's grid dropped 2.36%
+       on ``VDD_SW`` and 2.35% on ``VSS`` at 122.7 mW. At the 1.5 GHz peak
+       workload, about 136 mW, that scales to about 2.6%, over the 2.4%
+       limit. The plan quoted only the pad-fed 1.28%.
+     - serious
+     - The centre-fed drop stays a target on each rail. The grid is
+       redesigned in the floorplan trial, before timing closure.
+     - Sign-off ``ir`` at the peak workload, pad-fed, and ``-D
+       feed=point_bumps --only power,ir`` on the release layout
+   * - G2
+     - The lock held the bench but not the expected outputs that it reads,
+       so a changed model could rewrite the cases and let a wrong decoder
+       pass. Its cell limit and the size check's 1.5 times allowed 225,000
+       cells.
+     - serious
+     - The lock holds the 39 case files, which the merged generator writes
+       byte for byte. The cell limit is 100,000, twice the plan's 75,000
+       with the size check's margin. The bench's default period stays as
+       locked, and the plusarg that sign-off passes overrides it.
+     - Lock check; ``--only lock,design,bench`` at 666.6 ps on the merged
+       RTL; ``python3 model/gen_cases.py --out tests/cases`` leaves the tree
+       unchanged
+   * - G3
+     - A spare flop with its clock and data tied has no reset and is never
+       clocked, so it stays unknown in the four-state power cycle, which
+       allows no unknown always-on register. Left off the chains it fails the
+       scan check, and spares enlarge the denominator of the SLVT share.
+     - serious
+     - Each spare flop is clocked from a nearby leaf of its domain's tree,
+       its data input tied, and stitched into its domain's chains. The SLVT
+       share is counted without spares.
+     - ``make powercycle-gate`` and ``make scan-shift`` on the release
+       layout; ``make check-floorplan``
+   * - G4
+     - Footprint compatibility was a note. An outline of 650.00 by 217.38 um
+       or a moved pin passes every limit, and the chip can then take only
+       one grade. The outline was also sized from the netlist's area, so the
+       merged register alone widened the die by 0.32 um.
+     - serious
+     - The outline is release 1.1's, fixed in the floorplan script. The
+       sign-off configuration's ``[frozen]`` table keeps ports, pins, pin
+       order and outline against release 1.1's floorplan, which ``make
+       release-floorplan`` builds from its commit. A pin that must move is a
+       listed miss.
+     - Sign-off ``frozen``, judged, on the release layout
+   * - G5
+     - With the lock of 2.0 in place, ``make signoff`` on release 1.1's
+       commit fails the lock comparison, since the limits and the bench
+       differ, so release 1.1 cannot be signed off again in this checkout's
+       place.
+     - serious
+     - Accepted: the lock holds one release line. The README names the
+       limits that each release was signed off under, which its own commit
+       holds, and says that such a rebuild fails only the lock comparison.
+     - README, section on releases
+   * - G6
+     - Synthesis reads the constraints from a sandbox of folders, and the
+       constraints now read the period from ``design.json`` in the project's
+       root. The file could not be opened there, synthesis only warned, and
+       the first trial netlist was built with no ``clk`` at all.
+     - serious
+     - Synthesis may read the project's root, and the flow stops on any
+       constraint line that synthesis could not run.
+     - ``make synth``; the stop was seen on the first trial's log
+   * - G7
+     - Spare gates and flops against the checks: unloaded outputs, tie cells
+       in the wrong domain, a switched spare that drives an always-on pin, an
+       unknown spare flop in the power cycle, a spare flop that the
+       equivalence proof cannot match.
+     - moderate
+     - Gate inputs are tied by tie cells of their own domain and outputs are
+       left open. The spare flops shift in their domain's chains, with their
+       data inputs tied, so that they are known once their domain is on.
+       Nothing in the switched region drives the always-on domain from a
+       spare.
+     - Sign-off ``structure``, ``equiv``, ``crossings``; ``make
+       powercycle-gate``, ``make scan-shift``, ``make equiv``
+   * - G8
+     - Hold at FF with more fast cells on the critical paths: each SLVT
+       swap on a short path takes hold margin, at both corners.
+     - moderate
+     - Hold is repaired at SS and FF from the clock tree on, with a 15 ps
+       margin, and again on the routed wires.
+     - Sign-off ``slack`` at FF in every mode
+   * - G9
+     - The port budgets are absolute (300 ps in and 330 ps out on the
+       streams), so at the shorter period the stream registers keep less
+       room for wire: the output packer, placed where timing-driven
+       placement put it, missed ``dec_data`` by 150 ps and the ``dec_ready``
+       input by 106 ps in the first routed trial.
+     - serious
+     - The output packer is held at the east end of the central channel,
+       beside the decoded-stream pins and the east clamps, as the input
+       buffer is at the west end.
+     - Sign-off ``slack`` on the ports in ``func``

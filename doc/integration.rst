@@ -110,7 +110,7 @@ taken in that window is not known to the block, which is being reset.
 Clocks
 ------
 
-``clk`` is 1.35 GHz and ``pclk`` 100 MHz, with no phase relation between
+``clk`` is 1.5 GHz and ``pclk`` 100 MHz, with no phase relation between
 them. The chip's tree should be balanced against these insertion delays at
 the block's registers (routed block, without derates):
 
@@ -161,12 +161,6 @@ bounded to one ``clk`` period from the port to the synchronizers.
      - the chip's power intent
    * - ``bugloss_vd.gds``
      - the chip's GDS merge
-
-``make eco1-views`` writes release 1.1's views, from the ECO's routed
-database, into ``build/eco1/views/``. Its LEF has release 1.0's pins, so the
-chip's floorplan and pin routes stand, and only its obstructions gain the
-ECO's wires. Its ``pclk`` tree has one more sink, ``CONFIG``, on an existing
-leaf.
 
 The timing models hold the functional mode only. They leave out the
 isolation register's two-cycle arcs to ``sym_ready``, ``dec_valid`` and

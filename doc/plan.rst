@@ -3,8 +3,8 @@ Bugloss-VD plan
 
 Bugloss-VD is one Viterbi decoder of a ground-station telemetry ASIC, for a
 constraint-length-15, rate-1/4 convolutional code. It has 16,384 states,
-16-bit modulo path metrics and 4-bit soft symbols, and decodes 4.96 Mb/s at
-1.35 GHz. The block is one hardened level, ``bugloss_vd``, in ASAP7. Its
+16-bit modulo path metrics and 4-bit soft symbols, and decodes 5.51 Mb/s at
+1.5 GHz. The block is one hardened level, ``bugloss_vd``, in ASAP7. Its
 decoder core is on a switched supply, VDD_SW, which the board removes when no
 link uses the long code, and a small always-on controller on VDD holds the
 APB registers and the power sequence. What is seen at the ports and in the
@@ -73,7 +73,7 @@ Sizes
      - 64 (the top of the accepted range 32 to 64)
      - plan
    * - Trellis step
-     - 272 cycles, 4.96 Mb/s at 1.35 GHz
+     - 272 cycles, 5.51 Mb/s at 1.5 GHz
      - 16,384 / 64 + 16
    * - Metric macros
      - 8 x ``fakeram7_256x256``, 1,024 bits each way a cycle
@@ -241,7 +241,8 @@ Clocking
      - Period
      - Serves
    * - ``clk``
-     - 0.7407 ns (1.35 GHz)
+     - 0.6666 ns (1.5 GHz); release 1.1 runs at 0.7407 ns (1.35 GHz) in the
+       same outline
      - the core through the always-on clock gate ``u_aon/u_core_clk_gate``
        in the west strip, the always-on ``clk`` registers, and the east
        handshake register
@@ -278,7 +279,7 @@ Budgets
    * - Budget
      - Figure
    * - Setup at SS, 0.63 V, 100 C
-     - 740.7 ps less 22 ps uncertainty, 5% OCV on cells and nets, 10% on
+     - 666.6 ps less 22 ps uncertainty, 5% OCV on cells and nets, 10% on
        the macros, whose views are typical only
    * - Hold at FF
      - 8 ps uncertainty, 5% OCV
