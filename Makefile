@@ -30,7 +30,7 @@ $(BUILD)/stamps/%.sha: FORCE
 
 STAMP_synth = $(RTL) $(CONSTRAINTS) tools/synth.tcl
 STAMP_floorplan = $(SYNTH_NETLIST) $(CONSTRAINTS) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/domains.tcl flow/pdn.tcl flow/bumps.py flow/supplies.tcl
-STAMP_place = $(PNR)/1_floorplan.odb $(CONSTRAINTS) flow/setup.tcl flow/place.tcl flow/domain_cells.tcl flow/scan_stitch.tcl flow/supplies.tcl
+STAMP_place = $(PNR)/1_floorplan.odb $(CONSTRAINTS) flow/setup.tcl flow/place.tcl flow/domain_cells.tcl flow/spares.tcl flow/scan_stitch.tcl flow/supplies.tcl
 STAMP_cts = $(PNR)/2_place.odb $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl flow/domain_cells.tcl flow/supplies.tcl
 STAMP_route = $(PNR)/3_cts.odb $(CONSTRAINTS) flow/setup.tcl flow/route.tcl flow/domain_cells.tcl flow/supplies.tcl flow/fill.tcl
 STAMP_eco = $(PNR)/5_route.odb $(CONSTRAINTS) flow/setup.tcl flow/eco.tcl flow/domain_cells.tcl flow/supplies.tcl flow/fill.tcl
@@ -270,7 +270,7 @@ picture-caption:
 layout-picture: picture-caption
 	@mkdir -p $(PICTURES)
 	PICTURE_DEF=$(PNR)/6_eco.def PICTURE_CELLS=$(PICTURES)/layout_cells.txt $(PICTURE_RUN) flow/picture.tcl > $(PICTURES)/layout.log 2>&1 || (tail -20 $(PICTURES)/layout.log; exit 1)
-	python3 scripts/layout_map.py $(PICTURES)/layout_cells.txt $(PICTURE_DIR)/layout.png --small $(PICTURE_DIR)/layout_small.png --caption "$(PICTURE_CAPTION)"
+	python3 scripts/layout_map.py $(PICTURES)/layout_cells.txt $(PICTURE_DIR)/layout.png --small $(PICTURE_DIR)/layout_small.png --caption "$(PICTURE_CAPTION)" --mark '(^|/)spare_' --mark-label "spare cells" --mark-group 5
 
 ir-maps: picture-caption
 	python3 scripts/ir_map.py $(SIGNOFF_IR)/VDD.voltage.csv $(PICTURE_DIR)/ir_vdd.png --net VDD $(IR_MAP_ARGS)

@@ -27,6 +27,7 @@ puts "reset test multiplexers kept: [llength $muxes] cells"
 # first placement, for the chain order
 set_thread_count $::env(PNR_THREADS)
 global_placement -density 0.62 -pad_left 1 -pad_right 1
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 # the scan output buffers go in after the stitch, which joins each core chain's end to the
 # data pin of its clamp's AND and each always-on chain's end to its port, so that each buffer

@@ -96,6 +96,24 @@ proc order_chain {insts} {
   return [ungated_ends $ordered]
 }
 
+# the spare flops of a core chain come last, before its clamp: sign-off's equivalence check
+# leaves a spare undecided where it drives the scan input of a functional flop
+proc spares_last {insts} {
+  set functional {}
+  set spares {}
+  foreach inst $insts {
+    if {[regexp {(^|/)spare_} [$inst getName]]} {
+      lappend spares $inst
+    } else {
+      lappend functional $inst
+    }
+  }
+  if {$spares eq {}} {
+    return [order_chain $functional]
+  }
+  concat [order_chain $functional] [order_chain $spares]
+}
+
 proc stitch {chain insts scan_in} {
   set previous [port_net $scan_in]
   foreach inst $insts {
@@ -135,7 +153,7 @@ set core_chains 14
 set by_x [lsort -integer -command {apply {{a b} {expr {[lindex [location $a] 0] - [lindex [location $b] 0]}}}} $core_flops]
 set per_chain [expr {int(ceil([llength $by_x] / double($core_chains)))}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set members [order_chain [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+  set members [spares_last [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
   set tail [stitch $chain $members "scan_in\[$chain\]"]
   set port_net [port_net "scan_out\[$chain\]"]
   set clamp ""

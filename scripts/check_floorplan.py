@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed bugloss_vd DEF and the flow settings to the floorplan and scan targets."""
 import argparse
+import collections
 import glob
 import os
 import re
@@ -21,6 +22,14 @@ UTILIZATION = 0.62
 CORE_CHAINS = 14
 CHAIN_MAX = 1000
 SLVT_MAX = 0.28
+# spare cells by name: u_core/spare_core_N_KIND in the switched region, spare_AREA_N_KIND in the
+# always-on strips and band
+SPARE = re.compile(r"^(?:u_core/)?spare_(core|west|south|east)_(\d+)_")
+SPARE_AREAS = ("core", "west", "south", "east")
+# the east strip is all fence, where no clock tree buffer stands, so its clusters hold no flop
+SPARE_FLOP_AREAS = ("core", "west", "south")
+SPARE_KINDS = ("INV", "BUF", "NAND2", "NOR2", "AO22", "OA22", "AO21", "OA21", "SDFH", "TIELO")
+SPARE_SHARE = (0.01, 0.02)
 
 
 def lef_sizes(platform):
@@ -67,7 +76,7 @@ def read_def(path):
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     for entry in section.split(";\n"):
         match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
-        if match:
+        if match and not re.search(r"\+\s*USE\s+(POWER|GROUND)", match.group(2)):
             nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
     region = re.search(r"- PD_CORE \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
     region = [float(v) / units for v in region.groups()] if region else None
@@ -218,12 +227,80 @@ def main():
                      f"{'' if ok_end else ' (NOT: ' + ' '.join(ends[:3]) + ')'}, one domain{'' if ok_domain else ' (NOT)'}")
     result.check(seen == scan_flops, f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
 
-    # threshold mix: SLVT share of the standard cells, taps, end caps and fill left out
-    logic = [c[0] for c in components.values()
-             if c[0] != MACRO and not c[0].startswith(("TAPCELL", "FILLER", "DECAP"))]
+    # spare cells by kind and area, each in its own domain, with its gates tied to a spare tie
+    # cell of that domain and nothing else on their pins
+    spares = {}
+    for name, component in components.items():
+        match = SPARE.match(name)
+        if match:
+            spares[name] = (match.group(1), match.group(2), component)
+    table = collections.Counter()
+    clusters = collections.defaultdict(set)
+    for name, (area, cluster, (master, x, y, orient)) in spares.items():
+        kind = re.sub(r"x\d.*$", "", master)
+        table[area, kind] += 1
+        clusters[area, cluster].add(kind)
+    print("spare cells  " + "".join(f"{kind:>7}" for kind in SPARE_KINDS + ("total",)))
+    for area in SPARE_AREAS:
+        counts = [table[area, kind] for kind in SPARE_KINDS]
+        print(f"{area:<12} " + "".join(f"{count:>7}" for count in counts + [sum(counts)]))
+    cells = [c for c in components.values() if c[0] != MACRO and not c[0].startswith(("TAPCELL", "FILLER", "DECAP"))]
+    share = len(spares) / max(1, len(cells))
+    cluster_count = len(clusters)
+    result.check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 f"{len(spares)} spare cells in {cluster_count} clusters, {100 * share:.2f}% of {len(cells)} cells "
+                 f"({100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}%)")
+    unknown = sorted({kind for area, kind in table} - set(SPARE_KINDS))
+    whole = [(area, cluster) for (area, cluster), kinds in clusters.items()
+             if kinds == set(SPARE_KINDS) - (set() if area in SPARE_FLOP_AREAS else {"SDFH"})]
+    areas = sorted({area for area, cluster in clusters}, key=SPARE_AREAS.index)
+    result.check(len(whole) == cluster_count and not unknown and areas == list(SPARE_AREAS),
+                 f"{len(whole)} of {cluster_count} spare clusters hold every kind (flops in {', '.join(SPARE_FLOP_AREAS)}), "
+                 f"in {', '.join(areas) or 'no area'}"
+                 + (f" (other kinds: {', '.join(unknown)})" if unknown else ""))
+    misplaced = []
+    for name, (area, cluster, (master, x, y, orient)) in spares.items():
+        if region is None or x is None or master not in sizes:
+            misplaced.append(name)
+            continue
+        x1, y1 = x + sizes[master][0], y + sizes[master][1]
+        inside = region[0] <= x and x1 <= region[2] and region[1] <= y and y1 <= region[3]
+        apart = x1 <= region[0] or x >= region[2] or y1 <= region[1] or y >= region[3]
+        if (area == "core" and not inside) or (area != "core" and not apart):
+            misplaced.append(name)
+    result.check(bool(spares) and not misplaced,
+                 f"{len(spares) - len(misplaced)} of {len(spares)} spare cells placed in their own domain"
+                 + (f" (NOT: {' '.join(sorted(misplaced)[:3])})" if misplaced else ""))
+    tie_area = {}
+    spare_pins = collections.defaultdict(list)
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            if inst in spares:
+                spare_pins[inst].append((pin, net))
+                if spares[inst][2][0].startswith("TIE"):
+                    tie_area[net] = spares[inst][0]
+    untied = []
+    for name, (area, cluster, (master, x, y, orient)) in spares.items():
+        if master.startswith("SDFH"):
+            pins = [(pin, net) for pin, net in spare_pins[name] if pin == "D"]
+        elif not master.startswith("TIE"):
+            pins = spare_pins[name]
+        else:
+            continue
+        if not pins or any(tie_area.get(net) != area for pin, net in pins):
+            untied.append(name)
+    result.check(bool(spares) and not untied,
+                 f"{len(spares) - len(untied)} of {len(spares)} spare cells with every gate pin and flop data pin "
+                 f"on a tie cell of their own domain, gate outputs open"
+                 + (f" (NOT: {' '.join(sorted(untied)[:3])})" if untied else ""))
+
+    # threshold mix: SLVT share of the standard cells, taps, end caps, fill and spares left out
+    logic = [c[0] for name, c in components.items()
+             if c[0] != MACRO and not c[0].startswith(("TAPCELL", "FILLER", "DECAP")) and name not in spares]
     slvt = sum(1 for master in logic if master.endswith("_SL"))
     result.check(bool(logic) and slvt / len(logic) <= SLVT_MAX,
-                 f"SLVT share {100 * slvt / max(1, len(logic)):.1f}% of {len(logic)} cells (at most {100 * SLVT_MAX:.0f}%)")
+                 f"SLVT share {100 * slvt / max(1, len(logic)):.1f}% of {len(logic)} cells without the spares "
+                 f"(at most {100 * SLVT_MAX:.0f}%)")
 
     # routing layers: the flow's signal layers end at M7, and the supply grid reaches M8 and M9
     text = "".join(open(path).read() for path in glob.glob(os.path.join(args.flow, "*.tcl")))

@@ -110,6 +110,20 @@ def category(name, domain, unit):
     return "always_on"
 
 
+def group_boxes(boxes, gap):
+    """Boxes joined into groups, where each box lies within gap of another in its group."""
+    groups = []
+    for box in sorted(boxes):
+        near = [group for group in groups if box[0] - group[2] < gap and group[0] - box[2] < gap
+                and box[1] - group[3] < gap and group[1] - box[3] < gap]
+        merged = list(box)
+        for group in near:
+            merged = [min(merged[0], group[0]), min(merged[1], group[1]), max(merged[2], group[2]), max(merged[3], group[3])]
+            groups.remove(group)
+        groups.append(merged)
+    return groups
+
+
 def draw(args, die, regions, cells, macros, unit, small):
     entries = SWITCHED + ALWAYS_ON + MACROS
     colour = {key: matplotlib.colors.to_rgb(value) for key, _, value in entries}
@@ -180,11 +194,13 @@ def draw(args, die, regions, cells, macros, unit, small):
         figure.text(0.04, 0.012, args.caption, fontsize=8.5, color="#333333")
     if args.mark:
         marked = [box for name, (domain, box) in cells.items() if re.search(args.mark, name)]
-        centres = np.array([((x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1 in marked])
+        groups = group_boxes(marked, args.mark_group) if args.mark_group > 0 else marked
+        centres = np.array([((x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1 in groups])
         axes.scatter(centres[:, 0], centres[:, 1], s=140 if not small else 40, facecolors="none", edgecolors="red",
                      linewidths=1.2, zorder=5)
         if not small:
-            axes.text(die[2], die[1] - 12, f"red circles: {len(marked)} {args.mark_label}", fontsize=9, color="red",
+            text = f"{len(groups)} groups of {len(marked)}" if args.mark_group > 0 else f"{len(marked)}"
+            axes.text(die[2], die[1] - 12, f"red circles: {text} {args.mark_label}", fontsize=9, color="red",
                       ha="right", va="top")
     return figure, counts
 
@@ -234,6 +250,8 @@ def main():
     parser.add_argument("--caption", required=True, help="run or build the picture comes from")
     parser.add_argument("--mark", help="regular expression of instance names to circle, such as an ECO's cells")
     parser.add_argument("--mark-label", default="marked cells", help="what the circled cells are")
+    parser.add_argument("--mark-group", type=float, default=0.0,
+                        help="one circle for marked cells within this many um of each other")
     parser.add_argument("--zoom", help="also a picture of the circled cells and their neighbours")
     args = parser.parse_args()
 

@@ -98,15 +98,15 @@ reason = "the isolation enable reaches the status synchronizers only through the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_aon/u_apb_regs.poly*"]
+from = ["u_aon/u_apb_regs.poly*", "u_aon/u_apb_regs.sym_signed*"]
 modes = ["func", "off"]
-reason = "the polynomials change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels"
+reason = "the polynomials and SYM_SIGNED change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels"
 
 [[crossing]]
 scheme = "other"
-from = ["u_aon/u_apb_regs.poly*"]
+from = ["u_aon/u_apb_regs.poly*", "u_aon/u_apb_regs.sym_signed*"]
 modes = ["capture"]
-reason = "test_mode holds the core clock gate open in the capture mode, and the tester pulses one clock in each capture cycle, so the polynomials, which only pclk writes, stand still at every clk capture edge"
+reason = "test_mode holds the core clock gate open in the capture mode, and the tester pulses one clock in each capture cycle, so the polynomials and SYM_SIGNED, which only pclk writes, stand still at every clk capture edge"
 
 # power and drop at the specification's peak workload, noisy symbols at full rate, which
 # draws more than the moderate workload run
