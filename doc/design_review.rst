@@ -641,3 +641,56 @@ through as the RTL, the flow and the floorplan changed (G6 onwards).
        beside the decoded-stream pins and the east clamps, as the input
        buffer is at the west end.
      - Sign-off ``slack`` on the ports in ``func``
+   * - G10
+     - The decision read missed 666.6 ps by 110 to 158 ps after the clock
+       tree: the macro's derated 240 ps clock-to-output and the whole
+       256-to-1 select in one cycle, into a register whose clock came 80 ps
+       before the macro's. The banks' clock gate enables came from the
+       traceback's request through two gates, and missed by 70 to 160 ps.
+     - serious
+     - A read now takes six cycles and one is issued every three: the
+       request and address are registered in the bank, the select is split
+       by a register between its 16-bit group and its pair, and a column
+       register carries the bit back. The next read is issued before the bit
+       returns, with both candidate bits returned, and the pointer picks one
+       with its own bit 0. The bit is ready by cycle 241 (244 with three
+       retries) of the 248 allowed. After the clock tree the read came to
+       +9.4 ps and the gate enables to +23.2 ps in the trial build.
+     - Sign-off ``bench`` (272 cycles a step, every case), ``mutants``;
+       equivalence of the layout netlist; sign-off ``slack``
+   * - G11
+     - The core reset reached every bank's ``write_pending`` and return
+       registers across the decision columns (-128 ps after the clock tree),
+       and through them the bank clock gates' enables.
+     - moderate
+     - The bank's flops have no reset. Its requests come from reset
+       registers and are low from the first reset cycle, so the bank is idle
+       within five cycles, inside the 16-cycle core reset; a power-down
+       mid-step rebuilds it the same way.
+     - ``test=rst_reset``, ``test=powercycle``; ``make powercycle``, ``make
+       powercycle-gate``, ``make reset-x``
+   * - G12
+     - The branch metrics' row term was decoded from ``step_cycle``, whose
+       step-start logic put it 120 ps over at 666.6 ps.
+     - moderate
+     - The step control keeps a copy of the row count, ``term_row``, which
+       counts while ``step_cycle[8]`` is 0 and waits at 0 otherwise. The
+       branch metrics read the row only in cycles 0 to 255, where an
+       assertion holds the copy equal to ``step_cycle[7:0]``.
+     - Sign-off ``bench`` with the assertion; sign-off ``slack``
+   * - G13
+     - The metric pipeline (the ACS compare and select, the best-state tree)
+       missed by 100 to 150 ps after the clock tree in the first trials. It
+       uses six of its seven cycles from a metric macro's read to the write.
+     - serious
+     - A re-timing that used the seventh cycle (the decision from the
+       operands, compare and select in separate cycles, a best-state tree of
+       two-cycle stages) was built, passed the bench and the mutants, and was
+       not taken: synthesis still built its 16-bit carry chains as ripple
+       chains, since it finds the clock out of reach by about 100 ps
+       elsewhere and then lets every path miss by as much. After the clock
+       tree the metric memory and branch metric paths were cleared, but the
+       compare-select paths came out 7 to 17 ps worse and the paths into the
+       best-state tree 74 ps worse, for 2,453 more registers. The layout's repairs, given a higher price of speed in
+       area, brought the classes to within a few ps in the routed trials.
+     - Sign-off ``slack`` on the release layout; ``runs/15_grade_1_5ghz.rst``

@@ -262,12 +262,19 @@ Traceback
 ---------
 
 In step s >= 80 the pointer starts at the best state of step s-1 and makes 79
-reads (steps s-1 down to s-79), three cycles each: the address and macro
-enable reach the decision macro, the macro's local 256-to-1 select picks bit
-{n[13], n[6:0]} into a register beside the macro, and the bit returns to the
-pointer, which becomes {n[12:0], d}. Bit 13 of the final pointer is the
-decoded bit of step s-80. 79 reads take 237 cycles, plus at most 8 to start
-and 3 retries, so the bit is ready by cycle 248 of the step.
+reads (steps s-1 down to s-79), one issued every three cycles. A read takes
+six cycles: the grant, the bank's request and address registers beside the
+macro, the macro, the first half of the local select (the 16-bit group, on
+the macro clock) into a register, the second half (one bit for each value of
+the state's bit 0) into the bank's return register, and the column register
+on the way back, after which the pointer picks the bit with its own bit 0 and
+becomes {n[12:0], d}. The next read is issued before that bit is back, since
+its word address and seven of its eight select bits do not depend on it.
+Bit 13 of the final pointer is the decoded bit of step s-80. The bit is ready
+by cycle 241 of the step, or 244 with three retries, within the 248 allowed.
+The bank's flops have no reset: its requests come from reset registers, so it
+is idle within five cycles of the unit reset, and the core reset stays off the
+bank clock gates' enables.
 
 Core-internal interfaces
 ------------------------
@@ -275,7 +282,10 @@ Core-internal interfaces
 From ``vd_step_ctrl``: ``step_start`` (pulse in cycle 0), ``step_cycle[8:0]``,
 ``step_first`` (step 0 after reset), ``step_slot[6:0]`` (t mod 80 of the
 running step, stable during it), ``tb_enable`` (this step is 80 or later),
-``tb_slot[6:0]`` (slot of the previous step). The next step starts when
+``tb_slot[6:0]`` (slot of the previous step), ``term_row[7:0]`` (a copy of
+``step_cycle[7:0]`` for the branch metrics' row terms, which counts while
+``step_cycle[8]`` is 0 and waits at 0 otherwise, so that the step start stays
+off its path). The next step starts when
 ``step_cycle`` has reached 272 (or no step runs), the input buffer is not
 empty, ``vd_out_pack`` has room, the traceback is idle and ``halt_req`` is
 low. The symbol word is popped in the step's cycle 0 and held by ``vd_bm``.
@@ -289,12 +299,13 @@ of the step to cycle 265 of the next step. The traceback samples it at
 ``step_start``.
 
 ``vd_traceback`` to ``vd_dec_mem``: read request ``tb_rd_valid``,
-``tb_rd_slot[6:0]``, ``tb_rd_state[13:0]``; back ``tb_rd_grant`` (same cycle)
-and, later, ``tb_rd_bit_valid``, ``tb_rd_bit``.
+``tb_rd_slot[6:0]``, ``tb_rd_state[13:1]``; back ``tb_rd_grant`` (same cycle)
+and, later, ``tb_rd_bit_valid`` and ``tb_rd_bit[1:0]``, the decisions of
+both states that share bits 13 to 1.
 
 ``vd_traceback`` to ``vd_out_pack``: ``bit_valid`` (one pulse a step s >=
 80), ``bit``. ``tb_busy`` to ``vd_step_ctrl``, a register output high from
-cycle 1 of the step until the bit is emitted (cycle 238, or 241 with three
+cycle 1 of the step until the bit is emitted (cycle 241, or 244 with three
 retries).
 
 ``vd_out_pack``: ``room`` (the 4-byte buffer is not full), ``halt_req`` in

@@ -87,6 +87,7 @@ module vd_core (
   logic        step_start;
   logic        table_load;
   logic [8:0]  step_cycle;
+  logic [7:0]  term_row;
   logic        step_first;
   logic [6:0]  step_slot;
   logic        tb_enable;
@@ -115,6 +116,7 @@ module vd_core (
     .step_start     (step_start),
     .table_load     (table_load),
     .step_cycle     (step_cycle),
+    .term_row       (term_row),
     .step_first     (step_first),
     .step_slot      (step_slot),
     .tb_enable      (tb_enable),
@@ -141,7 +143,7 @@ module vd_core (
     .table_load (table_load),
     .sym_word   (fifo_head),
     .sym_signed (sym_signed),
-    .read_row   (step_cycle[7:0]),
+    .read_row   (term_row),
     .poly       (poly),
     .bm_table   (bm_table),
     .row_term   (row_term)
@@ -190,10 +192,10 @@ module vd_core (
   // decisions and traceback
   logic        tb_rd_valid;
   logic [6:0]  tb_rd_slot;
-  logic [13:0] tb_rd_state;
+  logic [13:1] tb_rd_state;
   logic        tb_rd_grant;
   logic        tb_rd_bit_valid;
-  logic        tb_rd_bit;
+  logic [1:0]  tb_rd_bit;
   logic        bit_valid;
   logic        bit_value;
 

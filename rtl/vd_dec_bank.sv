@@ -1,49 +1,53 @@
 module vd_dec_bank (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         write_hit,
   input  logic [7:0]   write_addr,
   input  logic [255:0] write_data,
   input  logic         read_hit,
   input  logic [7:0]   read_addr,
-  input  logic [7:0]   read_select,
+  input  logic [6:0]   read_select,
   output logic         read_bit_valid,
-  output logic         read_bit
+  output logic [1:0]   read_bit
 );
 
   logic         write_pending;
-  logic [7:0]   write_addr_q;
-  logic         read_enable;
-  logic         macro_enable;
+  logic         read_request;
   logic [7:0]   macro_addr;
+  logic [6:0]   read_select_q;
+  logic [15:0]  select_group;
+  logic [7:0]   select_pair;
+  logic         macro_enable;
   logic         gated_clk;
   logic [255:0] read_word;
-  logic [15:0]  select_high;
-  logic [15:0]  select_low;
-  logic [15:0]  group_bit;
-  logic         select_bit;
   logic         read_pending;
+  logic [15:0]  group_select;
+  logic [15:0]  group_word;
+  logic         group_valid;
+  logic [1:0]   pair_bit;
 
-  // write request, registered beside the macro
+  // requests, registered beside the macro so that its clock gate is enabled from local flops.
+  // no flop of the bank is reset: write_hit and read_hit come from reset registers and are
+  // low from the first reset cycle, so the bank is idle a few cycles later, and the core
+  // reset stays off the bank enables. a read that meets a write is dropped and retried.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pending <= 1'b0;
-    end else begin
-      write_pending <= write_hit;
-    end
+    write_pending <= write_hit;
+    read_request <= read_hit & ~write_hit;
+  end
+
+  // the macro takes the address only in the cycle after a hit, so this register needs no hold
+  always_ff @(posedge clk) begin
+    macro_addr <= write_hit ? write_addr : read_addr;
   end
 
   always_ff @(posedge clk) begin
-    if (write_hit) begin
-      write_addr_q <= write_addr;
+    if (read_hit) begin
+      read_select_q <= read_select;
     end
   end
 
-  // a read that meets a write on this macro is dropped and retried by the traceback
-  assign read_enable = read_hit & ~write_pending;
-  assign macro_enable = write_pending | read_enable;
-  assign macro_addr = write_pending ? write_addr_q : read_addr;
+  // macro
+  assign macro_enable = write_pending | read_request;
 
   vd_clk_gate u_gate (
     .clk         (clk),
@@ -61,33 +65,46 @@ module vd_dec_bank (
     .rdata (read_word)
   );
 
-  // the select registers run on the macro clock and load when the macro samples
-  // two one-hot nibbles instead of eight bits keep the fan-out of each flop low
+  // the group select runs on the macro clock and loads when the macro samples, so it
+  // launches with the read data. read_select_q holds until the next read of this macro,
+  // three cycles after this one, so a write edge in between loads the same select.
   always_ff @(posedge gated_clk) begin
-    select_high <= 16'd1 << read_select[7:4];
-    select_low <= 16'd1 << read_select[3:0];
+    select_group <= 16'd1 << read_select_q[6:3];
   end
 
-  // local 256-to-1 select
-  always_comb begin
-    for (int h = 0; h < 16; h++) begin
-      group_bit[h] = |(read_word[16*h +: 16] & select_low);
-    end
-  end
-
-  assign select_bit = |(group_bit & select_high);
-
-  // return register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-      read_bit_valid <= 1'b0;
-      read_bit <= 1'b0;
-    end else begin
-      read_pending <= read_enable;
-      read_bit_valid <= read_pending;
-      read_bit <= read_pending & select_bit;
+    select_pair <= 8'd1 << read_select_q[2:0];
+  end
+
+  // select, first half: the 16-bit group
+  always_ff @(posedge clk) begin
+    read_pending <= read_request;
+    group_valid <= read_pending;
+  end
+
+  always_comb begin
+    group_select = '0;
+    for (int h = 0; h < 16; h++) begin
+      group_select = group_select | (read_word[16*h +: 16] & {16{select_group[h]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    group_word <= group_select;
+  end
+
+  // select, second half: the pair, one bit for each value of the state's bit 0
+  always_comb begin
+    pair_bit = '0;
+    for (int p = 0; p < 8; p++) begin
+      pair_bit = pair_bit | (group_word[2*p +: 2] & {2{select_pair[p]}});
+    end
+  end
+
+  // return register, zero unless this macro was read
+  always_ff @(posedge clk) begin
+    read_bit_valid <= group_valid;
+    read_bit <= group_valid ? pair_bit : 2'b00;
   end
 
 endmodule

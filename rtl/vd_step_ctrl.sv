@@ -10,6 +10,8 @@ module vd_step_ctrl (
   // a copy of step_start for the enables of the branch-metric table, kept apart through synthesis
   (* keep *) output logic table_load,
   output logic [8:0] step_cycle,
+  // a copy of step_cycle[7:0] for the row term of the branch metrics, kept apart through synthesis
+  (* keep *) output logic [7:0] term_row,
   output logic       step_first,
   output logic [6:0] step_slot,
   output logic       tb_enable,
@@ -40,6 +42,7 @@ module vd_step_ctrl (
       step_start <= 1'b0;
       table_load <= 1'b0;
       step_cycle <= IDLE_CYCLE;
+      term_row <= '0;
       step_first <= 1'b0;
       step_slot <= LAST_SLOT;
       tb_enable <= 1'b0;
@@ -57,6 +60,10 @@ module vd_step_ctrl (
       end else if (step_cycle != IDLE_CYCLE) begin
         step_cycle <= step_cycle + 1'b1;
       end
+
+      // the row term is read in cycles 0 to 255 only, so the copy waits at 0 from cycle 256
+      // on and needs no start from go, whose inputs come from across the core
+      term_row <= step_cycle[8] ? 8'd0 : term_row + 1'b1;
 
       // per-step state
       if (go) begin
@@ -76,5 +83,10 @@ module vd_step_ctrl (
       halted <= halt_req & (step_cycle == IDLE_CYCLE) & out_idle;
     end
   end
+
+`ifndef SYNTHESIS
+  term_row_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    !step_cycle[8] |-> term_row == step_cycle[7:0]);
+`endif
 
 endmodule
