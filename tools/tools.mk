@@ -12,3 +12,6 @@ export EQUIV_THREADS EQUIV_WALL
 
 # a constraint line that synthesis could not run is only a warning there; the flow stops on it
 SYNTH_SDC_FAILED = grep -n 'SDC-002'
+
+# laypnr's own settings, which each stage reads after its constraints
+export PNR_SETTINGS = tools/pnr_settings.tcl
