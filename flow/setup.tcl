@@ -43,6 +43,10 @@ proc read_mode_constraints {mode} {
   # so that the repairs see the long scan output wires
   set_max_transition 320 [all_outputs]
   source $::platform/setRC.tcl
+  # settings of the place-and-route tool's own, which stand with its other files
+  if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+  }
 }
 
 # slew and load repair with the test ports free: case analysis holds them in every mode,
