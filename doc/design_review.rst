@@ -694,3 +694,38 @@ through as the RTL, the flow and the floorplan changed (G6 onwards).
        best-state tree 74 ps worse, for 2,453 more registers. The layout's repairs, given a higher price of speed in
        area, brought the classes to within a few ps in the routed trials.
      - Sign-off ``slack`` on the release layout; ``runs/15_grade_1_5ghz.rst``
+   * - G14
+     - The stream inputs arrive 300 ps after the mean clock arrival, and
+       each steered a wide register set: ``sym_valid`` the write enables of
+       all 128 bits of the input buffer and its head register (-50 ps in the
+       routed trials), ``dec_ready`` the output buffer's fill count through
+       an adder ahead of ``dec_valid``.
+     - serious
+     - The input buffer writes the free slot at its write pointer in every
+       cycle with space, and only the pointers and the fill level follow
+       ``sym_valid``; the head register loads the port's word whenever the
+       buffer is empty or its one word is popped, which a push then keeps.
+       The output packer builds the kept and the popped outcome of the fill
+       count and of ``dec_valid`` from registers, and the pop picks one
+       last. Both are the same at the ports.
+     - Sign-off ``bench`` (``backpressure``, ``slow``, ``peak``),
+       ``coverage``, ``mutants``; equivalence of the layout netlist
+   * - G15
+     - The core clock gate stands at the root of the tree, so its enable is
+       due about 400 ps before the registers' clock, and its register's
+       output passed an OR with ``test_mode`` on the way (-25 ps).
+     - moderate
+     - ``test_mode`` opens the gate through its test enable beside
+       ``scan_en``, the same function, and the enable comes straight from
+       its register. The off mode still holds the enable pin at 0.
+     - Sign-off ``slack`` in every mode, ``equiv`` (capture mode);
+       ``make scan-shift``
+   * - G16
+     - The path from ``halt_req`` to ``sym_ready`` runs through the input
+       buffer in the switched domain and back through both west clamps, and
+       missed by 42 ps from where placement put the register.
+     - moderate
+     - Placement holds ``halt_req`` in the west strip beside the input
+       buffer. The core's ``halted``, held beside it in one trial, lost 22
+       ps on its way to the east handshake register and is left free.
+     - Sign-off ``slack`` on ``sym_ready``

@@ -152,6 +152,9 @@ set held [hold_cells "u_core/u_fifo.*" $west_x $band_low [expr {$west_x + $hold_
 # budgets leave its registers no more than a short wire to the east clamps
 set east_x [expr {$core_east - 1.0 - $hold_width}]
 lappend held {*}[hold_cells "u_core/u_out.*" $east_x $band_low [expr {$east_x + $hold_width}] $band_high]
+# halt_req stands in the west strip beside the input buffer, since its path to sym_ready through
+# the buffer missed by 42 ps from where placement put it
+lappend held {*}[hold_cells "u_aon/u_power_ctrl.halt_req*" [expr {$core_west - 4.0}] $band_low [expr {$core_west - 2.0}] [expr {$band_low + 2.0}]]
 
 # timing-driven placement with the chains in
 global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven

@@ -21,7 +21,11 @@ module vd_out_pack (
   logic                   pop;
   logic [7:0]             new_byte;
   logic [2:0]             count;
+  logic [2:0]             count_kept;
+  logic [2:0]             count_popped;
   logic [2:0]             count_next;
+  logic                   valid_kept;
+  logic                   valid_popped;
   logic [OUT_BYTES*8-1:0] fifo;
   logic [OUT_BYTES*8-1:0] fifo_kept;
   logic [OUT_BYTES*8-1:0] fifo_popped;
@@ -48,7 +52,9 @@ module vd_out_pack (
   // output buffer, head in the low byte; both outcomes of a pop are built from registers
   // and dec_ready picks one last, since it arrives late from the east edge
   assign pop = dec_valid && dec_ready;
-  assign count_next = count + 3'(push) - 3'(pop);
+  assign count_kept = count + 3'(push);
+  assign count_popped = count_kept - 3'd1;
+  assign count_next = pop ? count_popped : count_kept;
 
   // a loop of constant slices rather than a part-select at a variable base, which one
   // netlist reader takes with a negative base and then writes the wrong byte
@@ -77,14 +83,16 @@ module vd_out_pack (
     end
   end
 
-  // under halt the offered byte stays until taken, and no other byte is offered
+  // under halt the offered byte stays until taken, and no other byte is offered. Both
+  // outcomes are built from registers, and the pop picks one last.
+  assign valid_kept = halt_req ? dec_valid : count_kept != 3'd0;
+  assign valid_popped = !halt_req && count_popped != 3'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
-    end else if (halt_req) begin
-      dec_valid <= dec_valid && !dec_ready;
     end else begin
-      dec_valid <= count_next != 3'd0;
+      dec_valid <= pop ? valid_popped : valid_kept;
     end
   end
 

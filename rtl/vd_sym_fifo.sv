@@ -54,21 +54,25 @@ module vd_sym_fifo (
     end
   end
 
-  // storage
+  // storage. sym_valid arrives late from the west edge, so it steers only the pointers and
+  // the fill level: the free slot at the write pointer takes sym_data in every cycle with
+  // space, and keeps it only if the pointer moves on.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (space) begin
       words[write_pointer] <= sym_data;
     end
   end
 
   // the oldest word has a register of its own for the branch-metric pair sums,
-  // which are taken in the cycle before step_start. a word pushed into an empty
-  // buffer (or one emptied by the same pop) goes straight there.
+  // which are taken in the cycle before step_start. while the buffer is empty, or
+  // holds one word that is popped, the register takes sym_data, which a push keeps.
   always_ff @(posedge clk) begin
-    if (push && count_next == COUNT_BITS'(1)) begin
-      head <= sym_data;
-    end else if (pop) begin
-      head <= words[read_pointer + 1'b1];
+    if (pop || count == '0) begin
+      if (count <= COUNT_BITS'(1)) begin
+        head <= sym_data;
+      end else begin
+        head <= words[read_pointer + 1'b1];
+      end
     end
   end
 
