@@ -72,6 +72,12 @@ $(PNR)/6_eco_summary.txt: $(PNR)/6_eco.odb flow/report.tcl
 	PNR_CORNERS="slow fast" BUILD_DIR=$(PNR) $(PNR_RUN) flow/report.tcl > $(PNR)/6_eco_report.log 2>&1 || (tail -30 $(PNR)/6_eco_report.log; exit 1)
 	python3 scripts/check_route.py $@ $(PNR)/6_eco_drc.rpt
 
+# the worst routed path of each pair of register classes (by unit, ports apart) at SS, in func
+.PHONY: path-classes
+path-classes: $(PNR)/6_eco_summary.txt scripts/path_classes.tcl
+	PNR_CORNERS=slow BUILD_DIR=$(PNR) $(PNR_RUN) scripts/path_classes.tcl > $(PNR)/path_classes.log 2>&1 || (tail -20 $(PNR)/path_classes.log; exit 1)
+	@grep '^class' $(PNR)/path_classes.log | sort -k5 -g
+
 # insertion delay, skew, the macros' lead, levels, tree buffers and hold buffers of the
 # routed tree, one corner a session
 .PHONY: clock-report
