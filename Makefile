@@ -240,7 +240,8 @@ release-floorplan: $(RELEASE_1_1_DIR)/pnr/1_floorplan.def
 $(RELEASE_1_1_DIR)/pnr/1_floorplan.def:
 	scripts/release_floorplan.sh $(RELEASE_1_1) $(RELEASE_1_1_DIR) $(THREADS) > $(BUILD)/release_1.1.log 2>&1 || (tail -30 $(BUILD)/release_1.1.log; exit 1)
 
-# every stage, the views and our own checks, then the whole sign-off. The macro power check
+# every stage, the views and our own checks, then the whole sign-off (SIGNOFF_ARGS=--record
+# writes its figures into runs/signoff.csv). The macro power check
 # reads a sign-off's power report, so it also runs after a failed verdict whenever that report
 # exists, and the target keeps the worst status.
 .PHONY: signoff
@@ -254,7 +255,7 @@ signoff: synth floorplan place cts route eco route-report gds views release-floo
 		stream-order model-test equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
 	@rm -f $(SIGNOFF_POWER)
 	@verdict=0; check=0; \
-	signoff run signoff/bugloss_vd.toml -j $(THREADS) || verdict=$$?; \
+	signoff run signoff/bugloss_vd.toml -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
 	if [ $$verdict -eq 0 ] || [ -f $(SIGNOFF_POWER) ]; then \
 		python3 scripts/check_macro_power.py $(SIGNOFF_POWER) || check=$$?; \
 	fi; \

@@ -205,7 +205,10 @@ wide, so the M9 over each bump's 48 um cell is a set of 1.9 um stripes 1 um
 apart, one of them centred on the bump. The five stripes under the bump's pad
 are on its own net. The others take turns between VSS and the power net of the
 area and run the whole height of the bump column, so that both nets have M9
-over every cell. Bumps stand at (25 + 50i,
+over every cell. Between the M8 straps, 3.4 um apart, lies a 1.4 um M8
+segment of the net of the bump above it, joined to M9 only, which doubles
+each bump's own M8 and gives a bump fed at its centre a landing beside it.
+Bumps stand at (25 + 50i,
 25 + 50j) um, VDD and VSS over the always-on area and VDD_SW and VSS over the
 switched region, checkerboarded. VSS is one net joined in metal across both
 regions. Signals use M1 to M7, and the supply wiring on them is the same as
@@ -222,7 +225,13 @@ strip's flow about 600 um from the west bumps. The band therefore has two VDD
 M8 straps, 2.0 um wide (the most that M8 allows) and 1.6 um wide, 1 um apart,
 the second one over the switched region's first rows. The band's M5 straps are
 too short for a via stack up to M8, so an M7 stub at each of them joins the
-band's M6 strap to both M8 straps.
+band's M6 strap to both M8 straps. At 1.5 GHz that was not enough: clock
+leaves and spare cells in the band's east end dropped 5.7% on VDD, and the
+band's VSS reached the rest of VSS only along its M6 strap (6.3%). Five VDD M9
+lines now run along the bottom of the core from edge to edge, below the first
+row of pads, over a full-width VDD M8 line, and the upright M9 stripes start
+above them; an M7 stub at each of the band's VSS M5 straps joins its M6 strap
+to the first VSS M8 strap.
 
 The static drop limit is 3% at 1.25 times the peak workload, so 2.4% at the
 workload itself, since the drop is linear in current. The block is one level,

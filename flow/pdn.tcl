@@ -150,12 +150,14 @@ set line_step [expr {round($strap_pitch / 2 * $dbu)}]
 set y $first_line
 set index 0
 set power_strap 1
+set m8_lines {}
 while {$y + $band_width / 2 <= $core_y1} {
   set half [expr {$index == 1 ? $half_m8 : $band_width / 2}]
   set y0 [expr {$y - $half}]
   set y1 [expr {$y + $half}]
   if {!$power_strap} {
     odb::dbSBox_create $top_wire(VSS) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
+    lappend m8_lines $y0 $y1
   } elseif {$y1 < $region_y0} {
     # the band carries the east strip's and its own current 600 um from the west bumps:
     # its strap is as wide as M8 allows, with a second VDD strap above it, at the wide
@@ -164,11 +166,13 @@ while {$y + $band_width / 2 <= $core_y1} {
       [expr {$y + $band_width / 2 + $wide_space}] [expr {$y + $band_width / 2 + $wide_space + 2 * $half_m8}]]
     foreach {y0 y1} $band_m8 {
       odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 $core_x1 $y1 STRIPE
+      lappend m8_lines $y0 $y1
     }
   } else {
     odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $y0 [expr {$region_x0 - $domain_gap}] $y1 STRIPE
     odb::dbSBox_create $top_wire(VDD_SW) $m8 $region_x0 $y0 $region_x1 $y1 STRIPE
     odb::dbSBox_create $top_wire(VDD) $m8 [expr {$region_x1 + $domain_gap}] $y0 $core_x1 $y1 STRIPE
+    lappend m8_lines $y0 $y1
   }
   set y [expr {$y + $line_step}]
   incr index
@@ -182,9 +186,23 @@ while {$y + $band_width / 2 <= $core_y1} {
 # has few VDD bumps and none over the band or, on a narrow die, over the east strip.
 set strap_gap [expr {round(2.0 * $dbu)}]
 set edge_strap [expr {round(8.0 * $dbu)}]
-set west_area [list [expr {$core_x0 + $edge_strap + $strap_gap}] $region_y0 \
+set stripe_width [expr {round(1.9 * $dbu)}]
+set stripe_pitch [expr {$stripe_width + [$m9 findV55Spacing $stripe_width $stripe_width]}]
+
+# the band and the east strip draw their VDD current 600 um from the west bumps, more than
+# the band's M8 straps carry within the limit. Five VDD M9 lines run along the bottom of
+# the core from edge strap to edge strap, below the first bump row's pads, and the
+# upright stripes start above them.
+set band_m9_lines 5
+for {set line 0} {$line < $band_m9_lines} {incr line} {
+  set y0 [expr {$core_y0 + $line * $stripe_pitch}]
+  odb::dbSBox_create $top_wire(VDD) $m9 $core_x0 $y0 $core_x1 [expr {$y0 + $stripe_width}] STRIPE
+}
+set m9_floor [expr {max($region_y0, $core_y0 + $band_m9_lines * $stripe_pitch)}]
+
+set west_area [list [expr {$core_x0 + $edge_strap + $strap_gap}] $m9_floor \
   [expr {$region_x0 - $domain_gap}] $core_y1]
-set east_area [list [expr {$region_x1 + $domain_gap}] $region_y0 \
+set east_area [list [expr {$region_x1 + $domain_gap}] $m9_floor \
   [expr {$core_x1 - $edge_strap - $strap_gap}] $core_y1]
 set bumps {}
 set bump_area [dict create]
@@ -196,7 +214,7 @@ foreach line [split [exec python3 flow/bumps.py $die_width $die_height \
   set x [expr {round($x * $dbu)}]
   set y [expr {round($y * $dbu)}]
   if {$x >= $region_x0 && $x <= $region_x1 && $y >= $region_y0 && $y <= $region_y1} {
-    set area [list $region_x0 $region_y0 $region_x1 $region_y1]
+    set area [list $region_x0 $m9_floor $region_x1 $region_y1]
   } elseif {$x < $region_x0} {
     set area $west_area
   } else {
@@ -219,8 +237,6 @@ proc strap_edge {x y area edge inner} {
 
 # M9 may be at most 2 um wide, so a wide strap is drawn as 1.9 um stripes at the wide
 # spacing, upright, one of them centred on the given line (the bump)
-set stripe_width [expr {round(1.9 * $dbu)}]
-set stripe_pitch [expr {$stripe_width + [$m9 findV55Spacing $stripe_width $stripe_width]}]
 proc m9_stripes {x0 y0 x1 y1 centre} {
   set stripes {}
   if {$x1 - $x0 <= $::stripe_width} {
@@ -251,7 +267,7 @@ foreach name {VDD VDD_SW VSS} {
 # net along M8 alone.
 set pad_width 16.0
 set pad_half [expr {round($pad_width / 2 * $dbu)}]
-set region_area [list $region_x0 $region_y0 $region_x1 $region_y1]
+set region_area [list $region_x0 $m9_floor $region_x1 $region_y1]
 set bump_count [dict create VDD 0 VDD_SW 0 VSS 0]
 set reach [expr {($bump_pitch - $strap_gap) / 2}]
 set shared [dict create]
@@ -321,6 +337,37 @@ if {$stubs == 0} {
   error "pdn: no VDD M5 strap in the south band"
 }
 
+# the band's VSS straps reach the rest of VSS only at the strips, along the band's M6
+# strap, so each gets an M7 stub from that strap up to the first VSS M8 line
+set vss_m6 {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box yMax] <= $region_y0} {
+      lappend vss_m6 [$box yMin]
+    }
+  }
+}
+set stub_y0 [lindex [lsort -integer $vss_m6] 0]
+set stub_y1 [expr {$first_line + $line_step + $half_m8}]
+set stubs 0
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m5} {
+      continue
+    }
+    if {[$box yMax] > $region_y0 || [$box xMin] < $region_x0 || [$box xMax] > $region_x1} {
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    odb::dbSBox_create $top_wire(VSS) $m7 [expr {$x - $half_m5}] $stub_y0 [expr {$x + $half_m5}] $stub_y1 STRIPE
+    incr stubs
+  }
+}
+puts "pdn: $stubs VSS M7 stubs in the south band"
+if {$stubs == 0} {
+  error "pdn: no VSS M5 strap in the south band"
+}
+
 # vias from M9 down to the M5 straps of both domains, over the wires drawn above. The
 # stacks through M6 and M7 are held to six rows of cuts, which leaves most M6 tracks
 # under an M8 strap free. Cuts from M6 up stand 0.34 um apart along the strap, since
@@ -335,6 +382,47 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $top_cut_pitch
+pdngen
+
+# M8 segments in the gaps between the lines, with no stacks below them, so that they take
+# no track under M8. Each carries the net of the bump whose cell holds it, which gives
+# the bump's net about twice the M8 over its own cell and a landing near its centre.
+# A gap below the M9 floor carries VDD along the band instead.
+set gaps {}
+set lines [lsort -integer -stride 2 $m8_lines]
+foreach {low_y0 low_y1} [lrange $lines 0 end-2] {high_y0 high_y1} [lrange $lines 2 end] {
+  set y0 [expr {$low_y1 + $wide_space}]
+  set y1 [expr {$high_y0 - $wide_space}]
+  if {$y1 - $y0 >= $dbu} {
+    lappend gaps $y0 $y1
+  }
+}
+set segments 0
+foreach {gap_y0 gap_y1} $gaps {
+  if {$gap_y1 <= $m9_floor} {
+    odb::dbSBox_create $top_wire(VDD) $m8 $core_x0 $gap_y0 $core_x1 $gap_y1 STRIPE
+    incr segments
+  }
+}
+foreach {name x y area} $bumps {
+  lassign $area area_x0 area_y0 area_x1 area_y1
+  set x0 [strap_edge [expr {$x - $bump_pitch}] $y $area $area_x0 [expr {$x - $reach}]]
+  set x1 [strap_edge [expr {$x + $bump_pitch}] $y $area $area_x1 [expr {$x + $reach}]]
+  set y0 [strap_edge $x [expr {$y - $bump_pitch}] $area $area_y0 [expr {$y - $bump_pitch / 2}]]
+  set y1 [strap_edge $x [expr {$y + $bump_pitch}] $area $area_y1 [expr {$y + $bump_pitch / 2}]]
+  foreach {gap_y0 gap_y1} $gaps {
+    set middle [expr {($gap_y0 + $gap_y1) / 2}]
+    if {$middle >= $y0 && $middle < $y1} {
+      odb::dbSBox_create $top_wire($name) $m8 $x0 $gap_y0 $x1 $gap_y1 STRIPE
+      incr segments
+    }
+  }
+}
+puts "pdn: $segments M8 segments between the lines"
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+define_pdn_grid -name gaps -existing
+add_pdn_connect -grid gaps -layers {M8 M9} -cut_pitch $top_cut_pitch
 pdngen
 
 check_supplies
