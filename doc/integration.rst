@@ -11,7 +11,10 @@ Placement in the chip
 ---------------------
 
 The outline is 647.5 x 218.2 um, long side east-west, set from 62%
-utilization at the floorplan. It is meant to sit between two receiver-channel
+utilization at the floorplan of release 1.0. Releases 1.1 (1.35 GHz) and 2.0
+(1.5 GHz) share it, with the same signal pins, layers and order, so the chip
+can take either grade without a floorplan change; the sign-off's ``frozen``
+check holds release 2.0's to release 1.1's floorplan. It is meant to sit between two receiver-channel
 blocks on its north and south edges, which carry no pins. The pins are on M4
 and M6, in groups by interface:
 
@@ -36,7 +39,10 @@ rails on the rows, M5 and M6 straps in each domain, M7 stubs in the south band
 that join its M6 strap to the M8 straps above it, M8 straps across the whole
 block and M9 stripes under the bumps. The abstract (LEF) therefore obstructs
 M1 to M9 over the block, apart from its pins, and a chip route must go round
-it. The supply pins are the M9 stripes of each bump.
+it. The supply pins are the M9 stripes of each bump. In release 2.0 the
+stripes of the bottom row of bumps start 15.6 um from the south edge, above
+five VDD M9 lines along that edge, where those of release 1.1 start at 5.4 um; each
+pad stands where it stood and touches the same five stripes.
 
 Supplies and bumps
 ------------------

@@ -143,42 +143,42 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off
 command `signoff`, which is the project's sign-off: only its SIGNOFF PASS
 counts as signed off. Python 3 needs NumPy and pytest (the model tests, which
 `make ci` and `make signoff` run; `python3 -m pip install pytest`), and
-matplotlib for the pictures; `git`, `patch` and `rsync` make the ECO's
-patched copy of the sources. `build/` holds every result; it may be a link to
-a cache folder.
+matplotlib for the pictures; `git` builds release 1.1's floorplan from its
+commit for the frozen check. `build/` holds every result; it may be a link to
+a cache folder. The clock period is stated once, in `design.json`, which the
+constraints, the flow, the sign-off's bench and the project's own benches
+read.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants through the sign-off command, synthesis, the whole layout flow to the routed ECO database, the route check, the stream-order check, equivalence of the layout netlist with the RTL, the early sign-off run on the placed design, the floorplan and scan check, and the four-state power-cycle (RTL and routed netlist), reset and scan-shift runs; then for ECO 1 the bench, coverage and mutants of the patched sources, the ECO stage through detailed routing with its route check, and equivalence of its netlist with the patched RTL |
+| `make ci` | the test command: model tests, bench and mutants through the sign-off command, synthesis, the whole layout flow to the ECO stage, the route check, the stream-order check, equivalence of the layout netlist with the RTL, the early sign-off run on the placed design, the floorplan, spare-cell and scan check, and the four-state power-cycle (RTL and routed netlist, `SYM_SIGNED` at 0 and at 1), reset and scan-shift runs |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | the flow stage by stage; a stage is redone when the content of its inputs changes |
+| `make path-classes` | the worst routed setup path of each pair of register classes (by unit, ports apart) at SS |
 | `make clock-report` | the routed clock trees at the slow and fast corners: insertion delay and spread per clock and branch, the macros' lead on the core registers, levels, tree buffers and hold buffers |
-| `make powercycle`, `make powercycle-gate`, `make reset-x`, `make scan-shift` | the project's own four-state runs: the power cycle on the RTL and on the routed netlist, the reset from unknown state on the RTL, the scan shift on the routed netlist |
+| `make powercycle`, `make powercycle-gate`, `make reset-x`, `make scan-shift` | the project's own four-state runs: the power cycle on the RTL and on the routed netlist, each with `SYM_SIGNED` at 0 and at 1, the reset from unknown state on the RTL, the scan shift on the routed netlist |
 | `make stream-order` | the order of `dec_valid` and `dec_data` at a fall of `rst_n` on the routed layout, at SS, TT and FF |
 | `make model-test` | the reference model's own tests |
+| `make release-floorplan` | release 1.1's floorplan, built from its commit into `build/release_1.1/`, which the frozen check reads |
 | `make views` | the hand-off views of the routed block (below) |
-| `make eco1-src`, `make eco1-synth`, `make eco1`, `make eco1-report`, `make eco1-gds`, `make eco1-views` | ECO 1: the patched copy of the sources in `build/eco1/src`, its synthesis, the ECO stage on release 1.0's routed database (`build/eco1/pnr/6_eco.odb`), its route check, GDS and hand-off views (`build/eco1/views/`) |
-| `make eco1-equiv`, `make eco1-checks`, `make eco1-floorplan`, `make eco1-function`, `make eco1-views-check` | ECO 1's equivalence with the patched RTL, its own checks (model tests, stream order, power cycle on the RTL and the routed netlist, reset, scan shift, floorplan and scan targets), its bench, coverage and mutants, and its views against its sign-off run |
-| `make eco1-cases`, `make eco1-picture PICTURE_CAPTION="..."` | rewrite the two's complement cases with release 1.1's generator; draw `runs/eco1_layout.png` and `runs/eco1_cells.png` |
-| `make signoff` | release 1.0: every stage to the GDS, the views, the stream-order check, the model tests, equivalence, the early run, the floorplan check and the four-state runs; then ECO 1: its stage, report, GDS, views, equivalence and own checks; then the whole sign-off of each (`signoff/bugloss_vd.toml`, `signoff/bugloss_vd_eco1.toml`) and the macro power check on each power report; outside CI, and only with the default `BUILD=build` |
-| `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` (about 45 minutes with `-j 8`); `--record` writes `runs/signoff.csv`; `-D feed=point_bumps --only power,ir` gives the drop with each bump fed at its centre |
+| `make signoff` | every stage to the GDS, release 1.1's floorplan, the views, the stream-order check, the model tests, equivalence, the early run, the floorplan check and the four-state runs, then the whole sign-off (`signoff/bugloss_vd.toml`) and the macro power check on its power report; outside CI, and only with the default `BUILD=build`; `SIGNOFF_ARGS=--record` writes the run's figures into `runs/signoff.csv` |
+| `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` and `make release-floorplan` (about 45 minutes with `-j 8`); `-D feed=point_bumps --only power,ir` gives the drop with each bump fed at its centre |
 | `python3 flow/bumps.py --def build/pnr/1_floorplan.def --toml signoff/bugloss_vd.bumps.toml` | rewrites the drop analysis's feed points (a generated file, committed) after a floorplan change |
-| `make pictures PICTURE_CAPTION="..."` | redraws `runs/layout.png`, `runs/layout_small.png`, the drop maps `runs/ir_*.png` (from the sign-off run in `build/signoff/bugloss_vd`) and `runs/congestion.png` (from the saved global route) of a build, each captioned with the run or build named; `make layout-picture`, `make ir-maps` and `make congestion-map` draw one kind; `make congestion-table` prints the tracks in use on the horizontal layers, in the band and over the macro rows, from the same global route |
+| `python3 scripts/pin_table.py build/release_1.1/pnr/1_floorplan.def --source "..." > flow/pins.tcl` | rewrites the pin table (a generated file, committed) from release 1.1's floorplan |
+| `make pictures PICTURE_CAPTION="..."` | redraws `runs/layout.png` (spare cells circled), `runs/layout_small.png`, the drop maps `runs/ir_*.png` (from the sign-off run in `build/signoff/bugloss_vd`) and `runs/congestion.png` (from the saved global route) of a build, each captioned with the run or build named; `make layout-picture`, `make ir-maps` and `make congestion-map` draw one kind; `make congestion-table` prints the tracks in use on the horizontal layers |
 | `python3 scripts/check_macro_power.py` | macro power against the plan, from a sign-off run's power report |
 
 `.ci/run` installs pytest and runs `make ci`.
 
-`make signoff` fails when any step fails. The macro power check still runs
-after a failed verdict whenever the sign-off wrote its power report, and the
-target then exits with the worst status of the two sign-offs and checks.
+`make signoff` fails when any step fails; a step's check that signoff/pending
+lists (such as the route check's setup figure) does not stop it. The macro
+power check still runs after a failed verdict whenever the sign-off wrote its
+power report, and the target then exits with the worse status.
 
 ## Hand-off views
 
-`make views` writes the views of release 1.0's routed block into
-`build/views/`, from the last stage's database (`build/pnr/6_eco.odb`) and
-the merged GDS, and `make eco1-views` writes release 1.1's into
-`build/eco1/views/`, from the ECO's database. Like the stages, a view is
-redone when the content of its inputs changes. Release 1.1's LEF has release
-1.0's pins and header byte for byte; its obstructions carry the ECO's wires.
+`make views` writes the views of the routed block into `build/views/`, from
+the last stage's database (`build/pnr/6_eco.odb`) and the merged GDS. Like the
+stages, a view is redone when the content of its inputs changes.
 
 | Target | Files in `build/views/` | Contents |
 |---|---|---|
