@@ -712,14 +712,17 @@ through as the RTL, the flow and the floorplan changed (G6 onwards).
        ``coverage``, ``mutants``; equivalence of the layout netlist
    * - G15
      - The core clock gate stands at the root of the tree, so its enable is
-       due about 400 ps before the registers' clock, and its register's
-       output passed an OR with ``test_mode`` on the way (-25 ps).
+       due about 400 ps before the registers' clock, and the enable passes an
+       OR with ``test_mode`` (-25 ps in one routed trial, placed 47 to 100 um
+       from its register).
      - moderate
-     - ``test_mode`` opens the gate through its test enable beside
-       ``scan_en``, the same function, and the enable comes straight from
-       its register. The off mode still holds the enable pin at 0.
-     - Sign-off ``slack`` in every mode, ``equiv`` (capture mode);
-       ``make scan-shift``
+     - Placement holds the gate and its enable register together in the
+       west strip by the ``clk`` pin. Moving ``test_mode`` to the gate's test
+       enable beside ``scan_en`` was tried and taken back: the scan stitching
+       joins every test enable pin to the scan enable, so in the layout
+       netlist ``test_mode`` no longer opened the gate, which the
+       equivalence proof in the capture mode found.
+     - ``make equiv`` (capture mode); sign-off ``slack``
    * - G16
      - The path from ``halt_req`` to ``sym_ready`` runs through the input
        buffer in the switched domain and back through both west clamps, and

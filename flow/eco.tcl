@@ -10,18 +10,19 @@ set_thread_count $::env(PNR_THREADS)
 
 # the last repairs on the routed wires: slew, then setup and hold at both corners with margin,
 # since the routes take more than the global routes foretold; the timer reads the extraction,
-# so 10 ps of hold margin covers the re-routed nets
+# so 10 ps of hold margin covers the re-routed nets. Setup takes 15 ps: at 666.6 ps a repaired
+# compare-select path lost 10 ps to its new routes, and ended 5 ps short with a margin of 5
 extract_routed 5_route
 report_worst_slack -max
 report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 repair_design_test_free
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 10
 # the hold buffers take setup slack back on paths that were close, and can load a net past
 # the slew limit
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 repair_design_test_free
 join_domains
 detailed_placement

@@ -155,6 +155,10 @@ lappend held {*}[hold_cells "u_core/u_out.*" $east_x $band_low [expr {$east_x + 
 # halt_req stands in the west strip beside the input buffer, since its path to sym_ready through
 # the buffer missed by 42 ps from where placement put it
 lappend held {*}[hold_cells "u_aon/u_power_ctrl.halt_req*" [expr {$core_west - 4.0}] $band_low [expr {$core_west - 2.0}] [expr {$band_low + 2.0}]]
+# the core clock gate stands at the root of the core tree, so its enable is due some 400 ps before
+# the registers' clock: the gate and its enable register stand together by the clk pin
+lappend held {*}[hold_cells "u_aon/u_core_clk_gate.*" [expr {$core_west - 8.0}] [expr {$band_low - 4.0}] [expr {$core_west - 6.0}] [expr {$band_low - 2.0}]]
+lappend held {*}[hold_cells "u_aon/u_power_ctrl.core_clock_enable*" [expr {$core_west - 4.0}] [expr {$band_low - 4.0}] [expr {$core_west - 2.0}] [expr {$band_low - 2.0}]]
 
 # timing-driven placement with the chains in
 global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven

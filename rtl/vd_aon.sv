@@ -132,12 +132,11 @@ module vd_aon (
     .core_off            (core_off)
   );
 
-  // core clock and reset. test_mode opens the gate through its test enable beside scan_en, so
-  // that the enable, due early at a gate at the root of the tree, comes straight from its register
+  // core clock and reset
   vd_clk_gate u_core_clk_gate (
     .clk         (clk),
-    .enable      (core_clock_enable),
-    .test_enable (scan_en || test_mode),
+    .enable      (core_clock_enable || test_mode),
+    .test_enable (scan_en),
     .gated_clk   (core_clk)
   );
 

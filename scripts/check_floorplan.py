@@ -312,8 +312,9 @@ def main():
     wires = re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+\d+[^\n;]*", special.group(1)) if special else []
     grid_layers = set(wires)
     # M7 stays a signal layer: supply metal there is a via landing, or one of the south
-    # band's stubs, upright and at most 5 um long, that join its M6 strap to its M8 straps
-    band_top = (region[1] if region else 0.0) + 2.0
+    # band's stubs, upright and at most 7 um long, that join its M6 straps to the M8 straps
+    # over the band (VDD) and to the first VSS M8 strap above it
+    band_top = (region[1] if region else 0.0) + 5.0
     segments = re.findall(r"(?:ROUTED|NEW)\s+M7\s+\d+[^\n;]*?\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)",
                           special.group(1)) if special else []
     stubs = 0
@@ -323,7 +324,7 @@ def main():
         yb = ya if yb == "*" else yb
         upright = xa == xb
         length = abs(float(yb) - float(ya)) / units
-        if upright and length <= 5.0 and max(float(ya), float(yb)) / units <= band_top:
+        if upright and length <= 7.0 and max(float(ya), float(yb)) / units <= band_top:
             stubs += 1
         else:
             straps += 1
