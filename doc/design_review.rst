@@ -732,3 +732,15 @@ through as the RTL, the flow and the floorplan changed (G6 onwards).
        buffer. The core's ``halted``, held beside it in one trial, lost 22
        ps on its way to the east handshake register and is left free.
      - Sign-off ``slack`` on ``sym_ready``
+   * - G17
+     - At a fall of ``rst_n``, ``dec_valid`` must fall before any
+       ``dec_data`` bit, and the data clamps' hold inputs branch off
+       ``dec_valid``'s net ahead of its port buffer. The hold repair padded
+       that branch with a buffer for an end that already met hold, which
+       delayed ``dec_valid`` alone: the order failed by 0.9 ps at TT and
+       1.3 ps at FF in the first release build.
+     - serious
+     - The ECO stage takes hold buffers off that branch; the port keeps
+       about 38 ps of hold at FF without it, and the order holds by 41, 25
+       and 17 ps at SS, TT and FF on that build.
+     - ``make stream-order``; sign-off ``slack`` (hold at the ports)

@@ -24,6 +24,38 @@ repair_timing -hold -hold_margin 10
 # the slew limit
 repair_timing -setup -setup_margin 15
 repair_design_test_free
+
+# at a fall of rst_n dec_valid must fall before any dec_data bit, and the data clamps' hold
+# inputs branch off dec_valid's net ahead of its port buffer. A hold buffer there, which the
+# hold repair adds to pad an end that already meets, delays dec_valid alone and undoes that
+# order (by 1.3 ps at FF in one build), so it is taken out; the port keeps tens of ps of hold
+proc port_driver {port} {
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: no driver of $port"
+}
+set valid_hold_buffers {}
+set net [[[port_driver dec_valid] findITerm A] getNet]
+while {1} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match hold* [$driver getName]]} {
+    break
+  }
+  lappend valid_hold_buffers [$driver getName]
+  set net [[$driver findITerm A] getNet]
+}
+if {[llength $valid_hold_buffers] > 0} {
+  remove_buffers {*}$valid_hold_buffers
+}
+puts "eco: [llength $valid_hold_buffers] hold buffers taken off dec_valid ahead of its port buffer"
 join_domains
 detailed_placement
 source flow/supplies.tcl
