@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fails on a router DRC marker, an unconstrained endpoint, a pin over its slew limit or
-negative routed slack that signoff/pending does not list."""
+negative routed slack that signoff/pending does not list, under the sign-off's slack or, for
+the flow's own reading of setup at one corner, under route:setup_ps:CORNER."""
 import argparse
 import re
 import sys
@@ -39,7 +40,8 @@ def main():
         elif name == "slew_violations":
             ok = value == 0 or any(key.startswith("bugloss_vd:electrical") for key in pending)
         else:
-            ok = value >= 0 or any(re.fullmatch(r"bugloss_vd:slack(:.*)?", key) for key in pending)
+            ok = value >= 0 or any(re.fullmatch(r"bugloss_vd:slack(:.*)?", key) for key in pending) \
+                or (name == "setup_ps" and f"route:setup_ps:{corner}" in pending)
         print(f"{'PASS' if ok else 'FAIL'}  {name} {corner} {value:g}")
         failures += not ok
     print(f"{failures} failed")
