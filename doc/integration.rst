@@ -108,8 +108,8 @@ is low before any clock runs.
 A fall of ``rst_n`` closes the stream clamps between clock edges. At the east
 edge ``dec_valid`` falls first and each ``dec_data`` bit holds the offered
 byte until ``dec_valid`` is low, so a receiving edge sees a whole byte or
-none. On the routed block the order holds by 9.1 ps at FF, 11.6 ps at TT and
-16.9 ps at SS, measured at the pins: skew between ``dec_valid`` and the
+none. On the routed block of release 2.0 the order holds by 17.2 ps at FF,
+25.2 ps at TT and 41.0 ps at SS, measured at the pins: skew between ``dec_valid`` and the
 ``dec_data`` bits on the chip's wires counts against that margin. A byte
 taken in that window is not known to the block, which is being reset.
 
@@ -118,7 +118,7 @@ Clocks
 
 ``clk`` is 1.5 GHz and ``pclk`` 100 MHz, with no phase relation between
 them. The chip's tree should be balanced against these insertion delays at
-the block's registers (routed block, without derates):
+the block's registers (routed block of release 2.0, run 65, without derates):
 
 .. list-table::
    :header-rows: 1
@@ -126,15 +126,15 @@ the block's registers (routed block, without derates):
    * - Sinks
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
-   * - ``clk``, core registers (10,966)
-     - 416 / 460 / 476
-     - 263 / 300 / 313
-   * - ``clk``, always-on registers (21)
-     - 433 / 438 / 465
-     - 279 / 282 / 304
-   * - ``pclk`` registers (82)
-     - 55 / 57 / 59
-     - 33 / 34 / 36
+   * - ``clk``, core registers (11,502)
+     - 423 / 476 / 496
+     - 272 / 309 / 326
+   * - ``clk``, always-on registers (56)
+     - 418 / 434 / 446
+     - 275 / 282 / 295
+   * - ``pclk`` registers (88)
+     - 73 / 77 / 82
+     - 44 / 47 / 54
 
 The port budgets count from the mean arrival at the registers, so the timing
 models already carry this latency.
@@ -186,6 +186,50 @@ routed block by more than 5 ps (``tests/cases/views_explained.tsv``). At
 at SS and 7.7 ps at FF: the chip must keep that margin at this port, or time
 the block flat.
 
+Spare cells
+-----------
+
+A later fix can be made in metal only from 64 clusters of spare cells, 830
+cells (1.2% of the routed cells), on a 40 um grid over both domains. Each
+cluster holds two inverters, a buffer, a NAND2, a NOR2, two AO22 (a mux, with
+one inverter on the select), an OA22, an AO21, an OA21 and a tie cell of its
+own domain that holds every gate input low; the gate outputs are open. The
+clusters outside the east strip also hold two scan flops, data tied low,
+clocked from a leaf of their domain's tree and stitched at the tails of its
+chains, so that they are known once their domain is on. The cells are named
+``u_core/spare_core_N_*`` in the switched region and ``spare_west_N_*``,
+``spare_south_N_*`` and ``spare_east_N_*`` in the always-on strips and band,
+and ``runs/layout.png`` circles them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Clusters
+     - Gates
+     - Scan flops
+     - Tie cells
+   * - switched region
+     - 43
+     - 430
+     - 86
+     - 43
+   * - west strip
+     - 5
+     - 50
+     - 10
+     - 5
+   * - south band
+     - 15
+     - 150
+     - 30
+     - 15
+   * - east strip
+     - 1
+     - 10
+     - 0
+     - 1
+
 Test
 ----
 
@@ -196,11 +240,10 @@ capture cycle (``scan_en`` low) the tester pulses one clock only, ``clk`` or
 ``pclk``, since the polynomial registers and, from release 1.1, ``CONFIG`` on
 ``pclk`` feed the core on ``clk`` unqualified in test mode.
 
-Sixteen scan chains: chains 0 to 13 are core chains on ``clk`` (784 flops
-each, 774 in chain 13), which end through clamps at ``scan_out[0]`` to
-``scan_out[13]``, chain 14 is the always-on ``clk`` chain (19 flops) and
-chain 15 the ``pclk`` chain (80 flops in release 1.0, 81 in release 1.1,
-which adds ``CONFIG``). ASAP7's scan flop has only an
+Sixteen scan chains: chains 0 to 13 are core chains on ``clk`` (822 flops
+each, 816 in chain 13, spare flops included), which end through clamps at
+``scan_out[0]`` to ``scan_out[13]``, chain 14 is the always-on ``clk`` chain
+(54 flops) and chain 15 the ``pclk`` chain (86 flops). ASAP7's scan flop has only an
 inverted output, so every link of a chain inverts. The four flops of the two
 reset synchronizers are not on a chain. The core chains' last flops have no
 reset, so ``scan_out[0]`` to ``scan_out[13]`` are unknown for a few

@@ -591,6 +591,123 @@ count where it ran. The records give the paths and the fixes.
      - 677 edges (release 1.0's global route)
      - 0 deck
      - 87,688
+   * - 53
+     - Release 2.0 trials
+     - first netlist built against 666.6 ps, to the ECO stage, on a copy of the working tree after 74ad9b4
+     - -156.4
+     - not read
+     - +6.7
+     - not counted
+     - 0 router
+     - not read
+   * - 54
+     - Release 2.0 trials
+     - as 53, the output packer held at the east end of the channel (copy after e6292b2)
+     - -61.8
+     - -1,294
+     - +11.1
+     - not counted
+     - 0 router
+     - not read
+   * - 55
+     - Release 2.0 trials
+     - as 54, the east clamp bank at the channel height, pins from release 1.1
+     - -54.7
+     - -2,044
+     - +13.0
+     - not counted
+     - 0 router
+     - not read
+   * - 56
+     - Release 2.0 trials
+     - as 55, the repairs' price of speed at 20
+     - -14.6
+     - -179
+     - +12.5
+     - not counted
+     - 0 router
+     - not read
+   * - 57
+     - Release 2.0 trials
+     - as 56, the decision read in six cycles (copy of aaff02d and the settings)
+     - -32.7
+     - -53
+     - +13.7
+     - not counted
+     - 0 router
+     - not read
+   * - 58
+     - Release 2.0 trials
+     - as 57, halt_req and halted held by the west clamps
+     - -90.3
+     - -6,891
+     - +9.5
+     - not counted
+     - 0 router
+     - not read
+   * - 59
+     - Release 2.0 trials
+     - as 58, the metric-pipeline re-timing; run 60 the same without the holds
+     - -45.7
+     - -1,252
+     - +12.4
+     - not counted
+     - 0 router
+     - not read
+   * - 60
+     - Release 2.0 trials
+     - as 57, the metric-pipeline re-timing
+     - -45.7
+     - -2,113
+     - +10.4
+     - not counted
+     - 0 router
+     - not read
+   * - 61
+     - Release 2.0 trials
+     - as 57, the stream inputs taken last, halt_req held
+     - -44.3
+     - -635
+     - +12.0
+     - not counted
+     - 0 router
+     - not read
+   * - 62
+     - Release 2.0 trials
+     - as 61, test_mode on the core clock gate's test enable (the state of 39cea69)
+     - -18.2
+     - -170
+     - +14.3
+     - 868 entries in the congestion report
+     - 0 router
+     - not read
+   * - 63
+     - Release 2.0 trials
+     - make signoff on a clean checkout of b232aec (new grid), continued on 8c6265c; stopped at equivalence, which failed in the capture mode
+     - +5.9
+     - 0
+     - +13.9
+     - 731 entries in the congestion report
+     - 0 router
+     - not read
+   * - 64
+     - Release 2.0 trials
+     - as 63 with test_mode back on the gate's enable and the gate held by the clk pin; ECO setup margin 5, then 15
+     - -5.1, -2.3
+     - -10, -2
+     - +14.1
+     - not counted
+     - 0 router
+     - not read
+   * - 65
+     - Release 2.0 trials
+     - make signoff on a clean checkout of 9d9f890, continued on 7a0ea44 after the stream-order check failed and on 081ee87 after the sign-off; SIGNOFF OPEN (clocks pending) in its last sign-off, whose first ended FAIL on a stale pending row and on clocks
+     - +2.6
+     - 0
+     - +11.5
+     - 626 gcells (665 tracks)
+     - 0 deck
+     - 88,422
 
 Releases
 --------
@@ -614,3 +731,9 @@ Releases
        ``bugloss_vd`` and ``bugloss_vd_eco1`` in 143.5 minutes, then ``make
        views-check`` and ``make eco1-views-check`` passed
      - Release 1.1: ECO 1, two's complement symbols
+   * - 2.0
+     - not released (candidate 7a0ea44)
+     - run 65: ``make signoff`` on a clean checkout, SIGNOFF OPEN with the
+       port registers' clock spread pending, and the routed SLVT share over
+       its cap
+     - Release 2.0 trials: the 1.5 GHz grade

@@ -2,126 +2,111 @@
 
 Bugloss-VD is a Viterbi decoder block for a constraint-length-15, rate-1/4
 convolutional code, for one downlink channel of a ground-station telemetry
-ASIC. It decodes 4.96 Mb/s at 1.35 GHz in ASAP7 with 64 ACS units, 28
-`fakeram7_256x256` macros (two copies of the 16,384 path metrics and 80 steps
-of decisions) and about 52,000 synthesized cells. Its decoder core is on a
-switched supply, VDD_SW, and a small always-on controller on VDD holds the APB
-registers and the four-phase power handshake. Release 1.1 adds a register bit,
-`CONFIG.SYM_SIGNED`, that takes the soft symbols as two's complement, as an
-ECO on release 1.0's routed layout.
+ASIC. It decodes with 64 ACS units, 28 `fakeram7_256x256` macros (two copies
+of the 16,384 path metrics and 80 steps of decisions) and about 54,000
+synthesized cells in ASAP7. Its decoder core is on a switched supply, VDD_SW,
+and a small always-on controller on VDD holds the APB registers, including
+`CONFIG.SYM_SIGNED` for two's complement soft symbols, and the four-phase
+power handshake. The main line carries the 1.5 GHz grade, release 2.0
+(5.51 Mb/s), in the outline and with the pins of the 1.35 GHz product,
+release 1.1 (4.96 Mb/s), so that the chip can take either.
 
 ![routed layout](runs/layout_small.png)
 
-The routed layout of release 1.0, each cell coloured by power domain and
-unit; the west always-on strip, the south band and the east strip frame the
-switched region. `runs/layout.png` is the full-size picture with its legend.
-Release 1.1 adds 28 cells to it and removes 7, circled in
-`runs/eco1_layout.png` and drawn at scale in `runs/eco1_cells.png`.
+The routed layout of the 1.5 GHz grade (run 65), each cell coloured by power
+domain and unit, with the 64 clusters of spare cells circled; the west
+always-on strip, the south band and the east strip frame the switched region.
+`runs/layout.png` is the full-size picture with its legend.
 
 ## Status
 
-Release 1.1 is release 1.0 with ECO 1 (two's complement symbols), commit
-dc43e15. `make signoff` on a clean checkout of it, with `build/` empty and the
-locked limits beside the checkout, rebuilt release 1.0 and then the ECO, and
-ended SIGNOFF PASS for both configurations, `bugloss_vd` (release 1.0's
-layout, its figures unchanged) and `bugloss_vd_eco1`, with the project's own
-checks passing on both layouts (run 52 of `runs/runs.rst`, recorded in
-`runs/14_eco1.rst`, which follows the release commit with records only).
-Every figure below comes from that run unless its source says otherwise.
+Release 2.0, the 1.5 GHz grade, is not released. `make signoff` on a clean
+checkout of 7a0ea44, continued on 081ee87 (which changes only the pending
+list and the route check's reading of it), built the layout and passed every
+check of the project's own; the whole sign-off (run 65) ended SIGNOFF OPEN:
+every check passed but `clocks`, whose port skew misses 5% of the period on
+five always-on registers and stands in `signoff/pending`. The routed SLVT
+share, 33.1%, is also over its 28% cap. The record of the grade is
+`runs/15_grade_1_5ghz.rst`; every figure below comes from run 65 unless its
+source says otherwise.
 
-Release 1.0 is commit 8a94106, signed off by run 32 (`runs/12_release.rst`)
-and again by run 46 on the later flow of f1a2bb4, which builds the same
-netlist and routed layout. Run history and the trials behind each choice are
-in `runs/`.
+## Releases
+
+| Release | Commit | Clock | Signed off by | Limits |
+|---|---|---|---|---|
+| 1.0 | 8a94106 | 1.35 GHz | run 32, SIGNOFF PASS | that commit's `signoff/bugloss_vd.limits.toml` |
+| 1.1 (ECO 1, `CONFIG.SYM_SIGNED`) | dc43e15 | 1.35 GHz | run 52, SIGNOFF PASS for `bugloss_vd` and `bugloss_vd_eco1` | that commit's `signoff/bugloss_vd.limits.toml` and `signoff/bugloss_vd_eco1.limits.toml` |
+| 2.0 (1.5 GHz grade) | not released; candidate 7a0ea44 | 1.5 GHz | run 65, SIGNOFF OPEN | this checkout's limits |
+
+Releases 1.0 and 1.1 are rebuilt from their commits: check the commit out
+into a folder of its own, beside the locked limits of its time, and run
+`make signoff` there (release 1.1's also builds the ECO and its own
+configuration). Each was signed off under the limits that its own commit
+holds. Where the lock of release 2.0 applies, such a rebuild fails only the
+lock comparison, since the limits (clock, throughput, cell count) and the
+bench differ; everything else is as it was. `make release-floorplan` builds
+release 1.1's floorplan in this way for the frozen check.
 
 ## Targets
 
-Release 1.1, run 52 (the ECO's layout, `bugloss_vd_eco1`). Release 1.0's
-layout gave the same figures in the same run, except where a row names its
-own.
-
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at 1.35 GHz | slack >= 0 in every mode and corner, 22 ps uncertainty, 5% OCV | +9.7 ps (`func`, SS, a decision bank's read) | sign-off `slack` |
-| Hold | slack >= 0, 8 ps uncertainty | +13.1 ps (FF, into a decision macro) | sign-off `slack` |
-| Modes | `func`, `off`, `shift`, `capture`, each at SS, TT and FF | all met; `shift` and `capture` setup +201.1 ps at SS (`CONFIG` into the pair sums), +234.2 ps on release 1.0's layout | sign-off `slack` |
-| Slew, capacitance | at most 0.32 ns; Liberty's capacitance limits | 0 pins over | sign-off `electrical` |
-| Static IR drop | at most 2.4% on each rail at the peak workload | VDD 1.39%, VDD_SW 1.28%, VSS 1.09% with each bump's 16 um pad (estimates); with each bump fed at its centre, 1.45, 2.36 and 2.35% on release 1.0's layout (run 31) | sign-off `ir`; `-D feed=point_bumps --only power,ir` |
-| Power at the peak workload | plan | 122.7 mW (estimate) | sign-off `power` |
-| Macro power against its plan | at least 5 mW a metric macro, 1.5 mW a decision macro | 5.41 to 5.60 mW metric, 1.71 to 1.72 mW decision | `scripts/check_macro_power.py` |
-| Trellis step | at most 16,384/P + 16 = 272 cycles | 272 cycles | sign-off bench |
-| Throughput | 4.96 Mb/s | 4.963 Mb/s | sign-off goal `decoded_mbps` |
-| ACS units P | 32 to 64 | 64 | sign-off bench |
-| Die area | at most 141,300 um2 | 647.46 x 218.16 um, 141,250 um2 | sign-off goal `die_area_um2` |
-| Utilization at the floorplan | 62% | 62.3% (release 1.0's floorplan, which the ECO keeps) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 9.8% of 60,548 placed cells at placement; 13.6% of the 66,483 routed cells (without fill, decaps and taps) of the ECO's layout | `make check-floorplan`, `make eco1-floorplan` |
-| DRC, LVS | clean | 0 markers in the 286 of 1,430 windows that the deck ran on; LVS pass (metal traced to pins; the kit has no device extraction) | sign-off `drc`, `lvs` |
+| Setup at 1.5 GHz | slack >= 0 in every mode and corner, 22 ps uncertainty, 5% OCV | +2.6 ps (`func`, SS, from `halted` to the east handshake register) | sign-off `slack` |
+| Hold | slack >= 0, 8 ps uncertainty | +11.5 ps (`off`, FF, `scan_in[14]` into a west spare flop) | sign-off `slack` |
+| Clock spread at the port registers | at most 5% of the period from the mean | 42 ps at SS on `isolation_open` (4 of 207 over), 33.8 ps at TT on a west spare flop: missed, pending | sign-off `clocks` |
+| Slew, capacitance | at most 0.32 ns; Liberty's limits | 0 pins over | sign-off `electrical` |
+| Static IR drop | at most 2.4% on each rail at the peak workload | VDD 0.91%, VDD_SW 1.15%, VSS 1.02% each bump fed over its pad; 0.95, 1.64 and 1.81% fed at its centre (estimates) | sign-off `ir`; `-D feed=point_bumps --only power,ir` on the same build |
+| Power at the peak workload | plan, about 136 mW | 137.73 mW (estimate) | sign-off `power` |
+| Macro power against its plan | at least 5 mW a metric macro, 1.5 mW a decision macro | 5.98 to 6.01 mW metric, 1.72 to 1.73 mW decision | `scripts/check_macro_power.py` |
+| Trellis step | at most 272 cycles | 272 cycles | sign-off bench |
+| Throughput | at least 5.5 Mb/s (1500 / step cycles) | 5.515 Mb/s | sign-off goal `decoded_mbps` |
+| Die area, outline, pins | release 1.1's: at most 141,300 um2; ports, pins, pin order and outline unchanged | 647.46 x 218.16 um, 141,250 um2; frozen against release 1.1's floorplan: 0 changes | sign-off `goals`, `frozen` |
+| Utilization at the floorplan | 62% | 62.5% | `make check-floorplan` |
+| SLVT share | at most 28% of cells, spares left out | 10.7% of the placed cells; 33.1% of the 69,842 routed cells: missed | `make check-floorplan`; the same script on the routed DEF |
+| Spare cells | 1 to 2% of the cells, both domains, every kind | 830 cells in 64 clusters, 1.17% of the routed cells | `make check-floorplan` |
+| DRC, LVS | clean | 0 markers (the deck passed, 258 rules); LVS pass (metal traced to pins; the kit has no device extraction) | sign-off `drc`, `lvs` |
 | Router | no markers | 0 | route report; sign-off `routing` |
-| ECO cells added, removed, moved, resized | at most 28, 7, 0 and 0 (the ECO's goals, set from its patch) | 28, 7, 0, 0 | sign-off `frozen`, goals |
-| ECO nets routed again | at most 70 | 70 | sign-off `frozen`, goal |
-| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged from release 1.0 but for the listed exceptions | pass; the added register and the 7 removed cells are the exceptions | sign-off `frozen` |
-| Stream order at a fall of `rst_n` | `dec_valid` falls before any `dec_data` bit | +16.9, +11.6 and +9.1 ps at SS, TT and FF | `make stream-order` on each layout |
-| Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass on the RTL and on the routed netlist of each release | `make powercycle`, `make powercycle-gate` |
-| Reset from unknown state | no control output unknown after reset | pass on each release's RTL | `make reset-x` |
-| Scan shift | every chain shifts at its length | 16 chains pass on each routed netlist; the `pclk` chain has 81 flops in release 1.1 | `make scan-shift` |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches | 16 of 16 items; 98.1% of lines, 98.2% of branches; 29 of 30 mutants caught, 20 of 20 in control, on each release; the 4 planted faults in ECO 1's logic each fail the bench | sign-off `bench`, `coverage`, `mutants`, `faults` |
-| Equivalence of the layout netlist | proof | proved against the resynthesized netlist (sign-off) and against the patched RTL in functional mode, from reset and in the scan capture mode (`make eco1-equiv`) | sign-off `equiv`; `make equiv`, `make eco1-equiv` |
-| Timing models | the routed block's port slack | within 5 ps at SS and FF but for the explained ports, on each release | `make views-check`, `make eco1-views-check` |
-| Size | planned 75,000 instances | 52,203 synthesized cells of the patched RTL; 66,483 routed cells without fill, decaps and taps | sign-off figures; `make eco1-floorplan` |
+| Stream order at a fall of `rst_n` | `dec_valid` falls before any `dec_data` bit | +41.0, +25.2 and +17.2 ps at SS, TT and FF | `make stream-order` |
+| Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass with `SYM_SIGNED` at 0 and at 1, on the RTL and on the routed netlist | `make powercycle`, `make powercycle-gate` |
+| Reset from unknown state | no control output unknown after reset | pass | `make reset-x` |
+| Scan shift | every chain shifts at its length | 16 chains pass (822 flops in chains 0 to 12, 816 in 13, 54 and 86 always-on), spare flops included | `make scan-shift` |
+| Bench, coverage, mutants, faults | every run passes; 90% of lines and branches | 16 of 16 items; coverage 3 of 3; mutants 2 of 2; the 4 planted faults in `CONFIG.SYM_SIGNED`'s logic each fail the bench | sign-off `bench`, `coverage`, `mutants`, `faults` |
+| Equivalence of the layout netlist | proof | proved in functional mode, from reset and in the scan capture mode | sign-off `equiv`; `make equiv` |
+| Size | planned 75,000 instances, at most 100,000 cells | 53,780 synthesized cells; 70,672 routed cells without fill, decaps and taps | sign-off `size` |
 
 ## Closed and open
 
-Closed in release 1.1: ECO 1, `CONFIG.SYM_SIGNED` at 0x008, with its review
-(`doc/design_review.rst`, K1 to K9), its patch, bench runs and cases, its
-stage on the routed database and its own sign-off configuration with the
-`[frozen]` table and goals. Closed in release 1.0: the capture mode, the two
-faults at a fall of `rst_n`, the peak workload for power and drop, the pins
-grouped by interface, the drop with each bump fed at its centre, timing models
-that match the sign-off's port slack, the power intent's isolation
-strategies, the power cycle on the routed netlist, and the integration notes
-(H1 to H10 and J1 to J6).
+Closed in the 1.5 GHz grade: release 1.1's function merged into the RTL,
+model, interface and tests, with its four faults as entries of the sign-off
+configuration; one clock period, in `design.json`; the outline and pins of
+release 1.1, held by the frozen check; the RTL changes of the design review's
+G10 to G17; the power grid for 137 mW, with both feed models under 2.4% on
+every rail; the spare cells; setup and hold at 666.6 ps in the sign-off.
 
 Open, or resting on assumptions:
 
-- Global routing still overflows at the mouths of the two metric channels:
-  537 gcell edges over adjusted capacity at the first route and 677 after
-  the repairs, all with free tracks; detailed routing ends with no marker
-  (`runs/congestion.png`, `runs/11_handoff_closure.rst`). The cause is the
-  traffic through the middle band, whose M4 and M6 are 82 to 95% full
-  between the metric channels and the first decision column
-  (`make congestion-table`). Twelve placement trials after the release at
-  best halved the overflow and lost setup; spreading the metric pairs along
-  the band made it 18 times worse. The remedies found (a taller band,
-  signals on M8, fewer grid via stacks, or a memory plan with less traffic
-  between the metric channels) each need a change to the specification or
-  the plan (`runs/13_routing_margin.rst`).
-- Setup is +9.7 ps and hold +13.1 ps, against +31.7 and +14.4 ps at the previous sign-off: the data
-  clamps' hold gate lengthens the `dec_data` paths, and the placement with
-  the new netlist left a decision bank's read path as the worst.
-- The early macro clock branch was built and lost to the stock tree; the
-  plan now describes the stock tree.
+- The port registers' clock spread (sign-off `clocks`, pending): the always-on
+  leaves by the `clk` pin come 34 to 42 ps ahead of the mean, and the leaf
+  that carries `isolation_open` also carries `halt_req`, whose path to
+  `sym_ready` has 7.7 ps.
+- The SLVT share of the routed layout, 33.1% against the 28% cap: the repairs
+  at the higher price of speed swap to SLVT wherever it pays. A recovery pass
+  on the paths with slack was not tried; `make check-floorplan` judges the
+  placed design only.
+- The flow's own route report reads -2.3 ps at SS on the path from `halted`
+  to the east handshake register, which the sign-off meets; a project row of
+  `signoff/pending` says so for the route check.
+- Placement draws move the tight classes by 20 to 60 ps from one layout to
+  the next, so the margins above hold for this build alone
+  (`runs/15_grade_1_5ghz.rst`).
 - Power and drop are estimates: the macros' power model is typical only.
-- The DRC deck judges the windows that each run draws; the other windows
-  were not checked.
-- Equivalence is proved in functional mode and in the scan capture mode;
-  shifting (`scan_en` at 1) has no counterpart in the RTL and is exercised by
-  the scan-shift run only.
-- One mutant survives: the hold input of a `dec_data` clamp stuck at 0, which
-  changes no output in a simulation without delays. The order that the gate
-  gives is checked by `make stream-order` on the layout.
 - The bench checks the `rst_n` test bypass only as released, and leaves
-  power-down in test mode unchecked.
-- ECO 1: no mutant of the sign-off's draw falls in the new logic; four faults
-  in it (`tests/cases/eco1_faults/`) are entries of the sign-off
-  configuration, and each fails the bench. The gate-level power
-  cycle and scan shift run with `SYM_SIGNED` at 0; two's complement decoding
-  runs at gate level in the sign-off's gate simulation of the bench. The
-  bench's timed refusals in `UP` and `ABORT` count `pclk` edges through the
-  two-stage `pwr_ack` synchronizer, which the interface does not state
-  (`runs/14_eco1.rst`).
-
-The RTL was frozen at commit 85d8168. The later changes each name their
-report or review finding in the commit message.
+  power-down in test mode unchecked; the `vd_clamp_hold` mutant of release
+  1.x, which a simulation without delays cannot see, is covered by `make
+  stream-order` only.
+- The bench's timed refusals of a `CONFIG` write in `UP` and `ABORT` count
+  `pclk` edges through the two-stage `pwr_ack` synchronizer, which the
+  interface does not state.
 
 ## Documents
 
