@@ -181,10 +181,11 @@ and ``set_path_divider |`` before reading it. ``make views-check`` times the
 SS and FF models in a wrapper with the port budgets and compares each port's
 slack with the sign-off's. The models lump each input's port net into one pin
 capacitance, so at the inputs with the longest nets they differ from the
-routed block by more than 5 ps (``tests/cases/views_explained.tsv``). At
-``dec_ready`` (24 fF) the model shows 11.6 ps more hold slack than the block
-at SS and 7.7 ps at FF: the chip must keep that margin at this port, or time
-the block flat.
+routed block by more than 5 ps (``tests/cases/views_explained.tsv``). On
+release 2.0's layout the FF model is within those bounds, but the SS model
+shows 5.8 to 5.9 ps less hold slack than the routed block at ``paddr[2]`` to
+``paddr[11]``, which the list does not explain yet, so ``make views-check``
+fails there; the model errs on the safe side at those ports.
 
 Spare cells
 -----------

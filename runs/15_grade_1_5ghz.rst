@@ -289,3 +289,6 @@ What failed or went unchecked
 - Power and drop remain estimates: the macros' power model is typical only.
 - ``runs/floorplan.png`` and ``runs/grid_m9.png`` are release 1.x's and were
   not redrawn; the layout, drop and congestion pictures are run 65's.
+- ``make views-check`` on run 65's build passed at FF and failed at SS: the
+  SS model shows 5.8 to 5.9 ps less hold slack than the routed block at
+  ``paddr[2]`` to ``paddr[11]``, over the 5 ps bound.

@@ -99,6 +99,10 @@ Open, or resting on assumptions:
 - Placement draws move the tight classes by 20 to 60 ps from one layout to
   the next, so the margins above hold for this build alone
   (`runs/15_grade_1_5ghz.rst`).
+- `make views-check` fails at SS on run 65's build: the SS model shows 5.8 to
+  5.9 ps less hold slack than the routed block at `paddr[2]` to `paddr[11]`,
+  over the 5 ps bound and not explained in `tests/cases/views_explained.tsv`
+  (the safe direction); FF passes.
 - Power and drop are estimates: the macros' power model is typical only.
 - The bench checks the `rst_n` test bypass only as released, and leaves
   power-down in test mode unchecked; the `vd_clamp_hold` mutant of release
