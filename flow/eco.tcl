@@ -29,26 +29,17 @@ repair_design_test_free
 # inputs branch off dec_valid's net ahead of its port buffer. A hold buffer there, which the
 # hold repair adds to pad an end that already meets, delays dec_valid alone and undoes that
 # order (by 1.3 ps at FF in one build), so it is taken out; the port keeps tens of ps of hold
-proc port_driver {port} {
-  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
     }
   }
-  error "eco: no driver of $port"
+  return ""
 }
 set valid_hold_buffers {}
-set net [[[port_driver dec_valid] findITerm A] getNet]
-while {1} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match hold* [$driver getName]]} {
-    break
-  }
+set net [[[net_driver [[$block findBTerm dec_valid] getNet]] findITerm A] getNet]
+for {set driver [net_driver $net]} {$driver ne "" && [string match hold* [$driver getName]]} {set driver [net_driver $net]} {
   lappend valid_hold_buffers [$driver getName]
   set net [[$driver findITerm A] getNet]
 }
