@@ -49,6 +49,9 @@ release 1.1's floorplan in this way for the frozen check.
 
 ## Targets
 
+Run 65: the layout of commit 7a0ea44, signed off on 081ee87 (which changes
+only the pending list and the route check), unless a row names another source.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup at 1.5 GHz | slack >= 0 in every mode and corner, 22 ps uncertainty, 5% OCV | +2.6 ps (`func`, SS, from `halted` to the east handshake register) | sign-off `slack` |
@@ -65,6 +68,7 @@ release 1.1's floorplan in this way for the frozen check.
 | SLVT share | at most 28% of cells, spares left out | 10.7% of the placed cells; 33.1% of the 69,842 routed cells: missed | `make check-floorplan`; the same script on the routed DEF |
 | Spare cells | 1 to 2% of the cells, both domains, every kind | 830 cells in 64 clusters, 1.17% of the routed cells | `make check-floorplan` |
 | DRC, LVS | clean | 0 markers (the deck passed, 258 rules); LVS pass (metal traced to pins; the kit has no device extraction) | sign-off `drc`, `lvs` |
+| Timing models | the routed block's port slack within 5 ps, or an explained bound | FF within bounds; SS models 5.8 to 5.9 ps short of the routed hold slack at `paddr[2]` to `paddr[11]`: missed | `make views-check` |
 | Router | no markers | 0 | route report; sign-off `routing` |
 | Stream order at a fall of `rst_n` | `dec_valid` falls before any `dec_data` bit | +41.0, +25.2 and +17.2 ps at SS, TT and FF | `make stream-order` |
 | Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass with `SYM_SIGNED` at 0 and at 1, on the RTL and on the routed netlist | `make powercycle`, `make powercycle-gate` |
