@@ -33,7 +33,7 @@ STAMP_floorplan = $(SYNTH_NETLIST) $(CONSTRAINTS) flow/setup.tcl flow/floorplan.
 STAMP_place = $(PNR)/1_floorplan.odb $(CONSTRAINTS) flow/setup.tcl flow/place.tcl flow/domain_cells.tcl flow/spares.tcl flow/scan_stitch.tcl flow/supplies.tcl
 STAMP_cts = $(PNR)/2_place.odb $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl flow/domain_cells.tcl flow/supplies.tcl
 STAMP_route = $(PNR)/3_cts.odb $(CONSTRAINTS) flow/setup.tcl flow/route.tcl flow/domain_cells.tcl flow/supplies.tcl flow/fill.tcl
-STAMP_eco = $(PNR)/5_route.odb $(CONSTRAINTS) flow/setup.tcl flow/eco.tcl flow/domain_cells.tcl flow/supplies.tcl flow/fill.tcl
+STAMP_eco = $(PNR)/5_route.odb $(CONSTRAINTS) flow/setup.tcl flow/eco.tcl flow/port_clocks.tcl flow/domain_cells.tcl flow/supplies.tcl flow/fill.tcl
 STAMP_gds = $(PNR)/6_eco.odb flow/gds.py
 
 synth: $(SYNTH_NETLIST)
