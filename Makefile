@@ -18,7 +18,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) design.json
 SYNTH_NETLIST := $(BUILD)/synth/bugloss_vd.synth.v
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan place cts route eco route-report gds ci model-test function early check-floorplan FORCE
+.PHONY: all synth floorplan place cts route eco route-report gds ci model-test function early check-floorplan check-layout FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -211,6 +211,12 @@ early: $(PNR)/2_place.odb
 check-floorplan: $(PNR)/2_place.odb
 	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(PNR)/2_place.def
 
+# the same targets on the routed layout, after every repair and the ECO stage: the SLVT share
+# above all, which the repairs after placement raise
+.PHONY: check-layout
+check-layout: $(PNR)/6_eco.odb
+	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(PNR)/6_eco.def
+
 # order of dec_valid and dec_data at the falling rst_n on the routed layout, one corner per run
 STREAM_ORDER_CORNERS ?= slow typical fast
 STREAM_ORDER_DIR = $(BUILD)/stream_order
@@ -223,7 +229,7 @@ stream-order: $(PNR)/6_eco.odb
 		grep '^stream-order' $$log || { tail -20 $$log; status=1; }; \
 	done; exit $$status
 
-ci: model-test function eco route-report stream-order equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
+ci: model-test function eco route-report stream-order equiv early check-floorplan check-layout powercycle powercycle-gate reset-x scan-shift
 
 # the routed netlist proved equal to the RTL, in functional mode and in the scan capture mode
 .PHONY: equiv
@@ -252,7 +258,7 @@ $(error make signoff needs BUILD=build, the folder that signoff/bugloss_vd.toml 
 endif
 endif
 signoff: synth floorplan place cts route eco route-report gds views release-floorplan \
-		stream-order model-test equiv early check-floorplan powercycle powercycle-gate reset-x scan-shift
+		stream-order model-test equiv early check-floorplan check-layout powercycle powercycle-gate reset-x scan-shift
 	@rm -f $(SIGNOFF_POWER)
 	@verdict=0; check=0; \
 	signoff run signoff/bugloss_vd.toml -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
