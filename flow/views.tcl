@@ -74,6 +74,18 @@ switch $::env(VIEW) {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $view_file
+    # the flat block's instance names hold the hierarchy's slashes, so the file declares another
+    # divider: with the slash, a reader splits those names, and OpenROAD left the nets of 68,306
+    # of the block's drivers without parasitics
+    set spef [open $view_file]
+    set text [read $spef]
+    close $spef
+    if {![regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text]} {
+      error "views: the parasitics file declares no slash divider"
+    }
+    set spef [open $view_file w]
+    puts -nonewline $spef $text
+    close $spef
   }
 
   lib {
