@@ -18,7 +18,7 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 source flow/port_clocks.tcl
-puts "eco: [balance_port_clocks clk] buffers on the port registers' clock pins"
+puts "eco: [balance_port_clocks clk] buffers on the port registers' clock pins and scan inputs"
 set released [hold_buffers_after_delayed 12]
 if {[llength $released]} {
   remove_buffers {*}$released

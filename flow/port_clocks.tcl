@@ -14,7 +14,8 @@
 # own clock pin, one chain for the early pins of each leaf net, and the fewest stages that bring
 # it within the tolerance: its other paths keep what the early clock gave them where the budget
 # allows. The east handshake register's output paths to dec_data, through the clamps, had no
-# more than one stage to give; delaying the whole always-on branch to the mean cost them 44 ps.
+# more than one stage to give: delaying the whole always-on branch to the mean by two stages
+# left them 27 ps short.
 # The rest of each leaf stays as built. A register clocked later launches later, so the hold
 # buffers just after it are taken out, and the hold repair that follows puts back what it still
 # needs. The tolerance stays 5 ps inside the limit, for the difference between this extraction
