@@ -270,12 +270,12 @@ signoff: synth floorplan place cts route eco route-report gds views release-floo
 # pictures of a build, written into runs/: the layout by domain and unit, each rail's drop map
 # from a sign-off run's drop analysis, and the congestion of the saved global route. The caption
 # names the run or build, for example PICTURE_CAPTION="run 18 (commit 55a00e7)".
-.PHONY: pictures picture-caption layout-picture ir-maps congestion-map
+.PHONY: pictures picture-caption layout-picture ir-maps congestion-map floorplan-pictures
 PICTURES := $(BUILD)/pictures
 PICTURE_DIR ?= runs
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 SIGNOFF_IR ?= $(BUILD)/signoff/bugloss_vd/ir
-pictures: layout-picture ir-maps congestion-map
+pictures: layout-picture ir-maps congestion-map floorplan-pictures
 
 picture-caption:
 	@test -n "$(PICTURE_CAPTION)" || (echo "pictures: give PICTURE_CAPTION, the run or build they come from"; exit 1)
@@ -284,6 +284,15 @@ layout-picture: picture-caption
 	@mkdir -p $(PICTURES)
 	PICTURE_DEF=$(PNR)/6_eco.def PICTURE_CELLS=$(PICTURES)/layout_cells.txt $(PICTURE_RUN) flow/picture.tcl > $(PICTURES)/layout.log 2>&1 || (tail -20 $(PICTURES)/layout.log; exit 1)
 	python3 scripts/layout_map.py $(PICTURES)/layout_cells.txt $(PICTURE_DIR)/layout.png --small $(PICTURE_DIR)/layout_small.png --caption "$(PICTURE_CAPTION)" --mark '(^|/)spare_' --mark-label "spare cells" --mark-group 5
+
+# the floorplan (macros, fences and rows) and the supply grid's M8 and M9 straps of the routed
+# layout, as the layout viewer draws them
+floorplan-pictures:
+	@mkdir -p $(PICTURES)
+	PICTURE_DEF=$(PNR)/1_floorplan.def PICTURE_PNG=$(PICTURE_DIR)/floorplan.png PICTURE_LAYERS="M1" PICTURE_RESOLUTION=0.5 \
+		$(PICTURE_RUN) flow/picture.tcl > $(PICTURES)/floorplan.log 2>&1 || (tail -20 $(PICTURES)/floorplan.log; exit 1)
+	PICTURE_DEF=$(PNR)/6_eco.def PICTURE_PNG=$(PICTURE_DIR)/grid_m9.png PICTURE_LAYERS="M8 M9" PICTURE_SUPPLY=1 PICTURE_RESOLUTION=0.5 \
+		$(PICTURE_RUN) flow/picture.tcl > $(PICTURES)/grid.log 2>&1 || (tail -20 $(PICTURES)/grid.log; exit 1)
 
 ir-maps: picture-caption
 	python3 scripts/ir_map.py $(SIGNOFF_IR)/VDD.voltage.csv $(PICTURE_DIR)/ir_vdd.png --net VDD $(IR_MAP_ARGS)
