@@ -744,3 +744,39 @@ through as the RTL, the flow and the floorplan changed (G6 onwards).
        about 38 ps of hold at FF without it, and the order holds by 41, 25
        and 17 ps at SS, TT and FF on that build.
      - ``make stream-order``; sign-off ``slack`` (hold at the ports)
+   * - G18
+     - The port budgets count from clk's mean clock arrival, and each
+       register on a port path must arrive within 5% of the period of it.
+       The tree builder balanced the always-on leaves by the ``clk`` pin
+       against the core's gated branch only coarsely: in run 65 the
+       isolation, handshake, halt and reset-synchronizer registers and a west
+       spare flop came 40 to 46 ps early at SS by the flow's extraction
+       (42 ps by the sign-off's), over the 33.3 ps allowed. The estimates
+       before routing put the same registers within 30 ps.
+     - serious
+     - The ECO stage balances them on the routed extraction: each port
+       register more than 28 ps early gets the fewest clock buffers on its own
+       pin that bring it within that, one chain for each leaf net, and the
+       hold buffers just after it come out before the hold repair runs. A
+       register that captures straight from a scan input port takes the same
+       buffers on its scan input, since in the ``off`` mode that port counts
+       from the always-on registers' own mean, which the func-mode repairs do
+       not see. Delaying the whole always-on branch to the mean left the east
+       handshake register's clamped ``dec_data`` paths 27 ps short (run 70)
+       and was not taken.
+     - Sign-off ``clocks`` (port skew in every mode and corner) and
+       ``slack`` (hold into the scan inputs in ``off``)
+   * - G19
+     - The repairs before routing swap cells to SLVT on the estimates'
+       slack, which the routed extraction reads tens of ps better: the
+       routed layout of run 65 had 33.1% SLVT cells, over the 28% cap, most
+       of them with 50 to 200 ps of setup slack at SS.
+     - moderate
+     - After its repairs the ECO stage gives each SLVT cell off the clock
+       tree with 30 ps of setup slack or more its LVT twin, most slack first,
+       and takes the swap back where the cell's slack falls under 30 ps; the
+       twins share footprint and pins, so no wire moves for it. The clock
+       tree keeps its SLVT buffers: a trial that swapped them too moved the
+       mean arrival by 11 ps.
+     - ``make check-layout`` (the SLVT share of the routed cells); sign-off
+       ``slack``
