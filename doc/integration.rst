@@ -108,8 +108,8 @@ is low before any clock runs.
 A fall of ``rst_n`` closes the stream clamps between clock edges. At the east
 edge ``dec_valid`` falls first and each ``dec_data`` bit holds the offered
 byte until ``dec_valid`` is low, so a receiving edge sees a whole byte or
-none. On the routed block of release 2.0 the order holds by 17.2 ps at FF,
-25.2 ps at TT and 41.0 ps at SS, measured at the pins: skew between ``dec_valid`` and the
+none. On the routed block of release 2.0 the order holds by 14.6 ps at FF,
+21.0 ps at TT and 33.7 ps at SS, measured at the pins: skew between ``dec_valid`` and the
 ``dec_data`` bits on the chip's wires counts against that margin. A byte
 taken in that window is not known to the block, which is being reset.
 
@@ -118,7 +118,7 @@ Clocks
 
 ``clk`` is 1.5 GHz and ``pclk`` 100 MHz, with no phase relation between
 them. The chip's tree should be balanced against these insertion delays at
-the block's registers (routed block of release 2.0, run 65, without derates):
+the block's registers (routed block of release 2.0, run 74, without derates):
 
 .. list-table::
    :header-rows: 1
@@ -130,14 +130,17 @@ the block's registers (routed block of release 2.0, run 65, without derates):
      - 423 / 476 / 496
      - 272 / 309 / 326
    * - ``clk``, always-on registers (56)
-     - 418 / 434 / 446
-     - 275 / 282 / 295
+     - 418 / 437 / 463
+     - 275 / 284 / 309
    * - ``pclk`` registers (88)
      - 73 / 77 / 82
      - 44 / 47 / 54
 
 The port budgets count from the mean arrival at the registers, so the timing
-models already carry this latency.
+models already carry this latency. The always-on registers on port paths
+(the isolation, handshake, halt and ``clk`` reset-synchronizer registers and
+the first flop of the ``clk`` always-on chain) carry one extra clock buffer
+each, which brings them within 20 ps of the core's mean at SS.
 
 Timing at the ports and the views
 ---------------------------------
@@ -175,17 +178,19 @@ handshake clamps hold those ports low), keep its hold arcs, and carry no
 on-chip variation on their clock-to-output arcs, so the chip must apply its
 5% derate to the model. A model cannot express the reset bound that starts at
 the ports without clock latency. The test modes and the off mode are timed
-flat, with the netlist, the SPEF and the mode's constraints. The SPEF's
-hierarchy divider is ``/`` in flat names: OpenSTA needs ``|`` in its header
-and ``set_path_divider |`` before reading it. ``make views-check`` times the
+flat, with the netlist, the SPEF and the mode's constraints. The flat
+instance names hold slashes, so the SPEF declares ``|`` as its divider: read
+it in OpenSTA after ``set_path_divider |``. ``make views-check`` times the
 SS and FF models in a wrapper with the port budgets and compares each port's
 slack with the sign-off's. The models lump each input's port net into one pin
 capacitance, so at the inputs with the longest nets they differ from the
 routed block by more than 5 ps (``tests/cases/views_explained.tsv``). On
-release 2.0's layout the FF model is within those bounds, but the SS model
-shows 5.8 to 5.9 ps less hold slack than the routed block at ``paddr[2]`` to
-``paddr[11]``, which the list does not explain yet, so ``make views-check``
-fails there; the model errs on the safe side at those ports.
+release 2.0's layout the SS model shows 5.8 to 5.9 ps less hold slack than
+the routed block at ``paddr[2]`` to ``paddr[11]``: every bit's worst hold
+path ends at one register through one OAI22, which the model writer's timer
+puts 5.5 ps faster than the sign-off's on the same parasitics. The list
+explains it, and ``make views-check`` passes at SS and FF; the model errs on
+the safe side at those ports.
 
 Spare cells
 -----------

@@ -708,6 +708,87 @@ count where it ran. The records give the paths and the fixes.
      - 626 gcells (665 tracks)
      - 0 deck
      - 88,422
+   * - 66
+     - Release 2.0 trials
+     - clock tree stage on: port registers' clocks balanced on the clock tree's placement parasitics (3 buffers), SLVT recovery ahead of the ECO's repairs; the always-on port registers 40 ps early again once routed
+     - -5.8
+     - -12
+     - +10.2
+     - not counted
+     - 0 router
+     - 88,701
+   * - 67
+     - Release 2.0 trials
+     - ECO stage on run 65's routed database: port registers more than 12 ps early balanced on the routed extraction, one chain a leaf (20 buffers); sym_ready -31 behind the hold buffers of halt_req's path
+     - -27.3
+     - -62
+     - +7.3
+     - as 65
+     - 0 router
+     - not read
+   * - 68
+     - Release 2.0 trials
+     - as 67 at 15 ps, with the hold buffers after the delayed registers taken out; the output packer's leaves delayed too, dec_data short
+     - -3.9
+     - -29
+     - +7.3
+     - as 65
+     - 0 router
+     - not read
+   * - 69
+     - Release 2.0 trials
+     - as 68 at 28 ps (7 registers, 7 buffers); sign-off clocks, slack, electrical: setup +16.2, hold -1.9 in off at FF into the west spare flop's scan input, port skew 49.9 ps in off at SS on that flop (route report -1.2)
+     - +16.2
+     - 0
+     - -1.9
+     - as 65
+     - 0 router
+     - 88,798
+   * - 70
+     - Release 2.0 trials
+     - the whole always-on branch delayed to the mean by two buffers: the east handshake register's clamped dec_data outputs short
+     - -27.1
+     - -214
+     - +7.2
+     - as 65
+     - 0 router
+     - 88,755
+   * - 71
+     - Release 2.0 trials
+     - fewest stages to within 28 ps, the scan input of a delayed register that captures from a scan input port delayed alike; the recovery also swapped 685 clock-tree buffers, which moved the mean arrival by 11 ps: not judged
+     - -4.0
+     - -30
+     - +7.2
+     - as 65
+     - 0 router
+     - not read
+   * - 72
+     - Release 2.0 trials
+     - as 71 with the clock tree kept out of the recovery; sign-off clocks, slack and electrical pass; routed SLVT share 5.6% (route report -8.4 on dec_data)
+     - +11.2
+     - 0
+     - +9.5
+     - as 65
+     - 0 router
+     - 88,798
+   * - 73
+     - Release 2.0 trials
+     - make signoff on a clean checkout of 26edd4d: SIGNOFF PASS (30 checks), every project check passed; make views-check then failed at SS on paddr[2] to paddr[11] (5.8 to 5.9 ps), since traced and listed
+     - +11.2
+     - 0
+     - +9.5
+     - 626 gcells (665 tracks)
+     - 0 deck
+     - 88,798
+   * - 74
+     - Release 2.0 trials
+     - make signoff on a clean checkout of 4798e9f, the release run: SIGNOFF PASS, every project check passed, then make views-check passed
+     - +11.2
+     - 0
+     - +9.5
+     - 626 gcells (665 tracks)
+     - 0 deck
+     - 88,798
 
 Releases
 --------
@@ -731,9 +812,9 @@ Releases
        ``bugloss_vd`` and ``bugloss_vd_eco1`` in 143.5 minutes, then ``make
        views-check`` and ``make eco1-views-check`` passed
      - Release 1.1: ECO 1, two's complement symbols
-   * - 2.0
-     - not released (candidate 7a0ea44)
-     - run 65: ``make signoff`` on a clean checkout, SIGNOFF OPEN with the
-       port registers' clock spread pending, and the routed SLVT share over
-       its cap
+   * - 2.0 (1.5 GHz grade)
+     - 4798e9f
+     - run 74: ``make signoff`` on a clean checkout, SIGNOFF PASS, then
+       ``make views-check`` passed; run 73 (26edd4d) had passed the sign-off
+       on the same layout
      - Release 2.0 trials: the 1.5 GHz grade

@@ -1,22 +1,22 @@
 name,figure,value
 bugloss_vd,bench_acs_units,64
 bugloss_vd,bench_step_cycles,272
-bugloss_vd,cell_area_um2,10218.4
+bugloss_vd,cell_area_um2,10198.5
 bugloss_vd,core_area_um2,139385
 bugloss_vd,decoded_mbps,5.51471
 bugloss_vd,die_area_um2,141250
 bugloss_vd,excepted_endpoints,672
 bugloss_vd,exceptions,19
-bugloss_vd,hold_slack_ns,0.011478
+bugloss_vd,hold_slack_ns,0.009537
 bugloss_vd,max_delays_ns,12.3298
 bugloss_vd,multicycles,3
 bugloss_vd,period_ns,0.6666
-bugloss_vd,power_mw,137.729
-bugloss_vd,setup_slack_ns,0.002577
+bugloss_vd,power_mw,135.953
+bugloss_vd,setup_slack_ns,0.01115
 bugloss_vd,step_cycles_over_bound,0
 bugloss_vd,synth_cells,53780
 bugloss_vd,timed_endpoints,92330
-bugloss_vd,wire_length_um,1.31627e+06
+bugloss_vd,wire_length_um,1.31615e+06
 bugloss_vd_eco1,bench_acs_units,64
 bugloss_vd_eco1,bench_step_cycles,272
 bugloss_vd_eco1,cell_area_um2,9484.03
