@@ -99,7 +99,7 @@ foreach db_inst [$block getInsts] {
     continue
   }
   set slack [output_setup_slack $inst]
-  # no slack: a clock-tree or untimed cell; 1 s or more: unconstrained
+  # no slack: an untimed cell; 1 s or more: unconstrained
   if {$slack eq "" || $slack < $vt_recovery_margin || $slack >= 1e12} {
     continue
   }

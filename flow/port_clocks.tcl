@@ -26,10 +26,11 @@ set port_clock_buffer BUFx4_ASAP7_75t_SL
 # a buffer's delay on the routed layout at SS, with a few registers as its load
 set port_clock_step 25.0
 
-# the registers that launch to an output or capture from an input, by their clock pins
-proc port_register_clock_pins {clock_name} {
+# the registers that launch to an output or capture from an input, by their clock pins, out of
+# the clock pins of one clock's registers
+proc port_register_clock_pins {clock_pins} {
   set registers [dict create]
-  foreach pin [get_pins -of_objects [all_registers -clock $clock_name -cells] -filter "is_clock"] {
+  foreach pin $clock_pins {
     dict set registers [get_full_name $pin] 1
   }
   set found [dict create]
@@ -62,11 +63,11 @@ proc late_arrival {pin_name} {
 
 proc balance_port_clocks {clock_name} {
   global port_clock_tolerance port_clock_buffer port_clock_step block
-  set port_pins [port_register_clock_pins $clock_name]
+  set all_pins [get_pins -of_objects [all_registers -clock $clock_name -cells] -filter "is_clock"]
+  set port_pins [port_register_clock_pins $all_pins]
   if {![llength $port_pins]} {
     error "port_clocks: no port registers on $clock_name"
   }
-  set all_pins [get_pins -of_objects [all_registers -clock $clock_name -cells] -filter "is_clock"]
   set sum 0.0
   foreach pin $all_pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
