@@ -25,7 +25,9 @@ checkout of 4798e9f (run 74) ended SIGNOFF PASS for `bugloss_vd` at 666.6 ps
 in all four modes, with the lock applied, and every check of the project's
 own passed, `make views-check` after it. Run 73, the same on 26edd4d, had
 ended SIGNOFF PASS before it on the same layout; the commits between change
-the views' parasitics header, the views check's list, notes and pictures. The
+the views' parasitics header, the views check's list, notes and pictures.
+The commits after 4798e9f change documents and, in 13e8dab, the ECO stage's
+code without changing its result: its DEF is byte-identical to run 74's. The
 record of the grade is `runs/15_grade_1_5ghz.rst`; every figure below comes
 from run 74 unless its source says otherwise.
 
