@@ -1,11 +1,13 @@
 source flow/setup.tcl
 load_stage 6_eco
-set ::clock_tree_built 1
-read_mode_constraints func
 set_thread_count $::env(PNR_THREADS)
 
-# routed timing on extracted parasitics, at both corners
+# routed timing on extracted parasitics, at both corners. The wires are read ahead of the
+# constraints, because these pick the register nearest the mean clock arrival for the port
+# budgets as they are read. Without wires they picked one 10 ps later than the mean at SS.
 extract_routed 6_eco
+set ::clock_tree_built 1
+read_mode_constraints func
 set summary [open $build/6_eco_summary.txt w]
 foreach corner {slow fast} {
   puts $summary [format "setup_ps %s %.1f" $corner [worst_slack -max -scene $corner]]

@@ -1,9 +1,11 @@
 source flow/setup.tcl
 load_stage 6_eco
+set_thread_count $::env(PNR_THREADS)
+
+# parasitics ahead of the constraints, as in the routed report
+read_spef $build/6_eco.spef
 set ::clock_tree_built 1
 read_mode_constraints func
-set_thread_count $::env(PNR_THREADS)
-read_spef $build/6_eco.spef
 
 # classes of registers by unit; ports and anything else fall in "other"
 set classes {
