@@ -780,3 +780,133 @@ through as the RTL, the flow and the floorplan changed (G6 onwards).
        mean arrival by 11 ps.
      - ``make check-layout`` (the SLVT share of the routed cells); sign-off
        ``slack``
+
+Change request: inverted code outputs
+-------------------------------------
+
+Release 2.1 adds ``CONFIG.CODE_INV``, which decodes each lane whose generator
+output is sent inverted as the complement of its symbols, as a metal-only ECO
+on release 2.0's routed database. Three faults were found in the plan of the
+change (E1 to E3), and the ECO's own risks were worked through before its
+patch was written (E4 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The released bench writes all ones to ``CONFIG`` and expects 0x1, then
+       0xFFFF_FFFE and expects 0x0. With ``CODE_INV`` read back it gets 0x1F
+       and 0x1E, so the bench fails. The floorplan check holds every spare's
+       inputs to its tie net, so every spare that the ECO uses fails it too.
+     - serious
+     - The released bench stays as it is. The ECO's bench change is part of
+       its patch, within the same twelve runs: each lane inverted alone and
+       all four, with ``SYM_SIGNED`` at 0 and 1, kept through ``rst_n`` and a
+       power cycle, cleared by ``presetn``, refused outside ``OFF``. The
+       model's generator writes the new cases as new files. The spare check
+       holds only the unused spares to their ties and lists the used ones.
+     - ``bugloss_vd_eco2`` sign-off ``bench`` and ``faults``; ``make
+       eco2-checks`` (the layout check on the ECO layout), seen to fail on a
+       used spare left tied
+   * - E2
+     - Rebuilding release 2.0 in a second tree leaves nothing that ties the
+       rebuilt start to run 74's database. A tool or thread change would
+       drift it, and the frozen comparison and the mask comparison would
+       then pass against a layout that is not the released one.
+     - serious
+     - The RTL, bench, constraints and flow stay at release 2.0's content,
+       and the change is a patch applied to a copy. The SHA-256 of run 74's
+       routed DEF and of its GDS base layers are kept with the ECO, and the
+       ECO stage stops when the rebuilt start differs.
+     - The ECO stage's start check, seen to fail once on a changed start;
+       ``make ci`` on a clean checkout
+   * - E3
+     - Complementing lane *i*'s symbols at the input buffer's head, where
+       ``SYM_SIGNED`` acts, takes 16 XOR functions. The spares have no XOR
+       (an AO22 with inverters makes one), they are spread over some 240 um
+       of clusters, and the path is one that release 1.1's ECO already had
+       to relieve with cloned inverters, which a metal-only change cannot
+       add.
+     - serious
+     - The inversion stands at the row term: ``row_term[i]`` takes
+       ``CODE_INV[i]`` in its XOR, four XOR functions for every branch of all
+       64 units, on a path with no adder. The patch makes the change at that
+       register, so equivalence matches it, and the path's slack on the
+       rebuilt release 2.0 is read before the mapping.
+     - Routed timing of the ECO at SS and FF in every mode (``bugloss_vd_eco2``
+       ``slack``); ``equiv`` in the functional, reset and capture proofs
+   * - E4
+     - A ``CONFIG`` write in the same ``pclk`` cycle as a sequencer event, or
+       while ``presetn`` is asserted.
+     - moderate
+     - Sequencer events touch neither ``SYM_SIGNED`` nor ``CODE_INV``, and the
+       state is taken in the access phase, so the write lands whenever its
+       access phase is an ``OFF`` cycle, the last one included. The
+       synchronized ``pclk`` reset blocks the access and clears the bits in
+       the same edge, ahead of any write.
+     - ``test=signed`` (write in the last ``OFF`` cycle), ``test=apb``,
+       ``test=preset_reset``; ``equiv`` reset proof
+   * - E5
+     - The new bits at power-up of the always-on supply, and in the scan
+       capture mode.
+     - moderate
+     - At power-up the bits are unknown until the first ``pclk`` edge with
+       the synchronized reset low, as ``SYM_SIGNED`` is. In the capture mode
+       they feed the core unqualified, as the polynomials and ``SYM_SIGNED``
+       do, and change only on ``pclk``.
+     - ``make eco2-checks`` (reset from an unknown state); sign-off
+       ``crossings`` in the capture mode, with the spare flops named beside
+       ``SYM_SIGNED``
+   * - E6
+     - The spare flops have no reset pin, while the RTL resets ``CODE_INV``
+       with ``presetn``.
+     - serious
+     - The APB registers' reset is synchronous, so the synchronized
+       ``pclk`` reset is gated into each spare flop's data input, which gives
+       the same next state as the RTL at every edge.
+     - ``equiv`` reset proof; ``test=preset_reset``; the ``not_reset_by_presetn``
+       fault
+   * - E7
+     - The row term's register captures through an XOR made of spare cells
+       in a switched-region cluster, 20 to 40 um from the branch-metric unit,
+       on wires that detour to reach them.
+     - moderate
+     - The clusters are chosen by distance and by the row term's slack on
+       the rebuilt start. Hold is mended only with spare buffers and
+       inverters, and a shortfall is listed with its figure.
+     - ``bugloss_vd_eco2`` ``slack`` at SS and FF in every mode; the ECO's
+       route report
+   * - E8
+     - The used spare flops sit in scan chain 15 of the ``pclk`` domain. A
+       data input taken off its tie must not break the chain or its order.
+     - moderate
+     - Only each used flop's data input is rewired. Its scan input, scan
+       enable and clock stay as routed, so the chain keeps its length and
+       order.
+     - ``make eco2-checks`` (scan shift through every chain on the ECO
+       netlist); sign-off ``frozen`` (clock tree)
+   * - E9
+     - A metal-only change must leave the base layers and the power layers
+       as released, and a router that reroutes neighbours could reach M8.
+     - serious
+     - The changed nets are routed on M1 to M7 alone, fill is neither taken
+       out nor put back, and a layer-by-layer comparison of release 2.0's
+       and release 2.1's GDS lists the layers that change and fails on any
+       layer below M1, on M8, on M9 and on the vias to them.
+     - ``make eco2-masks``, seen to fail on a GDS with one cell moved;
+       sign-off ``frozen`` (base layers, power layers)
+   * - E10
+     - A read-back or refusal path that crosses from the switched region into
+       the always-on domain would go unknown while the core is off.
+     - serious
+     - The read-back and write logic use spare gates of the west strip, on
+       ``VDD``, fed only by always-on nets. The only new wires into the
+       switched region are the four ``CODE_INV`` bits.
+     - Sign-off ``crossings``; ``make eco2-checks`` (power cycle on the
+       routed netlist with ``CODE_INV`` at 0 and with inverted lanes)
