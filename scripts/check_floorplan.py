@@ -185,8 +185,8 @@ def main():
             if (inst in repeaters and pin == "Y") or (inst in scan_flops and pin == "QN"):
                 output_of[inst] = net
 
-    def reach(net):
-        """scan inputs and chain ends reached from a net through repeaters"""
+    def reach(net, others=None):
+        """scan inputs and chain ends reached from a net through repeaters, with any other loads put in others"""
         found = []
         pending = [net]
         visited = set()
@@ -204,6 +204,9 @@ def main():
                     found.append(pin)
                 elif inst.startswith("u_clamp_west/") and "scan_out" in inst and pin == "A":
                     found.append(inst)
+                elif others is not None and (inst in components or inst == "PIN") and \
+                        not (inst in repeaters and pin == "Y") and not (inst in scan_flops and pin == "QN"):
+                    others.append((inst, pin))
         return found
 
     seen = set()
@@ -279,20 +282,51 @@ def main():
                 spare_pins[inst].append((pin, net))
                 if spares[inst][2][0].startswith("TIE"):
                     tie_area[net] = spares[inst][0]
+
+    # a gate is used when its output has any load or port. A spare flop's QN always feeds its
+    # successor's scan input, so a flop counts as used only for a load beyond that scan path.
+    used = {}
+    still_tied = []
     untied = []
     for name, (area, cluster, (master, x, y, orient)) in spares.items():
-        if master.startswith("SDFH"):
-            pins = [(pin, net) for pin, net in spare_pins[name] if pin == "D"]
-        elif not master.startswith("TIE"):
-            pins = spare_pins[name]
-        else:
+        if master.startswith("TIE"):
             continue
+        output = "QN" if master.startswith("SDFH") else "Y"
+        driven = [net for pin, net in spare_pins[name] if pin == output]
+        sinks = [(inst, pin) for net in driven for inst, pin in nets[net]
+                 if (inst in components or inst == "PIN") and (inst, pin) != (name, output)]
+        if master.startswith("SDFH") and sinks:
+            sinks = []
+            ends = reach(driven[0], sinks)
+            sinks += ends[1:]
+        if sinks:
+            used[name] = (master, f"{area} {cluster}")
+            if any(net in tie_area for pin, net in spare_pins[name] if pin != output):
+                still_tied.append(name)
+            continue
+        pins = [(pin, net) for pin, net in spare_pins[name] if pin == "D" or not master.startswith("SDFH")]
         if not pins or any(tie_area.get(net) != area for pin, net in pins):
             untied.append(name)
     result.check(bool(spares) and not untied,
-                 f"{len(spares) - len(untied)} of {len(spares)} spare cells with every gate pin and flop data pin "
+                 f"{len(spares) - len(used) - len(untied)} of {len(spares) - len(used)} spare cells with every gate pin and flop data pin "
                  f"on a tie cell of their own domain, gate outputs open"
                  + (f" (NOT: {' '.join(sorted(untied)[:3])})" if untied else ""))
+
+    # used spares
+    if used:
+        print(f"{'used spare':<32} {'kind':<24} cluster")
+        for name, (master, cluster) in sorted(used.items()):
+            print(f"{name:<32} {master:<24} {cluster}")
+    gate_kinds = tuple(kind for kind in SPARE_KINDS if kind != "TIELO")
+    print("spare use    " + "".join(f"{kind:>7}" for kind in gate_kinds + ("total",)))
+    for label in ("used", "unused"):
+        counts = [sum(1 for name, (area, cluster, component) in spares.items()
+                      if re.sub(r"x\d.*$", "", component[0]) == kind and (name in used) == (label == "used"))
+                  for kind in gate_kinds]
+        print(f"{label:<12} " + "".join(f"{count:>7}" for count in counts + [sum(counts)]))
+    result.check(not still_tied,
+                 f"{len(used)} used spare cells, none with an input left on a spare tie net"
+                 + (f" (NOT: {' '.join(sorted(still_tied))})" if still_tied else ""))
 
     # threshold mix: SLVT share of the standard cells, taps, end caps, fill and spares left out
     logic = [c[0] for name, c in components.items()
