@@ -229,13 +229,123 @@ stream-order: $(PNR)/6_eco.odb
 		grep '^stream-order' $$log || { tail -20 $$log; status=1; }; \
 	done; exit $$status
 
-ci: model-test function eco route-report stream-order equiv early check-floorplan check-layout powercycle powercycle-gate reset-x scan-shift
+ci: model-test function eco route-report stream-order equiv early check-floorplan check-layout powercycle powercycle-gate reset-x scan-shift \
+	eco2-start eco2 eco2-report eco2-masks eco2-equiv
 
 # the routed netlist proved equal to the RTL, in functional mode and in the scan capture mode
 .PHONY: equiv
 equiv: $(BUILD)/equiv/equiv.ok
 $(BUILD)/equiv/equiv.ok: $(PNR)/6_eco.odb $(SYNTH_NETLIST) $(RTL) tools/equiv.sh
 	$(EQUIV_RUN) $(@D) $(PNR)/6_eco.v $(EQUIV_HINTS) $(RTL)
+
+# release 2.1: the CODE_INV ECO in metal only on release 2.0's routed database. Its patch
+# applies to a copy of the sources, whose own make synthesizes the patched RTL and runs the
+# report, views and checks on the ECO build, which keeps a release build's stage names. The
+# copy's make takes the ECO's routed database as built, since the ECO stage below makes it.
+ECO2 := $(BUILD)/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PNR := $(ECO2)/pnr
+ECO2_SYNTH := $(ECO2)/synth/bugloss_vd.synth.v
+ECO2_PATCH := eco/eco2/eco2.patch
+ECO2_SIGNOFF := build/signoff/bugloss_vd_eco2
+ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2_SRC) BUILD=$(abspath $(ECO2)) THREADS=$(THREADS) \
+	SIGNOFF_DIR=$(abspath $(ECO2_SIGNOFF)) -o $(abspath $(ECO2))/stamps/eco.sha
+ECO2_LIBERTY = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,R L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
+ECO2_RUN = ECO_START=$(PNR)/6_eco.odb ECO_LOGIC=eco/eco2/spare_logic.txt BUILD_DIR=$(ECO2_PNR) $(PNR_RUN)
+
+.PHONY: eco2-src eco2-cases eco2-synth eco2-start eco2 eco2-report eco2-gds eco2-masks eco2-views eco2-equiv \
+	eco2-checks eco2-layout eco2-function eco2-views-check eco2-picture
+
+# the patched copy; a file whose content is unchanged keeps its date
+eco2-src:
+	@rm -rf $(ECO2)/stage && mkdir -p $(ECO2)/stage $(ECO2_SRC)
+	@git ls-files -z | xargs -0 cp --parents -t $(ECO2)/stage
+	@patch -s -p1 -d $(ECO2)/stage < $(ECO2_PATCH)
+	@rsync -rlc --delete $(ECO2)/stage/ $(ECO2_SRC)/
+	@python3 scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $(ECO2)/design.json
+
+# the inverted-code cases, which release 2.1's case generator writes beside the released ones
+eco2-cases: eco2-src
+	python3 $(ECO2_SRC)/model/gen_cases.py --out tests/cases
+
+eco2-synth: $(ECO2_SYNTH)
+$(ECO2_SYNTH): eco2-src FORCE
+	@$(ECO2_MAKE) synth
+
+# the rebuilt release 2.0 must be run 74's: its routed DEF and its GDS's base layers
+eco2-start: $(PNR)/6_eco.odb $(PNR)/bugloss_vd.gds
+	python3 scripts/check_start.py --def $(PNR)/6_eco.def --gds $(PNR)/bugloss_vd.gds --expect eco/eco2/start.sha256
+
+# the spare logic checked against the resynthesized netlist, the edit on release 2.0's routed
+# database, the changed nets routed with every other wire held, and the result held to its start
+STAMP_eco2 = $(PNR)/6_eco.odb $(ECO2_SYNTH) eco/eco2/spare_logic.txt eco/eco2/eco.tcl eco/eco2/route.tcl \
+	eco/eco2/finish.tcl eco/eco2/start.sha256 scripts/eco_spares.py scripts/eco_cones.py scripts/eco_splice.py \
+	scripts/eco_nets.py scripts/check_start.py flow/setup.tcl $(CONSTRAINTS)
+eco2: $(ECO2_PNR)/6_eco.odb
+$(BUILD)/stamps/eco2.sha: $(PNR)/6_eco.odb $(ECO2_SYNTH)
+$(ECO2_PNR)/6_eco.odb: $(BUILD)/stamps/eco2.sha | eco2-start
+	@mkdir -p $(ECO2_PNR)
+	python3 scripts/eco_spares.py $(ECO2_SYNTH) --database $(PNR)/6_eco.v --top bugloss_vd --logic eco/eco2/spare_logic.txt \
+		--liberty $(ECO2_LIBERTY) > $(ECO2_PNR)/eco_spares.log || (cat $(ECO2_PNR)/eco_spares.log; exit 1)
+	@head -1 $(ECO2_PNR)/eco_spares.log
+	@rm -f $(ECO2_PNR)/6_eco_excluded.txt
+	@for attempt in 1 2 3 4; do \
+		PNR_CORNERS="slow fast" $(ECO2_RUN) eco/eco2/eco.tcl > $(ECO2_PNR)/6_eco_edit.log 2>&1 || { tail -30 $(ECO2_PNR)/6_eco_edit.log; exit 1; }; \
+		PNR_CORNERS=slow $(ECO2_RUN) eco/eco2/route.tcl > $(ECO2_PNR)/6_eco_route.log 2>&1 || { tail -30 $(ECO2_PNR)/6_eco_route.log; exit 1; }; \
+		grep '^eco-route: ' $(ECO2_PNR)/6_eco_route.log; \
+		[ -s $(ECO2_PNR)/6_eco_blocked.txt ] || break; \
+		cat $(ECO2_PNR)/6_eco_blocked.txt >> $(ECO2_PNR)/6_eco_excluded.txt; \
+	done; \
+	grep '^eco: ' $(ECO2_PNR)/6_eco_edit.log; \
+	if [ -s $(ECO2_PNR)/6_eco_blocked.txt ]; then echo "eco2: violations left after four assignments"; exit 1; fi
+	python3 scripts/eco_splice.py $(ECO2_PNR)/6_eco_edit.def $(ECO2_PNR)/6_eco_routed_changes.def \
+		--changed $(ECO2_PNR)/6_eco_changed_nets.txt --out $(ECO2_PNR)/6_eco_spliced.def
+	PNR_CORNERS=slow $(ECO2_RUN) eco/eco2/finish.tcl > $(ECO2_PNR)/6_eco.log 2>&1 || (tail -30 $(ECO2_PNR)/6_eco.log; exit 1)
+	python3 scripts/eco_nets.py $(PNR)/6_eco.def $(ECO2_PNR)/6_eco.def --changed $(ECO2_PNR)/6_eco_changed_nets.txt
+
+eco2-report: eco2
+	@$(ECO2_MAKE) route-report
+
+eco2-gds: eco2
+	@$(ECO2_MAKE) gds
+
+# the masks of release 2.0 and 2.1, layer by layer: only M1 to M7 and the vias below M8 may change
+eco2-masks: eco2-gds $(PNR)/bugloss_vd.gds
+	python3 scripts/compare_masks.py $(PNR)/bugloss_vd.gds $(ECO2_PNR)/bugloss_vd.gds
+
+# the hand-off views from the ECO database; the LEF is release 2.0's, since pins and outline stay
+eco2-views: eco2 $(VIEWS)/bugloss_vd.lef
+	@$(ECO2_MAKE) views-gds views-lib views-netlist views-spef views-sdc views-upf
+	cp $(VIEWS)/bugloss_vd.lef $(ECO2)/views/bugloss_vd.lef
+
+eco2-equiv: eco2
+	@$(ECO2_MAKE) equiv
+
+# the own checks on the ECO layout and the patched sources; the power cycles run once with
+# CODE_INV at 0 and once with every lane inverted
+ECO2_POWERCYCLE_INVERTED = POWERCYCLE_ARGS='+period_ns=$(PERIOD_NS) +cases=tests/cases +code_inv=15'
+eco2-checks: eco2 eco2-layout
+	@$(ECO2_MAKE) model-test stream-order powercycle powercycle-gate reset-x scan-shift
+	@$(ECO2_MAKE) powercycle powercycle-gate $(ECO2_POWERCYCLE_INVERTED)
+
+eco2-layout: eco2
+	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(ECO2_PNR)/6_eco.def
+
+eco2-function: eco2-src
+	signoff run signoff/bugloss_vd_eco2.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco2_function
+
+# the ECO's views against its own sign-off run
+eco2-views-check: eco2-views
+	@$(ECO2_MAKE) views-check
+
+# the ECO's layout with the used spare cells circled
+eco2-picture: picture-caption eco2
+	@mkdir -p $(ECO2)/pictures
+	PICTURE_DEF=$(ECO2_PNR)/6_eco.def PICTURE_CELLS=$(ECO2)/pictures/layout_cells.txt $(PICTURE_RUN) flow/picture.tcl \
+		> $(ECO2)/pictures/layout.log 2>&1 || (tail -20 $(ECO2)/pictures/layout.log; exit 1)
+	python3 scripts/layout_map.py $(ECO2)/pictures/layout_cells.txt $(PICTURE_DIR)/eco2_layout.png \
+		--mark "$$(sed -n 's/^eco: \S* on \(\S*\) .*/\1/p' $(ECO2_PNR)/6_eco_edit.log | paste -sd'|' | sed 's/[][$$]/\\&/g')" \
+		--mark-label "spare cells used by release 2.1" --zoom $(PICTURE_DIR)/eco2_cells.png --caption "$(PICTURE_CAPTION)"
 
 # release 1.1's floorplan, built from its own commit, which the frozen check holds the ports,
 # pins, pin order and outline to
@@ -252,20 +362,26 @@ $(RELEASE_1_1_DIR)/pnr/1_floorplan.def:
 # exists, and the target keeps the worst status.
 .PHONY: signoff
 SIGNOFF_POWER = build/signoff/bugloss_vd/power/instances.tsv
+ECO2_SIGNOFF_POWER = $(ECO2_SIGNOFF)/power/instances.tsv
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error make signoff needs BUILD=build, the folder that signoff/bugloss_vd.toml reads)
 endif
 endif
 signoff: synth floorplan place cts route eco route-report gds views release-floorplan \
-		stream-order model-test equiv early check-floorplan check-layout powercycle powercycle-gate reset-x scan-shift
-	@rm -f $(SIGNOFF_POWER)
-	@verdict=0; check=0; \
-	signoff run signoff/bugloss_vd.toml -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
-	if [ $$verdict -eq 0 ] || [ -f $(SIGNOFF_POWER) ]; then \
-		python3 scripts/check_macro_power.py $(SIGNOFF_POWER) || check=$$?; \
-	fi; \
-	[ $$verdict -eq 0 ] && [ $$check -eq 0 ]
+		stream-order model-test equiv early check-floorplan check-layout powercycle powercycle-gate reset-x scan-shift \
+		eco2-start eco2 eco2-report eco2-gds eco2-masks eco2-views eco2-equiv eco2-checks
+	@rm -f $(SIGNOFF_POWER) $(ECO2_SIGNOFF_POWER)
+	@status=0; \
+	for config in bugloss_vd bugloss_vd_eco2; do \
+		power=build/signoff/$$config/power/instances.tsv; verdict=0; check=0; \
+		signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
+		if [ $$verdict -eq 0 ] || [ -f $$power ]; then \
+			python3 scripts/check_macro_power.py $$power || check=$$?; \
+		fi; \
+		if [ $$verdict -ne 0 ] || [ $$check -ne 0 ]; then status=1; fi; \
+	done; \
+	exit $$status
 
 # pictures of a build, written into runs/: the layout by domain and unit, each rail's drop map
 # from a sign-off run's drop analysis, and the congestion of the saved global route. The caption
