@@ -52,13 +52,20 @@ if ! gatesyn ref --top $top "${lib_args[@]}" --blackbox fakeram7_256x256 --remov
 fi
 grep -v -E '^(wire|memory|module|file|box) ' "$out/in/ref.findings" | sed 's/^/reference finding: /' | tee "$report" || true
 
-# netlist copy without the port scan_out, where the chains end
-python3 - "$netlist" "$out/in/net.v" $top scan_out <<'EOF'
+# netlist copy without the port scan_out, where the chains end; EQUIV_RENAME names a file of
+# instances that a metal-only ECO made registers of, each with the register's synthesized name
+python3 - "$netlist" "$out/in/net.v" $top scan_out "${EQUIV_RENAME:-}" <<'EOF'
 import re
 import sys
 
-source, target, top, port = sys.argv[1:5]
+source, target, top, port, rename = sys.argv[1:6]
 text = open(source).read()
+if rename:
+    for line in open(rename):
+        old, new = line.split()
+        text, count = re.subn(r'(\s)' + re.escape(old) + r'(\s*\()', lambda m: f'{m.group(1)}\\{new} {m.group(2)}', text)
+        if count != 1:
+            sys.exit(f'{source}: instance {old} found {count} times')
 head = re.search(r'^module\s+' + re.escape(top) + r'\s*\(', text, re.M)
 if not head:
     sys.exit(f'{source}: no module {top}')
