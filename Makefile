@@ -318,8 +318,9 @@ eco2-views: eco2 $(VIEWS)/bugloss_vd.lef
 	@$(ECO2_MAKE) views-gds views-lib views-netlist views-spef views-sdc views-upf
 	cp $(VIEWS)/bugloss_vd.lef $(ECO2)/views/bugloss_vd.lef
 
+# the spare flops that hold CODE_INV are compared as the registers that synthesis named
 eco2-equiv: eco2
-	@$(ECO2_MAKE) equiv
+	@EQUIV_RENAME=$(abspath $(ECO2_PNR))/6_eco_registers.txt $(ECO2_MAKE) equiv
 
 # the own checks on the ECO layout and the patched sources; the power cycles run once with
 # CODE_INV at 0 and once with every lane inverted
@@ -344,7 +345,7 @@ eco2-picture: picture-caption eco2
 	PICTURE_DEF=$(ECO2_PNR)/6_eco.def PICTURE_CELLS=$(ECO2)/pictures/layout_cells.txt $(PICTURE_RUN) flow/picture.tcl \
 		> $(ECO2)/pictures/layout.log 2>&1 || (tail -20 $(ECO2)/pictures/layout.log; exit 1)
 	python3 scripts/layout_map.py $(ECO2)/pictures/layout_cells.txt $(PICTURE_DIR)/eco2_layout.png \
-		--mark "$$(sed -n 's/^eco: \S* on \(\S*\) .*/\1/p' $(ECO2_PNR)/6_eco_edit.log | paste -sd'|' | sed 's/[][$$]/\\&/g')" \
+		--mark "^($$(awk '$$1 == "eco:" && $$3 == "on" { sub(/,$$/, "", $$4); print $$4 }' $(ECO2_PNR)/6_eco_edit.log | paste -sd'|'))$$" \
 		--mark-label "spare cells used by release 2.1" --zoom $(PICTURE_DIR)/eco2_cells.png --caption "$(PICTURE_CAPTION)"
 
 # release 1.1's floorplan, built from its own commit, which the frozen check holds the ports,

@@ -11,6 +11,7 @@ read_mode_constraints func
 
 # spare logic
 set registers [dict create]
+set registers_new [dict create]
 set gates [dict create]
 set data [dict create]
 set drives [dict create]
@@ -19,7 +20,10 @@ while {[gets $logic line] >= 0} {
   set fields [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
   switch [lindex $fields 0] {
     "" {}
-    register { dict set registers [lindex $fields 1] [lindex $fields 2] }
+    register {
+      dict set registers [lindex $fields 1] [lindex $fields 2]
+      dict set registers_new [lindex $fields 1] [lindex $fields 3]
+    }
     gate {
       set pins [dict create]
       foreach field [lrange $fields 4 end] {
@@ -365,11 +369,14 @@ dict for {name gate} $gates {
   }
   puts "eco: $name on [$inst getName] ([[$inst getMaster] getName])"
 }
+set register_file [open $build/6_eco_registers.txt w]
 dict for {register gate} $data {
   set flop [dict get $flops $register]
   connect [$flop findITerm D] [dict get $outputs $gate]
   puts "eco: $register on [$flop getName], clocked from pclk"
+  puts $register_file "[$flop getName] [dict get $registers_new $register]"
 }
+close $register_file
 dict for {target gate} $drives {
   connect [dict get $targets $target] [dict get $outputs $gate]
 }
