@@ -837,8 +837,11 @@ patch was written (E4 onwards).
      - The inversion stands at the row term: ``row_term[i]`` takes
        ``CODE_INV[i]`` in its XOR, four XOR functions for every branch of all
        64 units, on a path with no adder. The patch makes the change at that
-       register, so equivalence matches it, and the path's slack on the
-       rebuilt release 2.0 is read before the mapping.
+       register, so equivalence matches it. On the rebuilt release 2.0 the
+       register's own input had 63 to 109 ps of setup slack, too little for
+       a spare XOR beside it, so the layout puts each XOR at the input of the
+       row term's parity tree with the most slack (126 to 159 ps), where the
+       register's next state is affine in that net.
      - Routed timing of the ECO at SS and FF in every mode (``bugloss_vd_eco2``
        ``slack``); ``equiv`` in the functional, reset and capture proofs
    * - E4
@@ -874,12 +877,15 @@ patch was written (E4 onwards).
        fault
    * - E7
      - The row term's register captures through an XOR made of spare cells
-       in a switched-region cluster, 20 to 40 um from the branch-metric unit,
-       on wires that detour to reach them.
+       in a switched-region cluster 27 um from its parity tree, on wires that
+       detour to reach them, and the bit's path from its pclk flop, bounded
+       to one core clock period, now runs through the rest of the tree.
      - moderate
-     - The clusters are chosen by distance and by the row term's slack on
-       the rebuilt start. Hold is mended only with spare buffers and
-       inverters, and a shortfall is listed with its figure.
+     - The clusters are chosen by slack and distance on the rebuilt start,
+       the XOR forms of least delay go to the lanes of least slack, and
+       buffers of the bit's own cluster drive the wires into the switched
+       region. Hold is mended only with spare buffers and inverters, and a
+       shortfall is listed with its figure.
      - ``bugloss_vd_eco2`` ``slack`` at SS and FF in every mode; the ECO's
        route report
    * - E8
