@@ -157,11 +157,12 @@ $(VIEWS)/bugloss_vd_%.sdc: $(BUILD)/stamps/views_timing.sha
 VIEW_CHECK := $(VIEWS)/check
 VIEW_CHECK_MODELS ?= $(VIEWS)
 SIGNOFF_DIR ?= $(BUILD)/signoff/bugloss_vd
+VIEW_CHECK_EXPLAINED ?= tests/cases/views_explained.tsv
 VIEW_CHECK_RUN = openroad -no_splash -threads $(THREADS) -exit scripts/check_views.tcl
 
 .PHONY: views-check
 views-check: $(foreach corner,SS FF,$(VIEW_CHECK)/routed_$(corner).tsv $(VIEW_CHECK_MODELS)/bugloss_vd_$(corner).lib) \
-		$(VIEWS)/bugloss_vd.lef tests/cases/views_func.sdc tests/cases/views_explained.tsv scripts/compare_views.py
+		$(VIEWS)/bugloss_vd.lef tests/cases/views_func.sdc $(VIEW_CHECK_EXPLAINED) scripts/compare_views.py
 	@status=0; for corner in SS FF; do \
 		VIEW_CHECK_ROLE=model VIEW_CHECK_CORNER=$$corner VIEW_CHECK_OUT=$(VIEW_CHECK)/model_$$corner.tsv \
 		VIEW_CHECK_LATENCY=$(VIEW_CHECK)/latency_$$corner.tsv VIEW_CHECK_LEF=$(VIEWS)/bugloss_vd.lef \
@@ -169,7 +170,7 @@ views-check: $(foreach corner,SS FF,$(VIEW_CHECK)/routed_$(corner).tsv $(VIEW_CH
 		$(VIEW_CHECK_RUN) > $(VIEW_CHECK)/model_$$corner.log 2>&1 || { tail -20 $(VIEW_CHECK)/model_$$corner.log; status=1; continue; }; \
 		python3 scripts/compare_views.py --corner $$corner --model $(VIEW_CHECK)/model_$$corner.tsv \
 			--routed $(VIEW_CHECK)/routed_$$corner.tsv --latency $(VIEW_CHECK)/latency_$$corner.tsv \
-			--signoff $(SIGNOFF_DIR)/timing/func/$$corner/sta.tsv --explained tests/cases/views_explained.tsv \
+			--signoff $(SIGNOFF_DIR)/timing/func/$$corner/sta.tsv --explained $(VIEW_CHECK_EXPLAINED) \
 			--table $(VIEW_CHECK)/compare_$$corner.txt || status=1; \
 	done; exit $$status
 
@@ -335,9 +336,9 @@ eco2-layout: eco2
 eco2-function: eco2-src
 	signoff run signoff/bugloss_vd_eco2.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco2_function
 
-# the ECO's views against its own sign-off run
+# the ECO's views against its own sign-off run, with the differences that its read-back adds
 eco2-views-check: eco2-views
-	@$(ECO2_MAKE) views-check
+	@$(ECO2_MAKE) views-check VIEW_CHECK_EXPLAINED=tests/cases/views_explained_eco2.tsv
 
 # the ECO's layout with the used spare cells circled
 eco2-picture: picture-caption eco2
