@@ -236,6 +236,15 @@ and ``runs/layout.png`` circles them.
      - 0
      - 1
 
+Release 2.1 uses 42 of them for ``CONFIG.CODE_INV``: the four ``pclk`` flops
+and 30 gates of the west strip's clusters 2 to 5, the NOR2 of cluster 1, and
+eight gates of ``u_core/spare_core_15``. The other 724 stay on their ties,
+among them every spare of the south band, the east strip and 42 of the 43
+switched-region clusters. Left in the west strip are 20 gates (cluster 1's
+but its NOR2, and one to four a cluster in the others), its five ``clk``
+flops and one ``pclk`` flop, in cluster 1, so a further change to the APB
+registers has little room there.
+
 Test
 ----
 
@@ -244,7 +253,8 @@ straight from their ports and forces ``pwr_req`` high. ``scan_en`` high
 shifts every chain by one bit at each edge of its clock, at 10 ns. In the
 capture cycle (``scan_en`` low) the tester pulses one clock only, ``clk`` or
 ``pclk``, since the polynomial registers and, from release 1.1, ``CONFIG`` on
-``pclk`` feed the core on ``clk`` unqualified in test mode.
+``pclk`` feed the core on ``clk`` unqualified in test mode. In release 2.1
+``CODE_INV`` does too, from the spare flops that hold it.
 
 Sixteen scan chains: chains 0 to 13 are core chains on ``clk`` (822 flops
 each, 816 in chain 13, spare flops included), which end through clamps at

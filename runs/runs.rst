@@ -789,6 +789,87 @@ count where it ran. The records give the paths and the fixes.
      - 626 gcells (665 tracks)
      - 0 deck
      - 88,798
+   * - 75
+     - Release 2.1: inverted code outputs, in metal only
+     - ECO trial A on release 2.0's rebuilt routed database: XORs beside the row-term nets' drivers, the changed nets routed by the incremental router, which also moved 52 other nets, clock nets among them; not timed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 router
+     - 88,798
+   * - 76
+     - Release 2.1: inverted code outputs, in metal only
+     - trial B: as A, with every other net held as special wiring; a spare AO21 drove the 94 um wire to the row-term register (17 slew misses)
+     - -208.6
+     - not read
+     - +8.3
+     - not run
+     - 0 router
+     - 88,798
+   * - 77
+     - Release 2.1: inverted code outputs, in metal only
+     - trial C: XORs beside the registers, one lane a cluster, relay buffers on the bits
+     - -38.9
+     - not read
+     - +8.2
+     - not run
+     - 0 router
+     - 88,798
+   * - 78
+     - Release 2.1: inverted code outputs, in metal only
+     - trial D: two lanes a cluster beside the registers
+     - -55.4
+     - not read
+     - +8.2
+     - not run
+     - 0 router
+     - 88,798
+   * - 79
+     - Release 2.1: inverted code outputs, in metal only
+     - trial E: XORs at the parity trees' inputs of most slack, in one cluster 27 um from the trees; the bits' paths from their pclk flops through the rest of the trees short
+     - -60.3
+     - not read
+     - +8.0
+     - not run
+     - 0 router
+     - 88,798
+   * - 80
+     - Release 2.1: inverted code outputs, in metal only
+     - trials F to I: buffered bit wires, lane 2 one level later, the west clusters ordered by slack and by the time left to the bits' paths
+     - -16.2 to -34.5
+     - not read
+     - +8.2
+     - not run
+     - 0 router
+     - 88,798
+   * - 81
+     - Release 2.1: inverted code outputs, in metal only
+     - trial J: one-level XORs on repair inverters' input and output nets; the tree's full adders' weak outputs reached the cluster
+     - -118.1
+     - not read
+     - +8.2
+     - not run
+     - 0 router
+     - 88,798
+   * - 82
+     - Release 2.1: inverted code outputs, in metal only
+     - trial K, taken: tree inputs, the XOR forms of least delay on the lanes of least slack; route report -19.1 on the bits' paths, sign-off slack and electrical pass (setup +11.2, the ECO's paths +23.2)
+     - +11.2
+     - 0
+     - +9.4
+     - not run
+     - 0 router
+     - 88,798
+   * - 83
+     - Release 2.1: inverted code outputs, in metal only
+     - make signoff on a clean checkout of 1805587, the release run: SIGNOFF PASS for bugloss_vd (release 2.0's layout, run 74's figures) and bugloss_vd_eco2 (30 checks each), every project check passed, then make views-check and make eco2-views-check
+     - +11.2
+     - 0
+     - +9.4
+     - 626 gcells (665 tracks)
+     - 0 deck
+     - 88,798
 
 Releases
 --------
@@ -818,3 +899,9 @@ Releases
        ``make views-check`` passed; run 73 (26edd4d) had passed the sign-off
        on the same layout
      - Release 2.0 trials: the 1.5 GHz grade
+   * - 2.1 (2.0 with ``CONFIG.CODE_INV`` in metal only)
+     - 1805587
+     - run 83: ``make signoff`` on a clean checkout, SIGNOFF PASS for
+       ``bugloss_vd`` and ``bugloss_vd_eco2`` in 92.1 minutes, then ``make
+       views-check`` and ``make eco2-views-check``
+     - Release 2.1: inverted code outputs, in metal only

@@ -35,3 +35,21 @@ bugloss_vd_eco1,step_cycles_over_bound,0
 bugloss_vd_eco1,synth_cells,52203
 bugloss_vd_eco1,timed_endpoints,89212
 bugloss_vd_eco1,wire_length_um,1.28673e+06
+bugloss_vd_eco2,bench_acs_units,64
+bugloss_vd_eco2,bench_step_cycles,272
+bugloss_vd_eco2,cell_area_um2,10198.5
+bugloss_vd_eco2,core_area_um2,139385
+bugloss_vd_eco2,decoded_mbps,5.51471
+bugloss_vd_eco2,die_area_um2,141250
+bugloss_vd_eco2,excepted_endpoints,696
+bugloss_vd_eco2,exceptions,19
+bugloss_vd_eco2,hold_slack_ns,0.009401
+bugloss_vd_eco2,max_delays_ns,12.3298
+bugloss_vd_eco2,multicycles,3
+bugloss_vd_eco2,period_ns,0.6666
+bugloss_vd_eco2,power_mw,135.955
+bugloss_vd_eco2,setup_slack_ns,0.011151
+bugloss_vd_eco2,step_cycles_over_bound,0
+bugloss_vd_eco2,synth_cells,53872
+bugloss_vd_eco2,timed_endpoints,92346
+bugloss_vd_eco2,wire_length_um,1.31838e+06
