@@ -278,7 +278,7 @@ What failed or went unchecked
 - Mapping trials B to J each missed on the flow's timer; trial K missed by
   19.1 ps there and passed in the sign-off. No trial was taken to the whole
   sign-off but K.
-- ``eqcheck`` found no relation between the four ``CODE_INV`` registers and
+- The project's equivalence run found no relation between the four ``CODE_INV`` registers and
   the spare flops that hold them until the flops were given the registers'
   synthesized names in the proof's copy of the netlist (``EQUIV_RENAME``);
   the sign-off's ``equiv`` paired them unaided.
