@@ -231,7 +231,7 @@ stream-order: $(PNR)/6_eco.odb
 	done; exit $$status
 
 ci: model-test function eco route-report stream-order equiv early check-floorplan check-layout powercycle powercycle-gate reset-x scan-shift \
-	eco2-start eco2 eco2-report eco2-masks eco2-equiv
+	eco2-start eco2 eco2-report eco2-layout eco2-masks eco2-equiv
 
 # the routed netlist proved equal to the RTL, in functional mode and in the scan capture mode
 .PHONY: equiv

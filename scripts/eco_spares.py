@@ -89,26 +89,28 @@ def patch_database(database, registers, gates, data, drives):
     """The routed netlist with the spare logic in it; a bound flop's output is a leaf of the new
     register's name, and every source is the net on its pin before any change."""
 
-    def port_buffer_net(port, output):
+    def port_buffer(port, pin):
+        """the pins of the buffer whose pin is on the port's net"""
         for cell, (master, pins) in database.cells.items():
-            if master.startswith("BUF") and pins.get("A" if output else "Y") == port:
-                return pins["Y" if output else "A"]
+            if master.startswith("BUF") and pins.get(pin) == port:
+                return pins
         raise SystemExit(f"eco-spares: port {port} has no port buffer")
+
+    def pin_of(text):
+        cell, _, pin = text.rpartition("/")
+        if cell not in database.cells or pin not in database.cells[cell][1]:
+            raise SystemExit(f"eco-spares: no pin {text} in the routed netlist")
+        return database.cells[cell][1], pin
 
     def source(text):
         kind, _, rest = text.partition(":")
         if kind == "pin":
-            cell, _, pin = rest.rpartition("/")
-            if cell not in database.cells or pin not in database.cells[cell][1]:
-                raise SystemExit(f"eco-spares: no pin {rest} in the routed netlist")
-            return database.cells[cell][1][pin]
+            pins, pin = pin_of(rest)
+            return pins[pin]
         if kind == "in":
-            return port_buffer_net(rest, True)
+            return port_buffer(rest, "A")["Y"]
         if kind == "out":
-            for cell, (master, pins) in database.cells.items():
-                if master.startswith("BUF") and pins.get("Y") == rest:
-                    return pins["A"]
-            raise SystemExit(f"eco-spares: port {rest} has no port buffer")
+            return port_buffer(rest, "Y")["A"]
         if kind == "qn":
             return f"eco/{rest}/QN"
         if text not in gates:
@@ -120,19 +122,13 @@ def patch_database(database, registers, gates, data, drives):
     for target, gate in drives.items():
         kind, _, rest = target.partition(":")
         if kind == "out":
-            for cell, (master, pins) in database.cells.items():
-                if master.startswith("BUF") and pins.get("Y") == rest:
-                    pins["A"] = f"eco/{gate}/Y"
-                    changed.append(f"eco/{gate}/Y")
-                    break
-            else:
-                raise SystemExit(f"eco-spares: port {rest} has no port buffer")
+            pins, pin = port_buffer(rest, "Y"), "A"
         elif kind == "pin":
-            cell, _, pin = rest.rpartition("/")
-            database.cells[cell][1][pin] = f"eco/{gate}/Y"
-            changed.append(f"eco/{gate}/Y")
+            pins, pin = pin_of(rest)
         else:
             raise SystemExit(f"eco-spares: drive target {target}")
+        pins[pin] = f"eco/{gate}/Y"
+        changed.append(f"eco/{gate}/Y")
     for name, (kind, group, pins) in gates.items():
         cell = f"eco/{name}"
         database.cells[cell] = (KINDS[kind], {**resolved[name], "Y": f"eco/{name}/Y"})

@@ -116,28 +116,6 @@ foreach inst [$block getInsts] {
   dict set clusters "${area}_$number" $label $inst
 }
 
-# a flop's clock port, through the tree's buffers and inverters
-proc clock_port {inst} {
-  set iterm [$inst findITerm CLK]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set iterm [$driver findITerm A]
-  }
-  return ""
-}
-
 proc free_labels {cluster kind} {
   set result {}
   foreach label [dict get $::kind_labels $kind] {
@@ -276,7 +254,7 @@ foreach group $order {
     }
     if {$register ne ""} {
       if {![dict exists $clusters $cluster flop_1] || [dict exists $taken $cluster flop_1]
-          || [clock_port [dict get $clusters $cluster flop_1]] ne "pclk"} {
+          || [get_full_name [get_property [get_pins [[dict get $clusters $cluster flop_1] getName]/CLK] clocks]] ne "pclk"} {
         set fits 0
       }
     }
@@ -379,21 +357,6 @@ dict for {register gate} $data {
 close $register_file
 dict for {target gate} $drives {
   connect [dict get $targets $target] [dict get $outputs $gate]
-}
-
-# the spares that stay free keep every input on their tie
-foreach cluster [dict keys $clusters] {
-  dict for {label inst} [dict get $clusters $cluster] {
-    if {$label eq "tie" || [dict exists $taken $cluster $label]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ![string match *_tie_low [[$iterm getNet] getName]]
-          && !([string match flop_* $label] && [[$iterm getMTerm] getName] ne "D")} {
-        error "eco: free spare [$inst getName] has [[$iterm getMTerm] getName] off its tie"
-      }
-    }
-  }
 }
 
 # the changed nets lose their wires; a scratch session routes them with every other wire held

@@ -180,7 +180,7 @@ read.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants through the sign-off command, synthesis, the whole layout flow to the ECO stage, the route check, the stream-order check, equivalence of the layout netlist with the RTL, the early sign-off run on the placed design, the floorplan, spare-cell, scan and SLVT check on the placed and on the routed layout, and the four-state power-cycle (RTL and routed netlist, `SYM_SIGNED` at 0 and at 1), reset and scan-shift runs; then release 2.1's start check, its ECO through routing, its route check, the mask comparison and its equivalence |
+| `make ci` | the test command: model tests, bench and mutants through the sign-off command, synthesis, the whole layout flow to the ECO stage, the route check, the stream-order check, equivalence of the layout netlist with the RTL, the early sign-off run on the placed design, the floorplan, spare-cell, scan and SLVT check on the placed and on the routed layout, and the four-state power-cycle (RTL and routed netlist, `SYM_SIGNED` at 0 and at 1), reset and scan-shift runs; then release 2.1's start check, its ECO through routing, its route check, its layout check with the used spares listed, the mask comparison and its equivalence |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | the flow stage by stage; a stage is redone when the content of its inputs changes |
 | `make path-classes` | the worst routed setup path of each pair of register classes (by unit, ports apart) at SS |
 | `make clock-report` | the routed clock trees at the slow and fast corners: insertion delay and spread per clock and branch, the macros' lead on the core registers, levels, tree buffers and hold buffers |
