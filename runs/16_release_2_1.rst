@@ -269,6 +269,60 @@ tree). With the sign-off's SS parasitics read into the flow's session the
 flow's timer reads +15.0 ps: 34 ps of the gap are the extraction, 8 ps the
 timer.
 
+Lines from the reports
+----------------------
+
+From run 83's log and its sign-off reports:
+
+.. code-block:: text
+
+   PASS  def: found 745e088f13116204accb806d54ac92a5e45829094af8ff1c86e3f9521aca88e6 (6_eco.def), expected 745e088f...
+   PASS  gds_base_layers: found e50eba8692289cb203257bb20d595bfb896955681bb5a2704cf69ffbe2e54512 (bugloss_vd.gds), expected e50eba86...
+   eco-route: call 1 left 0 violations
+   eco-nets: 285175 cells; 0 added, 0 removed, 0 moved, 0 resized
+   eco-nets: 38 nets added, 0 removed, 28 with other pins, 0 with other wires alone, of 78000
+   eco-nets: special nets unchanged (294959 lines)
+   PASS  42 used spare cells, none with an input left on a spare tie net
+   changed on frozen layers (base layers, V0, V7 and up, M8 and M9) or in one file only: none
+   PASS  0 frozen layers differ, 12 ECO layers differ, 358 s
+   replace: PASS, 7611 points in 8 s
+   twoway: PASS, 7611 points in 9 s
+   capture: PASS, 7611 points in 9 s
+   powercycle-gate simulation, SYM_SIGNED=1: PASS (CODE_INV=0xf)
+   PASS  frozen       10 of 10 items passed, 255 s
+   PASS  faults       4 of 4 items passed, 113 s
+   SIGNOFF PASS bugloss_vd: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS bugloss_vd_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The worst of the ECO's paths, ``func`` at SS (``timing/func/SS/setup.rpt``):
+
+.. code-block:: text
+
+   Startpoint: spare_west_2_flop_1 (rising edge-triggered flip-flop clocked by pclk)
+   Endpoint: u_core/u_bm.row_term[0]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+   Path Group: path delay
+        0.1245    0.1245 v spare_west_2_flop_1/QN (SDFHx1_ASAP7_75t_R)
+        0.0492    0.1737 ^ spare_west_2_inv_1/Y (INVx1_ASAP7_75t_R)
+        0.0712    0.2448 ^ spare_west_2_oa21/Y (OA21x2_ASAP7_75t_R)
+        0.0969    0.3418 ^ u_core/spare_core_15_ao22_0/Y (AO22x1_ASAP7_75t_R)
+        0.0705    0.4123 v u_core/_075137_/SN (FAx1_ASAP7_75t_L)
+        0.0809    0.4932 ^ u_core/_075148_/Y (XOR2x2_ASAP7_75t_L)
+        0.0535    0.5467 v u_core/rebuffer12813/Y (INVx6_ASAP7_75t_L)
+        0.0556    0.6023 ^ u_core/rebuffer12814/Y (INVx6_ASAP7_75t_L)
+        0.0140    0.6163 ^ u_core/u_bm.row_term[0]$_DFF_P_/D (SDFHx3_ASAP7_75t_SL)
+        0.6666    0.6666   max_delay
+       -0.0271    0.6395   library setup time
+                  0.0232   slack (MET)
+
+The faults, each caught by the patched bench:
+
+.. code-block:: text
+
+   written_outside_off   BENCH FAIL signed: read of 0x008: 0x0000001f, expected 0x00000001
+   readback_missing      BENCH FAIL signed: read of 0x008: 0x00000001, expected 0x00000003
+   lanes_swapped         BENCH FAIL signed: case noisy_signed_inv1 byte 0: got 0x22, model 0xf1
+   not_reset_by_presetn  BENCH FAIL preset_reset: read of 0x008: 0x0000001e, expected 0x00000000
+
 What failed or went unchecked
 -----------------------------
 
