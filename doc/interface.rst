@@ -44,10 +44,15 @@ while that clock runs. A reset of one domain alone has these effects.
   isolation register, so that the power controller sees them change only at
   its own edges. Buffered symbols, path metrics, stored
   decisions and undelivered output are lost. The APB registers and the
-  sequencer keep their state. If the sequencer is in ``RUN`` when ``rst_n`` is
-  released, the core is started again as in a power-up (core reset for 16
-  cycles, then isolation released) and decodes the following symbols from
-  equal path metrics.
+  sequencer keep their state. If the sequencer is in ``UP`` or ``RUN`` when
+  ``rst_n`` is released, the core is started again as in a power-up (core
+  reset for 16 cycles, then isolation released) and decodes the following
+  symbols from equal path metrics, and ``STATUS`` may read ``RUN`` before
+  ``CORE_ON`` is set. In the other states the reset core counts as off. If
+  the sequencer leaves ``RUN`` before such a restart has opened the handshake
+  clamps, the restart stops there: the clamps stay closed, and the core is
+  isolated, reset and its clock stopped, as at the end of a power-down (from
+  release 2.2).
 * ``presetn`` alone resets the APB registers and the sequencer. The sequencer
   takes the core down at once in the order of an abort (see `Power
   sequence`_), keeps ``pwr_req`` high until the core is isolated, reset and
@@ -91,7 +96,8 @@ Ports
      - Symbol *i* of a step in ``sym_data[4i+3:4i]``, offset binary (0 is a
        confident 0, 15 a confident 1), or two's complement (-8 is a confident
        0, +7 a confident 1) while ``CONFIG.SYM_SIGNED`` is 1. Symbol *i*
-       belongs to polynomial *i*.
+       belongs to polynomial *i*, and is taken as its complement while
+       ``CONFIG.CODE_INV`` bit *i* is 1.
    * - ``dec_valid``
      - 1
      - out
@@ -196,7 +202,7 @@ decisions of steps s-1 down to s-79, one step at a time, replacing n by
 {n[12:0], d} after each read. After these 79 reads, bit 13 of n is the decoded
 input bit of step s-80, which is emitted. Steps 0 to 79 emit nothing. Emitted
 bits fill a byte from bit 7 down to bit 0, and a full byte joins the output
-buffer of four bytes.
+buffer of four bytes, the byte on offer included.
 
 There is no flush: the last 80 steps of a stream are decoded only when later
 symbols arrive.
@@ -248,6 +254,10 @@ bits not listed read 0 and ignore writes.
      - bit 0 ``SYM_SIGNED``: 1 takes the symbols on ``sym_data`` as two's
        complement, 0 as offset binary. From release 1.1. Release 1.0
        refuses this address.
+
+       bits 4:1 ``CODE_INV``: bit 1+i set means that generator *i*'s code bit
+       is sent inverted. From release 2.1. Releases 1.1 and 2.0 read these
+       bits as 0 and ignore writes to them.
    * - 0x010, 0x014, 0x018, 0x01C
      - ``POLY0`` to ``POLY3``
      - RW
@@ -263,11 +273,22 @@ isolated. ``SEQ_STATE`` encodes the sequencer: 0 ``OFF``, 1 ``REQ``, 2 ``UP``,
 through a core power cycle and through ``rst_n``, and only ``presetn`` resets
 them.
 
+``CODE_INV`` serves encoders that send one or more generator outputs inverted,
+and a receiver locked 180 degrees out of phase, which sees all four inverted.
+While bit *i* is 1, symbol *i* of every step is decoded as its complement,
+which is exact negation in both formats: 15 - y in offset binary and -1 - y in
+two's complement. Decoding a stream whose generator *i* output is inverted
+with bit *i* set gives the same bytes as decoding the stream sent without the
+inversion with the bit clear. With ``CODE_INV`` at 0 the block behaves as
+release 2.0.
+
 APB access rules
 ~~~~~~~~~~~~~~~~
 
 * Accesses take no wait state: ``pready`` is high in every access phase,
   except while the ``pclk`` domain is in reset.
+* Every access takes the registers and the sequencer state as they are in its
+  access phase.
 * ``pslverr`` is high in the access phase of a refused access, which has no
   effect. A read of a refused access returns 0. Refused are: an address that
   is not in the table or not a multiple of 4, and a write of ``CONFIG`` or
@@ -275,15 +296,19 @@ APB access rules
 * A write of ``STATUS`` is accepted. A 1 in bit 4 clears ``ACK_LOST``, and
   other bits are ignored.
 * ``prdata`` is 0 outside the access phase of a read.
-* The core reads the polynomials and ``SYM_SIGNED`` at every step. They can
-  change only in ``OFF``, when the core clock is stopped and the core is held
-  in reset.
+* The core reads the polynomials, ``SYM_SIGNED`` and ``CODE_INV`` at every
+  step. They change only in ``OFF``, when the core clock is stopped and the
+  core is held in reset, or when ``presetn`` resets them, which also aborts
+  the core.
 
 Power sequence
 --------------
 
 The sequencer runs on ``pclk`` and follows ``CTRL.POWER_ON``. Always-on
-``clk`` registers carry out its steps on the core side.
+``clk`` registers carry out its steps on the core side. The sequencer sees
+``pwr_ack`` through a two-stage synchronizer, so its state follows a change of
+``pwr_ack`` at the third ``pclk`` edge after it, and a ``CTRL`` write at the
+edge after its access phase.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +335,7 @@ The sequencer runs on ``pclk`` and follows ``CTRL.POWER_ON``. Always-on
      - 1
      - next cycle: to ``WAIT_LOW``
    * - ``ABORT``
-     - 1
+     - 1 (after ``presetn``, until the core is off)
      - the core reports off: to ``WAIT_LOW``
    * - ``WAIT_LOW``
      - 0
@@ -356,7 +381,7 @@ Requests that meet
   phase is the last ``OFF`` cycle, in which the sequencer leaves for ``REQ``,
   is accepted, and the core uses the new value from that power-up on.
 * An APB write to ``CTRL`` or ``STATUS`` in the same ``pclk`` cycle as a
-  sequencer event is applied after the event: an ``ACK_LOST`` set by the
+  sequencer event loses to the event: an ``ACK_LOST`` set by the
   event stays set if the same write clears it, and ``POWER_ON`` written 1 in
   the cycle of an abort stays 0.
 

@@ -277,7 +277,8 @@ ps and hold from +14.4 to +12.3 ps. The decision banks lie 210 to 600 um
 east of the core gate, too far for a branch that leads the register tree.
 Crossings between the clocks go through two-stage synchronizers, or are held
 data qualified by one (the polynomials, which change only while the core is
-off and its clock stopped), and are bounded to one ``clk`` period.
+off and its clock stopped, or at a ``presetn`` that also aborts the core), and
+are bounded to one ``clk`` period.
 
 Budgets
 -------
@@ -307,9 +308,10 @@ Budgets
 
 Metric path budget, from the read edge E0 of a metric macro to its write
 edges (the microarchitecture document gives the registers): the macro's
-clock-to-output is 218 ps, 240 ps with the 10% derate, which leaves about 420
-ps of the 718.7 ps setup budget for the escape to the read register beside
-the macro pins. The sum, compare and transport stages each have a whole
+clock-to-output is 218 ps, 240 ps with the 10% derate. Of the 644.6 ps setup
+budget (666.6 ps less 22 ps uncertainty) that leaves about 405 ps for the A/B
+select, the escape to the read register beside the macro pins and that
+register's setup. The sum, compare and transport stages each have a whole
 cycle. Of the seven edges that the architecture allows, the pipeline uses
 six.
 

@@ -100,7 +100,7 @@ reason = "the isolation enable reaches the status synchronizers only through the
 scheme = "qualified"
 from = ["u_aon/u_apb_regs.poly*", "u_aon/u_apb_regs.sym_signed*"]
 modes = ["func", "off"]
-reason = "the polynomials and SYM_SIGNED change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels"
+reason = "the polynomials and SYM_SIGNED change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels, or when presetn resets them, which also aborts the core"
 
 [[crossing]]
 scheme = "other"

@@ -101,7 +101,7 @@ reason = "the isolation enable reaches the status synchronizers only through the
 scheme = "qualified"
 from = ["u_aon/u_apb_regs.poly*", "u_aon/u_apb_regs.sym_signed*", "spare_west_*_flop_1"]
 modes = ["func", "off"]
-reason = "the polynomials, SYM_SIGNED and CODE_INV, whose bits stand in the west strip's pclk spare flops, change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels"
+reason = "the polynomials, SYM_SIGNED and CODE_INV, whose bits stand in the west strip's pclk spare flops, change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels, or when presetn resets them, which also aborts the core"
 
 [[crossing]]
 scheme = "other"

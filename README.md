@@ -145,9 +145,6 @@ Open, or resting on assumptions:
   power-down in test mode unchecked; the `vd_clamp_hold` mutant of release
   1.x, which a simulation without delays cannot see, is covered by `make
   stream-order` only.
-- The bench's timed refusals of a `CONFIG` write in `UP` and `ABORT` count
-  `pclk` edges through the two-stage `pwr_ack` synchronizer, which the
-  interface does not state.
 - Release 2.1's interface, with the `CODE_INV` bits marked from release 2.1,
   stands in the patch (`build/eco2/src/doc/interface.rst` after `make
   eco2-src`); `doc/interface.rst` describes release 2.0.
