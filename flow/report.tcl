@@ -21,6 +21,15 @@ puts $summary "slew_violations [sta::max_slew_violation_count]"
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 set_case_analysis 0 $test_ports
 puts $summary "unconstrained [llength [regexp -all -inline {\n\s+\S} $unconstrained]]"
+
+# every endpoint short of setup, with its worst slack
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay max -scenes $corner -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    puts $summary [format "setup_endpoint_ps %s %s %.1f" $corner $endpoint [get_property $path_end slack]]
+  }
+}
 close $summary
 report_worst_slack -max
 report_worst_slack -min
