@@ -230,8 +230,10 @@ stream-order: $(PNR)/6_eco.odb
 		grep '^stream-order' $$log || { tail -20 $$log; status=1; }; \
 	done; exit $$status
 
-ci: model-test function eco route-report stream-order equiv early check-floorplan check-layout powercycle powercycle-gate reset-x scan-shift \
-	eco2-start eco2 eco2-report eco2-layout eco2-masks eco2-equiv
+# release 2.0's bench, route check and early run, then the delivered release 2.2: its bench,
+# mutants, coverage and faults, the ECO on release 2.1's layout and every check of its own
+ci: model-test function eco route-report early check-floorplan eco2-start eco2 \
+	eco3-function eco3 eco3-report eco3-layout eco3-equiv eco3-checks
 
 # the routed netlist proved equal to the RTL, in functional mode and in the scan capture mode
 .PHONY: equiv
@@ -349,6 +351,96 @@ eco2-picture: picture-caption eco2
 		--mark "^($$(awk '$$1 == "eco:" && $$3 == "on" { sub(/,$$/, "", $$4); print $$4 }' $(ECO2_PNR)/6_eco_edit.log | paste -sd'|'))$$" \
 		--mark-label "spare cells used by release 2.1" --zoom $(PICTURE_DIR)/eco2_cells.png --caption "$(PICTURE_CAPTION)"
 
+# release 2.2, the delivered block: release 2.1 with the restart and assertion-reset patch, as
+# an ECO on release 2.1's routed database. Both patches apply, in order, to a copy of the
+# sources, whose own make synthesizes the patched RTL and runs the report, views and checks on
+# the ECO build. The power controller's state, count, reset and isolation registers take the
+# fan-in cones of the resynthesized netlist, and the handshake and core-on registers keep their
+# old cone with its OPEN-to-ON term gated (eco/eco3/eco.tcl gives the reason); the new gates are
+# placed beside their loads with every other cell held, the old cones' dead gates go, and the
+# changed nets are routed again.
+ECO3 := $(BUILD)/eco3
+ECO3_SRC := $(ECO3)/src
+ECO3_PNR := $(ECO3)/pnr
+ECO3_SYNTH := $(ECO3)/synth/bugloss_vd.synth.v
+ECO3_PATCHES := $(ECO2_PATCH) eco/eco3/eco3.patch
+ECO3_SIGNOFF := build/signoff/bugloss_vd_eco3
+ECO3_MAKE = $(MAKE) --no-print-directory -C $(ECO3_SRC) BUILD=$(abspath $(ECO3)) THREADS=$(THREADS) \
+	SIGNOFF_DIR=$(abspath $(ECO3_SIGNOFF)) -o $(abspath $(ECO3))/stamps/eco.sha
+ECO3_REGISTERS = $(foreach bit,0 1 2,'u_aon/u_power_ctrl.state_q[$(bit)]$$_SDFF_PP0_') \
+	$(foreach bit,0 1 2 3,'u_aon/u_power_ctrl.count_q[$(bit)]$$_SDFFE_PP0P_') \
+	$(foreach register,core_reset_n isolation_open,'u_aon/u_power_ctrl.$(register)$$_SDFF_PP0_')
+
+.PHONY: eco3-src eco3-synth eco3 eco3-report eco3-gds eco3-views eco3-views-check eco3-equiv eco3-checks eco3-layout \
+	eco3-function eco3-picture
+
+# the patched copy; a file whose content is unchanged keeps its date
+eco3-src:
+	@rm -rf $(ECO3)/stage && mkdir -p $(ECO3)/stage $(ECO3_SRC)
+	@git ls-files -z | xargs -0 cp --parents -t $(ECO3)/stage
+	@for patch in $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3)/stage < $$patch || exit 1; done
+	@rsync -rlc --delete $(ECO3)/stage/ $(ECO3_SRC)/
+	@python3 scripts/eco_design.py $(ECO3_SRC)/design.json $(ECO3_SRC) > $(ECO3)/design.json
+
+eco3-synth: $(ECO3_SYNTH)
+$(ECO3_SYNTH): eco3-src FORCE
+	@$(ECO3_MAKE) synth
+
+# the cones from the resynthesized netlist, then the ECO on release 2.1's routed database
+STAMP_eco3 = $(ECO2_PNR)/6_eco.odb $(ECO3_SYNTH) scripts/eco_cones.py eco/eco3/eco.tcl flow/setup.tcl flow/supplies.tcl \
+	flow/domain_cells.tcl flow/fill.tcl $(CONSTRAINTS)
+eco3: $(ECO3_PNR)/6_eco.odb
+$(BUILD)/stamps/eco3.sha: $(ECO2_PNR)/6_eco.odb $(ECO3_SYNTH)
+$(ECO3_PNR)/6_eco.odb: $(BUILD)/stamps/eco3.sha
+	@mkdir -p $(ECO3_PNR)
+	python3 scripts/eco_cones.py $(ECO3_SYNTH) --database $(ECO2_PNR)/6_eco.v --top bugloss_vd --scope u_aon \
+		$(addprefix --register ,$(ECO3_REGISTERS)) --prefix u_aon/eco3 --leaves-only \
+		--liberty $(ECO2_LIBERTY) --patch $(ECO3_PNR)/eco3_cones.txt \
+		> $(ECO3_PNR)/eco3_cones.log || (cat $(ECO3_PNR)/eco3_cones.log; exit 1)
+	@head -1 $(ECO3_PNR)/eco3_cones.log
+	ECO_START=$(ECO2_PNR)/6_eco.odb ECO_PATCH=$(ECO3_PNR)/eco3_cones.txt PNR_CORNERS="slow fast" BUILD_DIR=$(ECO3_PNR) \
+		$(PNR_RUN) eco/eco3/eco.tcl > $(ECO3_PNR)/6_eco.log 2>&1 || (tail -30 $(ECO3_PNR)/6_eco.log; exit 1)
+	@grep '^eco: [0-9]' $(ECO3_PNR)/6_eco.log
+
+eco3-report: eco3
+	@$(ECO3_MAKE) route-report
+
+eco3-gds: eco3
+	@$(ECO3_MAKE) gds
+
+# the hand-off views from the ECO database; the LEF is release 2.0's, since pins and outline stay
+eco3-views: eco3 $(VIEWS)/bugloss_vd.lef
+	@$(ECO3_MAKE) views-gds views-lib views-netlist views-spef views-sdc views-upf
+	cp $(VIEWS)/bugloss_vd.lef $(ECO3)/views/bugloss_vd.lef
+
+eco3-views-check: eco3-views
+	@$(ECO3_MAKE) views-check VIEW_CHECK_EXPLAINED=tests/cases/views_explained_eco2.tsv
+
+# the spare flops that hold CODE_INV are compared as the registers that synthesis named
+eco3-equiv: eco3
+	@EQUIV_RENAME=$(abspath $(ECO2_PNR))/6_eco_registers.txt $(ECO3_MAKE) equiv
+
+# the project's own checks on release 2.2; the power cycles run once with CODE_INV at 0 and once
+# with every lane inverted
+ECO3_POWERCYCLE_INVERTED = POWERCYCLE_ARGS='+period_ns=$(PERIOD_NS) +cases=tests/cases +code_inv=15'
+eco3-checks: eco3 eco3-layout
+	@$(ECO3_MAKE) model-test stream-order powercycle powercycle-gate reset-x scan-shift
+	@$(ECO3_MAKE) powercycle powercycle-gate $(ECO3_POWERCYCLE_INVERTED)
+
+eco3-layout: eco3
+	python3 scripts/check_floorplan.py $(PNR)/1_floorplan.def $(ECO3_PNR)/6_eco.def
+
+# bench, mutants and coverage of the patched sources, and the faults that the bench must catch
+eco3-function: eco3-src
+	signoff run signoff/bugloss_vd_eco3.toml --only lock,design,bench,mutants,coverage,faults --out $(BUILD)/signoff/eco3_function
+
+eco3-picture: picture-caption eco3
+	@mkdir -p $(ECO3)/pictures
+	PICTURE_DEF=$(ECO3_PNR)/6_eco.def PICTURE_CELLS=$(ECO3)/pictures/layout_cells.txt $(PICTURE_RUN) flow/picture.tcl \
+		> $(ECO3)/pictures/layout.log 2>&1 || (tail -20 $(ECO3)/pictures/layout.log; exit 1)
+	python3 scripts/layout_map.py $(ECO3)/pictures/layout_cells.txt $(PICTURE_DIR)/eco3_layout.png \
+		--mark '^u_aon/eco3_' --mark-label "cells added by release 2.2" --zoom $(PICTURE_DIR)/eco3_cells.png --caption "$(PICTURE_CAPTION)"
+
 # release 1.1's floorplan, built from its own commit, which the frozen check holds the ports,
 # pins, pin order and outline to
 RELEASE_1_1 := dc43e15
@@ -358,32 +450,28 @@ release-floorplan: $(RELEASE_1_1_DIR)/pnr/1_floorplan.def
 $(RELEASE_1_1_DIR)/pnr/1_floorplan.def:
 	scripts/release_floorplan.sh $(RELEASE_1_1) $(RELEASE_1_1_DIR) $(THREADS) > $(BUILD)/release_1.1.log 2>&1 || (tail -30 $(BUILD)/release_1.1.log; exit 1)
 
-# every stage, the views and our own checks, then the whole sign-off (SIGNOFF_ARGS=--record
-# writes its figures into runs/signoff.csv). The macro power check
-# reads a sign-off's power report, so it also runs after a failed verdict whenever that report
-# exists, and the target keeps the worst status.
+# the delivered release 2.2: every stage, release 2.1's ECO and release 2.2's, the views and
+# our own checks, then the whole sign-off (SIGNOFF_ARGS=--record writes its figures into
+# runs/signoff.csv). The macro power check reads the sign-off's power report, so it also runs
+# after a failed verdict whenever that report exists, and the target keeps the worst status.
+# Releases 2.0 and 2.1 are signed off by signoff/bugloss_vd.toml and
+# signoff/bugloss_vd_eco2.toml on the same build.
 .PHONY: signoff
-SIGNOFF_POWER = build/signoff/bugloss_vd/power/instances.tsv
-ECO2_SIGNOFF_POWER = $(ECO2_SIGNOFF)/power/instances.tsv
+ECO3_SIGNOFF_POWER = $(ECO3_SIGNOFF)/power/instances.tsv
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
-$(error make signoff needs BUILD=build, the folder that signoff/bugloss_vd.toml reads)
+$(error make signoff needs BUILD=build, the folder that the sign-off configurations read)
 endif
 endif
-signoff: synth floorplan place cts route eco route-report gds views release-floorplan \
-		stream-order model-test equiv early check-floorplan check-layout powercycle powercycle-gate reset-x scan-shift \
-		eco2-start eco2 eco2-report eco2-gds eco2-masks eco2-views eco2-equiv eco2-checks
-	@rm -f $(SIGNOFF_POWER) $(ECO2_SIGNOFF_POWER)
-	@status=0; \
-	for config in bugloss_vd bugloss_vd_eco2; do \
-		power=build/signoff/$$config/power/instances.tsv; verdict=0; check=0; \
-		signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
-		if [ $$verdict -eq 0 ] || [ -f $$power ]; then \
-			python3 scripts/check_macro_power.py $$power || check=$$?; \
-		fi; \
-		if [ $$verdict -ne 0 ] || [ $$check -ne 0 ]; then status=1; fi; \
-	done; \
-	exit $$status
+signoff: synth floorplan place cts route eco route-report gds release-floorplan model-test early check-floorplan \
+		eco2-start eco2 eco3 eco3-report eco3-gds eco3-views eco3-equiv eco3-checks
+	@rm -f $(ECO3_SIGNOFF_POWER)
+	@verdict=0; check=0; \
+	signoff run signoff/bugloss_vd_eco3.toml -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
+	if [ $$verdict -eq 0 ] || [ -f $(ECO3_SIGNOFF_POWER) ]; then \
+		python3 scripts/check_macro_power.py $(ECO3_SIGNOFF_POWER) || check=$$?; \
+	fi; \
+	[ $$verdict -eq 0 ] && [ $$check -eq 0 ]
 
 # pictures of a build, written into runs/: the layout by domain and unit, each rail's drop map
 # from a sign-off run's drop analysis, and the congestion of the saved global route. The caption

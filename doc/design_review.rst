@@ -916,3 +916,78 @@ patch was written (E4 onwards).
        switched region are the four ``CODE_INV`` bits.
      - Sign-off ``crossings``; ``make eco2-checks`` (power cycle on the
        routed netlist with ``CODE_INV`` at 0 and with inverted lanes)
+
+Fault report: restart in DOWN and unit assertions
+-------------------------------------------------
+
+Release 2.2 mends two faults that releases 2.0 and 2.1 share, as an ECO on
+release 2.1's routed database. A core restarted by ``rst_n`` while the
+sequencer is in ``RUN`` ran its power-up on after the sequencer had gone to
+``DOWN``, and opened ``sym_ready`` for one cycle (F1). The unit assertions of
+the core were disabled only by each unit's reset register, which holds its
+start value at the first core edge of a power-up (F2). The ECO's own risks
+follow (F3 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - ``rst_n`` low for 4 to 12 ``clk`` cycles, released 3 to 10 cycles
+       before the sequencer goes from ``RUN`` to ``DOWN``: 14 to 22 cycles
+       into ``DOWN``, ``sym_ready`` is high for a cycle and a symbol word is
+       taken, then lost by the power-down.
+     - serious
+     - The reset, wake and open states of the power controller leave for
+       the stop state when the run request falls, as they do when power
+       falls, so the handshake clamps never open.
+     - ``test=rst_reset`` (six release points, then a full power-up);
+       sign-off fault ``restart_runs_on``
+   * - F2
+     - A power-up from all-ones core state: ``read_slot_range``,
+       ``read_slot_not_written`` and ``single_return`` fire in the core's
+       reset cycles (from random starts also ``bit_in_return_cycle`` and
+       ``term_row_follows``).
+     - moderate
+     - Every assertion of ``vd_dec_mem``, ``vd_traceback``, ``vd_step_ctrl``
+       and ``vd_out_pack`` is also disabled by the core's reset input.
+     - ``test=slow`` from all ones; sign-off fault
+       ``assertions_on_unit_reset``
+   * - F3
+     - The resynthesized power controller gives the two handshake registers
+       and ``core_on`` one shared next-state net, seven gates deep. The east
+       handshake register takes it through a 20-stage repeater chain along
+       the south band, and a copy of that cone missed setup by 137 ps on the
+       flow's timer.
+     - serious
+     - Those three registers keep their old cone. The gate ahead of its last
+       NOR2 is copied for the NOR2 alone, with its ``OPEN``-to-``ON`` term
+       taken through an OAI211 that forces it while run is low in ``OPEN``.
+       The late ``halted`` path keeps its gates, and the east register keeps
+       its chain.
+     - ``make eco3-report`` (+11.7 ps on the flow's timer at SS, from -2.3
+       ps on release 2.1); sign-off ``slack``; equivalence
+   * - F4
+     - New gates that read the old cones' nets load them: an inverter of the
+       state register fed six more gates and the east register's path lost
+       40 ps.
+     - moderate
+     - The copied cones read registers and named cells alone, each through
+       one buffer of its own.
+     - ``make eco3-report``
+   * - F5
+     - New cells of the always-on power controller placed in the switched
+       region, or legalized far from their loads.
+     - serious
+     - Each new cell is placed at the mean of its always-on neighbours, joins
+       their group, and every other cell is locked while it is legalized.
+       The stage fails on a new cell inside the switched region. The old
+       cones' dead gates are removed first, so the new cells take their
+       sites.
+     - Sign-off ``crossings``, ``frozen`` (placement, 0 cells moved);
+       power cycle on the routed netlist

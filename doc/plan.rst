@@ -343,11 +343,11 @@ Known weaknesses of the verification:
   request, since the board model follows the forced ``pwr_req`` and would
   hold the sequencer out of ``OFF``. Power-down in test mode is left
   unchecked, because the specification does not say whether it completes.
-* From a random or all-ones start, assertions in ``vd_traceback`` and
-  ``vd_dec_mem`` can fire at the first core clock edge, before the unit has
-  seen its reset. The sign-off command runs the RTL bench from zeros and the
-  netlists without assertions, so this shows only in our own random-start
-  runs.
+* The switched domain is powered from time 0 in simulation, so at the first
+  ``clk`` edge, before the power controller's synchronous reset has acted, the
+  core clock gate can pass an edge to a core whose reset input holds its
+  start value. The bench turns assertions off until that edge has passed. In
+  silicon the core has no supply then, since ``pwr_req`` is held low.
 * The input buffer is held at the west end of the core by the placement script
   rather than by a region, since every core cell belongs to the switched
   region's group.

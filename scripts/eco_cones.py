@@ -267,6 +267,8 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--patch", required=True)
+    parser.add_argument("--leaves-only", action="store_true",
+                        help="copy every gate of the cones, so that the patch reads registers, ports and named cells alone")
     args = parser.parse_args()
 
     functions = liberty_functions(args.liberty)
@@ -278,7 +280,7 @@ def main():
     # gates of the scope in the routed netlist, by their value
     existing = {}
     for cell, (master, pins) in sorted(database.cells.items()):
-        if not cell.startswith(args.scope + "/") or database_signatures.leaf(master):
+        if args.leaves_only or not cell.startswith(args.scope + "/") or database_signatures.leaf(master):
             continue
         for pin, net in sorted(pins.items()):
             if pin in OUTPUT_PINS:
@@ -307,6 +309,9 @@ def main():
             nonlocal rejected
             rejected += 1
         if cell.rpartition("/")[0] != args.scope:
+            # a cell that the RTL instantiates, such as an isolation gate, keeps its name
+            if database.cells.get(cell, (None,))[0] == master:
+                return f"pin {cell} {pin}"
             raise SystemExit(f"eco-cones: {cell} lies outside {args.scope} and has no match")
         copy(cell)
         return f"net {new_nets[net]}"
