@@ -100,13 +100,13 @@ reason = "the isolation enable reaches the status synchronizers only through the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_aon/u_apb_regs.poly*", "u_aon/u_apb_regs.sym_signed*", "u_aon/u_apb_regs.code_inv*"]
+from = ["u_aon/u_apb_regs.poly*", "u_aon/u_apb_regs.sym_signed*", "spare_west_*_flop_1"]
 modes = ["func", "off"]
-reason = "the polynomials, SYM_SIGNED and CODE_INV change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels, or when presetn resets them, which also aborts the core"
+reason = "the polynomials, SYM_SIGNED and CODE_INV, whose bits stand in the west strip's pclk spare flops since release 2.1, change only in OFF, while the core clock is stopped by a gate whose enable follows the synchronized sequencer levels, or when presetn resets them, which also aborts the core"
 
 [[crossing]]
 scheme = "other"
-from = ["u_aon/u_apb_regs.poly*", "u_aon/u_apb_regs.sym_signed*", "u_aon/u_apb_regs.code_inv*"]
+from = ["u_aon/u_apb_regs.poly*", "u_aon/u_apb_regs.sym_signed*", "spare_west_*_flop_1"]
 modes = ["capture"]
 reason = "test_mode holds the core clock gate open in the capture mode, and the tester pulses one clock in each capture cycle, so the polynomials, SYM_SIGNED and CODE_INV, which only pclk writes, stand still at every clk capture edge"
 
@@ -129,8 +129,8 @@ except = ["rebuffer12401", "u_aon._0414_", "u_aon._0415_", "u_aon._0596_", "u_ao
 reason = "the power controller's new cones replace its old ones, and the removed cells are the old cones' gates and repeaters; every other cell stands where release 2.1 placed it"
 
 # the ECO's own bounds: 48 gates of the new cones, 11 buffers on the nets that they read, 4
-# cells of the gated OPEN-to-ON term, 24 gates of the old cones removed, and the nets whose pins
-# change
+# cells of the gated OPEN-to-ON term, 24 gates of the old cones removed; the 99 nets whose pins
+# change are routed again, and the 24 output nets of the removed gates go
 [[goal]]
 figure = "cells_added"
 max = 63
@@ -149,7 +149,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 99
+max = 123
 
 # faults in the CODE_INV logic and in the two mends of the restart and the assertion resets, each
 # planted in the patched sources of the copy's build
