@@ -119,7 +119,7 @@ def main():
 
     lines = [
         f"corner {arguments.corner}, slack in ps; reference is sign-off's own for outputs, the routed block's session for inputs;",
-        f"* marks a difference over {TOLERANCE_PS:.0f} ps that tests/cases/views_explained.tsv explains",
+        f"* marks a difference over {TOLERANCE_PS:.0f} ps that {arguments.explained} explains",
     ]
     lines.append(f"{'port':<14} {'side':<5} {'model':>8} {'reference':>9} {'source':<9} {'diff':>6} {'sign-off':>8}")
     for port in sorted(set(model) & set(routed)):

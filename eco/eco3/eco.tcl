@@ -115,37 +115,6 @@ proc reference {kind args} {
   error "eco: reference $kind $args"
 }
 
-# a register input that a chain of repeaters with an even number of inverters carries from far
-# away (the east handshake register's, along the south band) keeps the chain, and the new
-# cone drives its head
-proc repeater_head {iterm} {
-  set head $iterm
-  set inverters 0
-  set stages {}
-  while {1} {
-    set net [$head getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
-      break
-    }
-    set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
-      break
-    }
-    incr inverters [string match INV* [[$driver getMaster] getName]]
-    lappend stages $driver
-    set head [$driver findITerm A]
-    if {$inverters % 2 == 0} {
-      set even_head $head
-      set even_stages [llength $stages]
-    }
-  }
-  if {![info exists even_head] || $even_stages == 0} {
-    return $iterm
-  }
-  puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] keeps its chain of $even_stages repeaters"
-  return $even_head
-}
-
 set old_drivers {}
 set registers {}
 set patch [open $::env(ECO_PATCH)]
@@ -167,7 +136,7 @@ while {[gets $patch line] >= 0} {
     root {
       # the old cone of the register's input is swept below once nothing else reads it
       lassign $fields - name pin
-      set iterm [repeater_head [[find_inst $name] findITerm $pin]]
+      set iterm [[find_inst $name] findITerm $pin]
       set old_net [$iterm getNet]
       set source [reference {*}[lrange $fields 3 end]]
       if {$old_net ne "NULL" && $old_net ne $source} {
