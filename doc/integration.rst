@@ -243,7 +243,9 @@ among them every spare of the south band, the east strip and 42 of the 43
 switched-region clusters. Left in the west strip are 20 gates (cluster 1's
 but its NOR2, and one to four a cluster in the others), its five ``clk``
 flops and one ``pclk`` flop, in cluster 1, so a further change to the APB
-registers has little room there.
+registers has little room there. Release 2.2 uses no spare: its 63 new cells
+of the power controller stand beside it in the west strip, placed into free
+sites, among them those of the 24 gates that it removes.
 
 Test
 ----
@@ -253,7 +255,7 @@ straight from their ports and forces ``pwr_req`` high. ``scan_en`` high
 shifts every chain by one bit at each edge of its clock, at 10 ns. In the
 capture cycle (``scan_en`` low) the tester pulses one clock only, ``clk`` or
 ``pclk``, since the polynomial registers and, from release 1.1, ``CONFIG`` on
-``pclk`` feed the core on ``clk`` unqualified in test mode. In release 2.1
+``pclk`` feed the core on ``clk`` unqualified in test mode. From release 2.1
 ``CODE_INV`` does too, from the spare flops that hold it.
 
 Sixteen scan chains: chains 0 to 13 are core chains on ``clk`` (822 flops

@@ -870,6 +870,87 @@ count where it ran. The records give the paths and the fixes.
      - 626 gcells (665 tracks)
      - 0 deck
      - 88,798
+   * - 84
+     - Release 2.2: restart in DOWN and unit assertions
+     - every stage on release 2.2's patched sources, from synthesis: ACS sums -92.8 and the output packer -88 on a new placement draw; not taken
+     - -92.8
+     - not read
+     - +9.9
+     - not run
+     - 0 router
+     - not read
+   * - 85
+     - Release 2.2: restart in DOWN and unit assertions
+     - ECO trial A on release 2.1's routed database: the resynthesized cones of twelve registers; one shared net for both handshake registers and core_on, its gate legalized in the east strip
+     - -1584.5
+     - not read
+     - +10.2
+     - not run
+     - 0 router
+     - not read
+   * - 86
+     - Release 2.2: restart in DOWN and unit assertions
+     - ECO trial B: as A, the east handshake register's repeater chain kept; the copied cone seven gates deep
+     - -137.1
+     - not read
+     - +10.2
+     - not run
+     - 0 router
+     - not read
+   * - 87
+     - Release 2.2: restart in DOWN and unit assertions
+     - ECO trial C: the handshake registers' old cone with its OPEN-to-ON term gated; copied cones loading a state inverter six times more
+     - -40.9
+     - not read
+     - +10.2
+     - not run
+     - 0 router
+     - not read
+   * - 88
+     - Release 2.2: restart in DOWN and unit assertions
+     - ECO trial D, taken: copied cones reading registers through buffers of their own; route report -17.4 (dec_data), row_term[0] -9.7, east handshake +11.7; sign-off slack, electrical and clocks passed, frozen refused three nets named as their cells
+     - +11.2
+     - 0
+     - +9.4
+     - not run
+     - 0 router
+     - 88,802
+   * - 89
+     - Release 2.2: restart in DOWN and unit assertions
+     - trial D with the nets renamed: sign-off frozen passed (7 items, 24 removed cells as exceptions)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 router
+     - 88,802
+   * - 90
+     - Release 2.2: restart in DOWN and unit assertions
+     - CI on a clean clone of de9506e: make ci passed in 24.3 minutes
+     - -17.4 (route report)
+     - not read
+     - +10.2
+     - not run
+     - 0 router
+     - 88,802
+   * - 91
+     - Release 2.2: restart in DOWN and unit assertions
+     - make signoff on a clean checkout of de9506e: SIGNOFF FAIL for bugloss_vd_eco3, 28 checks passed; crossings (the CODE_INV crossings named the RTL registers, not the spare flops that hold them) and the nets_rerouted goal (123 against 99) failed; every project check passed
+     - +11.2
+     - 0
+     - +9.4
+     - not read
+     - 0 deck
+     - 88,802
+   * - 92
+     - Release 2.2: restart in DOWN and unit assertions
+     - make signoff on a clean checkout of 615ebb6, the release run: SIGNOFF PASS for bugloss_vd_eco3 (30 checks, frozen, goals and the six faults among them), every project check passed, in 66.5 minutes; then make eco3-views-check passed
+     - +11.2
+     - 0
+     - +9.4
+     - not read
+     - 0 deck
+     - 88,802
 
 Releases
 --------
@@ -905,3 +986,10 @@ Releases
        ``bugloss_vd`` and ``bugloss_vd_eco2`` in 92.1 minutes, then ``make
        views-check`` and ``make eco2-views-check``
      - Release 2.1: inverted code outputs, in metal only
+   * - 2.2 (2.1 with the restart and assertion mends)
+     - 615ebb6
+     - run 92: ``make signoff`` on a clean checkout, SIGNOFF PASS for
+       ``bugloss_vd_eco3`` in 66.5 minutes, then ``make eco3-views-check``
+       passed; run 91 (de9506e) had failed ``crossings`` and one goal on the
+       configuration alone
+     - Release 2.2: restart in DOWN and unit assertions

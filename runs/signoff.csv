@@ -53,3 +53,21 @@ bugloss_vd_eco2,step_cycles_over_bound,0
 bugloss_vd_eco2,synth_cells,53872
 bugloss_vd_eco2,timed_endpoints,92346
 bugloss_vd_eco2,wire_length_um,1.31838e+06
+bugloss_vd_eco3,bench_acs_units,64
+bugloss_vd_eco3,bench_step_cycles,272
+bugloss_vd_eco3,cell_area_um2,10202.1
+bugloss_vd_eco3,core_area_um2,139385
+bugloss_vd_eco3,decoded_mbps,5.51471
+bugloss_vd_eco3,die_area_um2,141250
+bugloss_vd_eco3,excepted_endpoints,696
+bugloss_vd_eco3,exceptions,19
+bugloss_vd_eco3,hold_slack_ns,0.009401
+bugloss_vd_eco3,max_delays_ns,12.3298
+bugloss_vd_eco3,multicycles,3
+bugloss_vd_eco3,period_ns,0.6666
+bugloss_vd_eco3,power_mw,135.955
+bugloss_vd_eco3,setup_slack_ns,0.011151
+bugloss_vd_eco3,step_cycles_over_bound,0
+bugloss_vd_eco3,synth_cells,53873
+bugloss_vd_eco3,timed_endpoints,92346
+bugloss_vd_eco3,wire_length_um,1.31856e+06

@@ -12,35 +12,38 @@ power handshake. The main line carries the 1.5 GHz grade, release 2.0
 release 1.1 (4.96 Mb/s), so that the chip can take either. Release 2.1 is
 release 2.0 with one ECO in metal only: `CONFIG.CODE_INV` decodes each lane
 whose generator output is sent inverted, made from the spare cells that 2.0
-carries, with 2.0's base layers unchanged.
+carries, with 2.0's base layers unchanged. Release 2.2, the delivered block,
+is release 2.1 with two faults mended by an ECO on 2.1's routed database: a
+core restarted by `rst_n` no longer opens `sym_ready` after the sequencer has
+entered `DOWN`, and the core's unit assertions wait for the core reset.
 
 ![routed layout](runs/layout_small.png)
 
 The routed layout of the 1.5 GHz grade (run 74), each cell coloured by power
 domain and unit, with the 64 clusters of spare cells circled; the west
 always-on strip, the south band and the east strip frame the switched region.
-Release 2.1 keeps every cell in place. `runs/layout.png` is the full-size
-picture with its legend, and `runs/eco2_layout.png` circles the spare cells
-that release 2.1 uses.
+Release 2.1 keeps every cell in place, and release 2.2 adds 63 cells beside
+the power controller in the west strip. `runs/layout.png` is the full-size
+picture with its legend, `runs/eco2_layout.png` circles the spare cells that
+release 2.1 uses, and `runs/eco3_layout.png` the cells that release 2.2 adds.
 
 ## Status
 
-Release 2.1 is signed off: `make signoff` on a clean checkout of 1805587
-(run 83), with the lock applied, ended SIGNOFF PASS for `bugloss_vd` on
-release 2.0's layout, with run 74's figures, and SIGNOFF PASS for
-`bugloss_vd_eco2` on the ECO's layout, each at 666.6 ps in all four modes,
-with `frozen` judged against release 2.0's routed DEF and the four faults of
-the ECO's own logic caught. Every check of the project's own passed in that
-run: the start check, the mask comparison, equivalence and the four-state
-runs on both layouts. On the same checkout `make views-check` passed after
-it; `make eco2-views-check` failed at first on the APB paths through the
-read-back, whose model shows 22 ps less setup slack at SS than the routed
-block because the model writer's timer puts one buffer's arc 21.4 ps slower
-than the sign-off's on the same parasitics, and passed with those ports
-listed (bd59c74). The commits after 1805587 change documents, records and
-that list. Release 2.0's record is
-`runs/15_grade_1_5ghz.rst` and release 2.1's `runs/16_release_2_1.rst`;
-every figure below comes from run 83 unless its source says otherwise.
+Release 2.2 is signed off: `make signoff` on a clean checkout of 615ebb6
+(run 92), with the lock applied, ended SIGNOFF PASS for `bugloss_vd_eco3` on
+the ECO's layout, at 666.6 ps in all four modes, with `frozen` judged against
+release 2.1's routed DEF and the six faults of the configuration caught (the
+four of `CODE_INV`'s logic and the two mends reverted). Every check of the
+project's own passed in that run: release 2.1's start check, equivalence and
+the four-state runs with `CODE_INV` at 0 and at 0xF. On the same checkout
+`make eco3-views-check` passed after it, with release 2.1's list of
+explained ports. The first release run, of de9506e (run 91), failed
+`crossings` and one goal on faults of the configuration alone, mended in
+615ebb6. The commits after 615ebb6 change records, a message of the views
+check, and the ECO script, whose unused repeater-chain helper went, with a
+byte-identical routed DEF (`99486202`). Release 2.2's record is
+`runs/17_release_2_2.rst`; every figure below comes from run 92 unless its
+source says otherwise.
 
 ## Releases
 
@@ -50,6 +53,13 @@ every figure below comes from run 83 unless its source says otherwise.
 | 1.1 (ECO 1, `CONFIG.SYM_SIGNED`) | dc43e15 | 1.35 GHz | run 52, SIGNOFF PASS for `bugloss_vd` and `bugloss_vd_eco1` | that commit's `signoff/bugloss_vd.limits.toml` and `signoff/bugloss_vd_eco1.limits.toml` |
 | 2.0 (1.5 GHz grade) | 4798e9f | 1.5 GHz | run 74, SIGNOFF PASS | this checkout's `signoff/bugloss_vd.limits.toml` |
 | 2.1 (2.0 with `CONFIG.CODE_INV`, metal only) | 1805587 | 1.5 GHz | run 83, SIGNOFF PASS for `bugloss_vd` and `bugloss_vd_eco2` | this checkout's `signoff/bugloss_vd_eco2.limits.toml`, which are 2.0's |
+| 2.2 (2.1 with the restart and assertion mends, ECO) | 615ebb6 | 1.5 GHz | run 92, SIGNOFF PASS for `bugloss_vd_eco3` | this checkout's `signoff/bugloss_vd.limits.toml` |
+
+Releases 1.0 to 2.1 have both faults that release 2.2 mends: a release of
+`rst_n` a few `clk` cycles before the sequencer goes from `RUN` to `DOWN`
+opens `sym_ready` for one cycle in `DOWN`, and the unit assertions can fire
+in the core's reset cycles after a power-up from random state. Both are in
+the design review (F1, F2).
 
 Releases 1.0 and 1.1 are rebuilt from their commits: check the commit out
 into a folder of its own, beside the locked limits of its time, and run
@@ -62,42 +72,46 @@ release 1.1's floorplan in this way for the frozen check. Release 2.0 is this
 checkout's RTL, constraints and flow; release 2.1 is that with
 `eco/eco2/eco2.patch` applied to a copy (`make eco2-src`) and the ECO stage
 (`make eco2`) run on 2.0's routed database, which `make` rebuilds byte for
-byte and the ECO stage holds to `eco/eco2/start.sha256`.
+byte and the ECO stage holds to `eco/eco2/start.sha256`. Release 2.2 applies
+`eco/eco3/eco3.patch` after release 2.1's patch to a copy (`make eco3-src`),
+and its ECO stage (`make eco3`) runs on release 2.1's routed database. Release
+2.1's own checks of its metal-only change (`make eco2-report`, `eco2-masks`,
+`eco2-equiv`, `eco2-views-check` and the rest) stand outside `make ci` and
+`make signoff`, and ran last in run 83 at 1805587; its ECO stage and start
+check run in both, since release 2.2 is built on its database.
 
 ## Targets
 
-Run 83: `make signoff` on a clean checkout of 1805587, the `bugloss_vd_eco2`
-sign-off on release 2.1's layout, unless a row names another source.
+Run 92: `make signoff` on a clean checkout of 615ebb6, the `bugloss_vd_eco3`
+sign-off on release 2.2's layout, unless a row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at 1.5 GHz | slack >= 0 in every mode and corner, 22 ps uncertainty, 5% OCV | +11.2 ps (`func`, SS, inside an ACS unit, from a path metric register to its decision register); the ECO's paths +23.2 ps (`CODE_INV[0]` through lane 0's parity tree into `row_term[0]`, under the one-period bound from `pclk`) | sign-off `slack` |
-| Hold | slack >= 0, 8 ps uncertainty | +9.4 ps (`func`, FF, `sym_data[5]` into the input buffer); the ECO's paths +22.4 ps (`pwdata[2]` into its `CODE_INV` flop) | sign-off `slack` |
+| Setup at 1.5 GHz | slack >= 0 in every mode and corner, 22 ps uncertainty, 5% OCV | +11.2 ps (`func`, SS, inside an ACS unit, from a path metric register to its decision register); the east handshake register +16.8 ps (from the core's `halted` through the ECO's copied gate) | sign-off `slack` |
+| Hold | slack >= 0, 8 ps uncertainty | +9.4 ps (`func`, FF, `sym_data[5]` into the input buffer) | sign-off `slack` |
 | Clock spread at the port registers | at most 5% of the period from the mean | 19.7 ps at SS and 17.2 ps at TT in `func` (207 registers), 15.1 ps in `off` | sign-off `clocks` |
 | Slew, capacitance | at most 0.32 ns; Liberty's limits | 0 pins over | sign-off `electrical` |
-| Static IR drop | at most 2.4% on each rail at the peak workload | VDD 0.93%, VDD_SW 1.12%, VSS 1.01% each bump fed over its pad (estimates); 0.97, 1.62 and 1.77% fed at its centre on release 2.0's layout | sign-off `ir`; `-D feed=point_bumps --only power,ir` on run 73's build |
+| Static IR drop | at most 2.4% on each rail at the peak workload | VDD 0.93%, VDD_SW 1.13%, VSS 1.01% each bump fed over its pad (estimates); 0.97, 1.62 and 1.77% fed at its centre on release 2.0's layout | sign-off `ir`; `-D feed=point_bumps --only power,ir` on run 73's build |
 | Power at the peak workload | plan, about 136 mW | 135.96 mW (estimate) | sign-off `power` |
 | Macro power against its plan | at least 5 mW a metric macro, 1.5 mW a decision macro | 5.82 to 6.01 mW metric, 1.72 to 1.73 mW decision | `scripts/check_macro_power.py` |
 | Trellis step | at most 272 cycles | 272 cycles | sign-off bench |
 | Throughput | at least 5.5 Mb/s (1500 / step cycles) | 5.515 Mb/s | sign-off goal `decoded_mbps` |
-| Die area, outline, pins | release 1.1's: at most 141,300 um2; ports, pins, pin order and outline unchanged | 647.46 x 218.16 um, 141,250 um2; `bugloss_vd` frozen against release 1.1's floorplan, `bugloss_vd_eco2` against release 2.0's routed DEF: 0 changes | sign-off `goals`, `frozen` |
-| Metal only | no cell added, removed, moved or resized, fill included; base layers, clock tree, M8, M9, V7 and V8 unchanged | 0, 0, 0 and 0; `frozen` passed on base layers, clock tree and those layers | sign-off `frozen` |
-| Nets routed again | at most 66, the ECO's changed nets | 66 | sign-off `frozen`, goal `nets_rerouted` |
-| Mask layers | only M1 to M7 and the vias between them may change | M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 changed; every base layer, V0, M1, V7, M8, V8 and M9 unchanged | `make eco2-masks` |
-| Start | the rebuilt release 2.0 equals run 74's | routed DEF `745e088f...` and GDS base layers `e50eba86...` as committed | `make eco2-start` |
-| Spare cells | unused spares on their ties, used ones off them | 42 used (34 in the west strip, 8 in one switched-region cluster), 724 on their ties | `make eco2-layout` |
+| Die area, outline, pins | release 1.1's: at most 141,300 um2; ports, pins, pin order and outline unchanged | 647.46 x 218.16 um, 141,250 um2; frozen against release 2.1's routed DEF, and that against release 2.0's (run 83), and that against release 1.1's floorplan (run 74): 0 changes | sign-off `goals`, `frozen` |
+| ECO bounds | the ECO's own: at most 63 cells added and 24 removed, none moved or resized, at most 123 nets routed again; clock tree and placement held | 63, 24, 0, 0 and 123; `frozen` passed on clock tree and placement with the 24 removed cells listed | sign-off `frozen`, goals |
+| Start | the rebuilt release 2.0 equals run 74's | routed DEF `745e088f...` and GDS base layers `e50eba86...` as committed; release 2.1's routed DEF `bb188557` rebuilt on it | `make eco2-start` |
+| Spare cells | unused spares on their ties, used ones off them | release 2.1's 42 used, 788 on their ties | `make eco3-layout` |
 | Utilization at the floorplan | 62% | 62.5% | `make check-floorplan` |
-| SLVT share | at most 28% of cells, spares left out | 10.7% of the placed cells; 5.6% of the 69,815 routed cells | `make check-floorplan`, `make eco2-layout` |
+| SLVT share | at most 28% of cells, spares left out | 10.7% of the placed cells; 5.6% of the 69,854 routed cells | `make check-floorplan`, `make eco3-layout` |
 | DRC, LVS | clean | 0 markers (the deck passed, 258 rules); LVS pass (metal traced to pins; the kit has no device extraction) | sign-off `drc`, `lvs` |
-| Timing models | the routed block's port slack within 5 ps, or an explained bound | SS and FF within bounds; the APB inputs and `prdata[1]` to `prdata[4]` show 21.8 to 22.9 ps (SS) and 11.7 to 12.0 ps (FF) less setup slack in the models, traced to the read-back buffer's arc in the model writer's timer and listed; release 2.0's rows (`paddr` hold at SS among them) as before | `make eco2-views-check` |
+| Timing models | the routed block's port slack within 5 ps, or an explained bound | SS and FF within bounds; the APB inputs and `prdata[1]` to `prdata[4]` show 21.9 to 22.8 ps (SS) and 11.7 to 12.0 ps (FF) less setup slack in the models, release 2.1's read-back arc, listed; release 2.0's rows (`paddr` hold at SS among them) as before | `make eco3-views-check` |
 | Router | no markers | 0 | route report; sign-off `routing` |
-| Stream order at a fall of `rst_n` | `dec_valid` falls before any `dec_data` bit | +33.5, +20.9 and +14.5 ps at SS, TT and FF (release 2.0: +33.7, +21.0, +14.6) | `make eco2-checks` |
-| Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass with `SYM_SIGNED` at 0 and at 1, each with `CODE_INV` at 0 and at 0xF, on the RTL and on the routed netlist | `make eco2-checks` |
-| Reset from unknown state | no control output unknown after reset | pass | `make eco2-checks` |
-| Scan shift | every chain shifts at its length | 16 chains pass (822 flops in chains 0 to 12, 816 in 13, 54 and 86 always-on), the used spare flops in chain 15 | `make eco2-checks` |
-| Bench, coverage, mutants, faults | every run passes; 90% of lines and branches | 16 of 16 items, with the patched bench's `CODE_INV` checks; coverage 98.2% of lines and 98.4% of branches; mutants 29 of 30 and 20 of 20; the 4 planted faults in `CODE_INV`'s logic each fail the bench | sign-off `bench`, `coverage`, `mutants`, `faults` |
-| Equivalence of the layout netlist | proof | proved against the resynthesized patched RTL in functional mode, from reset and in the scan capture mode | sign-off `equiv`; `make eco2-equiv` |
-| Size | planned 75,000 instances, at most 100,000 cells | 53,872 synthesized cells (patched RTL); 70,645 routed cells without fill, decaps and taps | sign-off `size`; `make eco2-layout` |
+| Stream order at a fall of `rst_n` | `dec_valid` falls before any `dec_data` bit | +33.7, +21.0 and +14.6 ps at SS, TT and FF | `make eco3-checks` |
+| Power cycle against the model | no unknown always-on value while off, decoding matches after restart | pass with `SYM_SIGNED` at 0 and at 1, each with `CODE_INV` at 0 and at 0xF, on the RTL and on the routed netlist | `make eco3-checks` |
+| Reset from unknown state | no control output unknown after reset | pass | `make eco3-checks` |
+| Scan shift | every chain shifts at its length | 16 chains pass (822 flops in chains 0 to 12, 816 in 13, 54 and 86 always-on) | `make eco3-checks` |
+| Bench, coverage, mutants, faults | every run passes; 90% of lines and branches | 16 of 16 items, with the restart before `DOWN` and the all-ones start; coverage 98.6% of lines and 98.8% of branches; mutants 29 of 30 and 20 of 20; the 6 planted faults each fail the bench | sign-off `bench`, `coverage`, `mutants`, `faults` |
+| Equivalence of the layout netlist | proof | proved against the resynthesized patched RTL in functional mode, from reset and in the scan capture mode | sign-off `equiv`; `make eco3-equiv` |
+| Size | planned 75,000 instances, at most 100,000 cells | 53,873 synthesized cells (patched RTL); 70,684 routed cells without fill, decaps and taps | sign-off `size`; `make eco3-layout` |
 
 ## Closed and open
 
@@ -117,17 +131,26 @@ to run 74's; the patched bench, cases, model and power-cycle benches; the
 route report's reading of the port budgets (it now reads the parasitics
 before the constraints).
 
+Closed in release 2.2: the restart that meets `DOWN` and the unit assertions'
+reset, with a test for each that fails before the mend and a sign-off fault
+for each mend reverted; the interface's statements on the power sequence,
+its latencies and the register map, with `CODE_INV` in `doc/interface.rst`;
+the route check's bound on each endpoint short of setup; CI runs the
+delivered release's bench, mutants, coverage and faults, and its power
+cycles with every lane inverted.
+
 Open, or resting on assumptions:
 
-- The flow's own route report reads -17.4 ps at SS on release 2.0's
-  `dec_data` outputs from the east handshake register, where the sign-off
-  reads +29.7 ps on that port; the place-and-route timer checks an output
-  budget against the early arrival at its reference register and the
-  sign-off's against the late, which makes 56 ps of the difference. On
-  release 2.1 the report reads -19.1 ps on the `CODE_INV` paths, where the
-  sign-off reads +23.2 ps, 34 ps of which is the router's extraction
-  against the sign-off's. A project row of `signoff/pending` says so for the
-  route check (`runs/16_release_2_1.rst`).
+- The flow's own route report reads -17.4 ps at SS on the `dec_data`
+  outputs from the east handshake register (releases 2.0 to 2.2), where the
+  sign-off reads +29.7 ps on that port; the place-and-route timer checks an
+  output budget against the early arrival at its reference register and the
+  sign-off's against the late, which makes 56 ps of the difference. On the
+  `CODE_INV` paths into `row_term` it reads -19.1 ps on release 2.1 and -9.7
+  ps on release 2.2, where the sign-off reads +23.2 ps on release 2.1, most
+  of it the router's extraction against the sign-off's. The route check
+  passes these endpoints only down to the figures that the rows of
+  `signoff/pending` give, and fails on any other endpoint short of setup.
 - The ECO's paths have 23.2 ps of setup slack in the sign-off and the bits'
   paths run under the one-period bound from `pclk` to `clk` through the rest
   of the parity trees; a further metal ECO on these trees has little room.
@@ -145,9 +168,11 @@ Open, or resting on assumptions:
   power-down in test mode unchecked; the `vd_clamp_hold` mutant of release
   1.x, which a simulation without delays cannot see, is covered by `make
   stream-order` only.
-- Release 2.1's interface, with the `CODE_INV` bits marked from release 2.1,
-  stands in the patch (`build/eco2/src/doc/interface.rst` after `make
-  eco2-src`); `doc/interface.rst` describes release 2.0.
+- The bench judges assertions from the second `clk` edge after time 0: the
+  simulated core is powered from the start, and at the first edge the power
+  controller's synchronous reset has not yet acted.
+- The new tests run in the delivered configuration's bench (the patched copy);
+  release 2.0's bench in `tb/` keeps its released runs.
 
 ## Documents
 
@@ -177,7 +202,7 @@ read.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants through the sign-off command, synthesis, the whole layout flow to the ECO stage, the route check, the stream-order check, equivalence of the layout netlist with the RTL, the early sign-off run on the placed design, the floorplan, spare-cell, scan and SLVT check on the placed and on the routed layout, and the four-state power-cycle (RTL and routed netlist, `SYM_SIGNED` at 0 and at 1), reset and scan-shift runs; then release 2.1's start check, its ECO through routing, its route check, its layout check with the used spares listed, the mask comparison and its equivalence |
+| `make ci` | the test command: model tests; release 2.0's bench, mutants and coverage through the sign-off command, its synthesis and layout flow to the ECO stage, the route check, the early sign-off run on the placed design and the floorplan, spare-cell, scan and SLVT check on it; release 2.1's start check and ECO stage; then the delivered release 2.2's bench, mutants, coverage and faults, its ECO, route check, layout check, equivalence, stream order, reset and scan-shift runs and the power cycles on the RTL and the routed netlist with `CODE_INV` at 0 and at 0xF (24 minutes in run 90) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | the flow stage by stage; a stage is redone when the content of its inputs changes |
 | `make path-classes` | the worst routed setup path of each pair of register classes (by unit, ports apart) at SS |
 | `make clock-report` | the routed clock trees at the slow and fast corners: insertion delay and spread per clock and branch, the macros' lead on the core registers, levels, tree buffers and hold buffers |
@@ -192,9 +217,15 @@ read.
 | `make eco2-checks` | the project's own checks on release 2.1: the layout check with the used spares listed, model tests, stream order, the power cycles with `CODE_INV` at 0 and at 0xF, reset and scan shift |
 | `make eco2-cases` | rewrites the inverted-code cases (generated files, committed) with release 2.1's case generator |
 | `make eco2-picture PICTURE_CAPTION="..."` | `runs/eco2_layout.png` and `runs/eco2_cells.png`, the layout with the used spares circled |
+| `make eco3-src`, `make eco3-synth` | release 2.2's patched copy of the sources (both patches) in `build/eco3/src`, and its synthesis |
+| `make eco3` | release 2.2's ECO stage: the resynthesized cones of the changed power-controller registers and the gated term of the handshake registers' cone, placed and routed on release 2.1's routed database, into `build/eco3/pnr/` |
+| `make eco3-report`, `make eco3-gds`, `make eco3-equiv`, `make eco3-views`, `make eco3-views-check`, `make eco3-early` | release 2.2's route check, GDS, equivalence with the patched RTL, hand-off views and their check, and the early run |
+| `make eco3-checks`, `make eco3-layout` | the project's own checks on release 2.2: model tests, stream order, the power cycles with `CODE_INV` at 0 and at 0xF, reset and scan shift; the layout check |
+| `make eco3-function` | release 2.2's bench, mutants, coverage and faults through the sign-off command |
+| `make eco3-picture PICTURE_CAPTION="..."` | `runs/eco3_layout.png` and `runs/eco3_cells.png`, the layout with the cells that release 2.2 adds circled |
 | `make views` | the hand-off views of the routed block (below) |
-| `make signoff` | every stage to the GDS, release 1.1's floorplan, the views, the stream-order check, the model tests, equivalence, the early run, the floorplan check on the placed and routed layouts and the four-state runs; then release 2.1's ECO with its start check, route check, GDS, mask comparison, views, equivalence and own checks; then the whole sign-off of both configurations (`signoff/bugloss_vd.toml`, `signoff/bugloss_vd_eco2.toml`) and the macro power check on each power report; outside CI, and only with the default `BUILD=build`; `SIGNOFF_ARGS=--record` writes the runs' figures into `runs/signoff.csv` |
-| `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` and `make release-floorplan` (about 45 minutes with `-j 8`); `-D feed=point_bumps --only power,ir` gives the drop with each bump fed at its centre; `signoff/bugloss_vd_eco2.toml` signs off release 2.1 after `make eco2-gds` |
+| `make signoff` | every stage to the GDS of release 2.0, release 1.1's floorplan, the model tests, the early run and the floorplan check; release 2.1's start check and ECO; release 2.2's ECO, route check, GDS, views, equivalence and own checks; then the whole sign-off of release 2.2 (`signoff/bugloss_vd_eco3.toml`) and the macro power check on its power report; outside CI, and only with the default `BUILD=build`; `SIGNOFF_ARGS=--record` writes the run's figures into `runs/signoff.csv` |
+| `signoff run signoff/bugloss_vd.toml` | the whole sign-off, after `make gds` and `make release-floorplan` (about 45 minutes with `-j 8`); `-D feed=point_bumps --only power,ir` gives the drop with each bump fed at its centre; `signoff/bugloss_vd_eco2.toml` signs off release 2.1 after `make eco2-gds`, and `signoff/bugloss_vd_eco3.toml` release 2.2 after `make eco3-gds` |
 | `python3 flow/bumps.py --def build/pnr/1_floorplan.def --toml signoff/bugloss_vd.bumps.toml` | rewrites the drop analysis's feed points (a generated file, committed) after a floorplan change |
 | `python3 scripts/pin_table.py build/release_1.1/pnr/1_floorplan.def --source "..." > flow/pins.tcl` | rewrites the pin table (a generated file, committed) from release 1.1's floorplan |
 | `make pictures PICTURE_CAPTION="..."` | redraws `runs/layout.png` (spare cells circled), `runs/layout_small.png`, the drop maps `runs/ir_*.png` (from the sign-off run in `build/signoff/bugloss_vd`) and `runs/congestion.png` (from the saved global route) of a build, each captioned with the run or build named, and `runs/floorplan.png` and `runs/grid_m9.png` as the layout viewer draws them; `make layout-picture`, `make ir-maps`, `make congestion-map` and `make floorplan-pictures` draw one kind; `make congestion-table` prints the tracks in use on the horizontal layers |
@@ -214,7 +245,8 @@ the last stage's database (`build/pnr/6_eco.odb`) and the merged GDS. Like the
 stages, a view is redone when the content of its inputs changes. `make
 eco2-views` writes release 2.1's into `build/eco2/views/`, from the ECO's
 database, with release 2.0's LEF, since the ECO keeps the pins and the
-outline.
+outline, and `make eco3-views` release 2.2's into `build/eco3/views/` in the
+same way.
 
 | Target | Files in `build/views/` | Contents |
 |---|---|---|
