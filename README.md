@@ -173,6 +173,9 @@ Open, or resting on assumptions:
   controller's synchronous reset has not yet acted.
 - The new tests run in the delivered configuration's bench (the patched copy);
   release 2.0's bench in `tb/` keeps its released runs.
+- The bench does not reach the stop branches of the power controller's wake
+  and open states (a loss of power or of the run request in those one- and
+  two-cycle states); coverage counts them among its 7 missed lines.
 
 ## Documents
 
