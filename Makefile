@@ -256,7 +256,7 @@ ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2_SRC) BUILD=$(abspath $(ECO2))
 ECO2_LIBERTY = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,R L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
 ECO2_RUN = ECO_START=$(PNR)/6_eco.odb ECO_LOGIC=eco/eco2/spare_logic.txt BUILD_DIR=$(ECO2_PNR) $(PNR_RUN)
 
-.PHONY: eco2-src eco2-cases eco2-synth eco2-start eco2 eco2-report eco2-gds eco2-masks eco2-views eco2-equiv \
+.PHONY: eco2-src eco2-cases eco2-synth eco2-start eco2 eco2-gds eco2-masks eco2-views eco2-equiv \
 	eco2-checks eco2-layout eco2-function eco2-views-check eco2-picture
 
 # the patched copy; a file whose content is unchanged keeps its date
@@ -305,9 +305,6 @@ $(ECO2_PNR)/6_eco.odb: $(BUILD)/stamps/eco2.sha | eco2-start
 		--changed $(ECO2_PNR)/6_eco_changed_nets.txt --out $(ECO2_PNR)/6_eco_spliced.def
 	PNR_CORNERS=slow $(ECO2_RUN) eco/eco2/finish.tcl > $(ECO2_PNR)/6_eco.log 2>&1 || (tail -30 $(ECO2_PNR)/6_eco.log; exit 1)
 	python3 scripts/eco_nets.py $(PNR)/6_eco.def $(ECO2_PNR)/6_eco.def --changed $(ECO2_PNR)/6_eco_changed_nets.txt
-
-eco2-report: eco2
-	@$(ECO2_MAKE) route-report
 
 eco2-gds: eco2
 	@$(ECO2_MAKE) gds

@@ -40,7 +40,7 @@ the four-state runs with `CODE_INV` at 0 and at 0xF. On the same checkout
 explained ports. The first release run, of de9506e (run 91), failed
 `crossings` and one goal on faults of the configuration alone, mended in
 615ebb6. The commits after 615ebb6 change records, a message of the views
-check, and the ECO script, whose unused repeater-chain helper went, with a
+check, and the ECO script, whose unused repeater-chain procedure went, with a
 byte-identical routed DEF (`99486202`). Release 2.2's record is
 `runs/17_release_2_2.rst`; every figure below comes from run 92 unless its
 source says otherwise.
@@ -75,10 +75,11 @@ checkout's RTL, constraints and flow; release 2.1 is that with
 byte and the ECO stage holds to `eco/eco2/start.sha256`. Release 2.2 applies
 `eco/eco3/eco3.patch` after release 2.1's patch to a copy (`make eco3-src`),
 and its ECO stage (`make eco3`) runs on release 2.1's routed database. Release
-2.1's own checks of its metal-only change (`make eco2-report`, `eco2-masks`,
-`eco2-equiv`, `eco2-views-check` and the rest) stand outside `make ci` and
-`make signoff`, and ran last in run 83 at 1805587; its ECO stage and start
-check run in both, since release 2.2 is built on its database.
+2.1's own checks of its metal-only change (`make eco2-masks`, `eco2-equiv`,
+`eco2-views-check` and the rest) stand outside `make ci` and `make signoff`,
+and ran last in run 83 at 1805587, as did its route check, whose target is
+gone; its ECO stage and start check run in both, since release 2.2 is built
+on its database.
 
 ## Targets
 
@@ -146,11 +147,14 @@ Open, or resting on assumptions:
   sign-off reads +29.7 ps on that port; the place-and-route timer checks an
   output budget against the early arrival at its reference register and the
   sign-off's against the late, which makes 56 ps of the difference. On the
-  `CODE_INV` paths into `row_term` it reads -19.1 ps on release 2.1 and -9.7
-  ps on release 2.2, where the sign-off reads +23.2 ps on release 2.1, most
-  of it the router's extraction against the sign-off's. The route check
-  passes these endpoints only down to the figures that the rows of
-  `signoff/pending` give, and fails on any other endpoint short of setup.
+  `CODE_INV` path into `row_term[0]` it reads -9.7 ps on release 2.2 (-19.1
+  ps on release 2.1, where the sign-off reads +23.2 ps), most of it the
+  router's extraction against the sign-off's. The route check passes these
+  endpoints only down to the figures that the rows of `signoff/pending` give,
+  and fails on any other endpoint short of setup. Release 2.1's route
+  report, which the check no longer runs, reads four more endpoints short
+  (`row_term[1]` -14.9 ps, the east handshake register -2.3 ps, an ACS
+  decision register -1.3 ps, and `row_term[0]` at -19.1 ps).
 - The ECO's paths have 23.2 ps of setup slack in the sign-off and the bits'
   paths run under the one-period bound from `pclk` to `clk` through the rest
   of the parity trees; a further metal ECO on these trees has little room.
@@ -216,13 +220,13 @@ read.
 | `make eco2-src`, `make eco2-synth` | release 2.1's patched copy of the sources in `build/eco2/src`, and its synthesis |
 | `make eco2-start` | the rebuilt release 2.0's routed DEF and GDS base layers against `eco/eco2/start.sha256` |
 | `make eco2` | the ECO stage: the spare logic checked against the resynthesized netlist, the edit of 2.0's routed database, the changed nets routed with every other net held, and the result compared with its start, into `build/eco2/pnr/` |
-| `make eco2-report`, `make eco2-gds`, `make eco2-masks`, `make eco2-equiv`, `make eco2-views`, `make eco2-views-check` | release 2.1's route check, GDS, layer-by-layer comparison with release 2.0's GDS, equivalence with the patched RTL, hand-off views and their check |
+| `make eco2-gds`, `make eco2-masks`, `make eco2-equiv`, `make eco2-views`, `make eco2-views-check` | release 2.1's GDS, layer-by-layer comparison with release 2.0's GDS, equivalence with the patched RTL, hand-off views and their check |
 | `make eco2-checks` | the project's own checks on release 2.1: the layout check with the used spares listed, model tests, stream order, the power cycles with `CODE_INV` at 0 and at 0xF, reset and scan shift |
 | `make eco2-cases` | rewrites the inverted-code cases (generated files, committed) with release 2.1's case generator |
 | `make eco2-picture PICTURE_CAPTION="..."` | `runs/eco2_layout.png` and `runs/eco2_cells.png`, the layout with the used spares circled |
 | `make eco3-src`, `make eco3-synth` | release 2.2's patched copy of the sources (both patches) in `build/eco3/src`, and its synthesis |
 | `make eco3` | release 2.2's ECO stage: the resynthesized cones of the changed power-controller registers and the gated term of the handshake registers' cone, placed and routed on release 2.1's routed database, into `build/eco3/pnr/` |
-| `make eco3-report`, `make eco3-gds`, `make eco3-equiv`, `make eco3-views`, `make eco3-views-check`, `make eco3-early` | release 2.2's route check, GDS, equivalence with the patched RTL, hand-off views and their check, and the early run |
+| `make eco3-report`, `make eco3-gds`, `make eco3-equiv`, `make eco3-views`, `make eco3-views-check` | release 2.2's route check, GDS, equivalence with the patched RTL, hand-off views and their check |
 | `make eco3-checks`, `make eco3-layout` | the project's own checks on release 2.2: model tests, stream order, the power cycles with `CODE_INV` at 0 and at 0xF, reset and scan shift; the layout check |
 | `make eco3-function` | release 2.2's bench, mutants, coverage and faults through the sign-off command |
 | `make eco3-picture PICTURE_CAPTION="..."` | `runs/eco3_layout.png` and `runs/eco3_cells.png`, the layout with the cells that release 2.2 adds circled |
