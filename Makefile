@@ -259,13 +259,18 @@ ECO2_RUN = ECO_START=$(PNR)/6_eco.odb ECO_LOGIC=eco/eco2/spare_logic.txt BUILD_D
 .PHONY: eco2-src eco2-cases eco2-synth eco2-start eco2 eco2-gds eco2-masks eco2-views eco2-equiv \
 	eco2-checks eco2-layout eco2-function eco2-views-check eco2-picture
 
-# the patched copy; a file whose content is unchanged keeps its date
+# a patched copy of the sources in $(1)/src, the patches $(2) applied in order; a file whose
+# content is unchanged keeps its date
+define PATCHED_COPY
+@rm -rf $(1)/stage && mkdir -p $(1)/stage $(1)/src
+@git ls-files -z | xargs -0 cp --parents -t $(1)/stage
+@for patch in $(2); do patch -s -p1 -d $(1)/stage < $$patch || exit 1; done
+@rsync -rlc --delete $(1)/stage/ $(1)/src/
+@python3 scripts/eco_design.py $(1)/src/design.json $(1)/src > $(1)/design.json
+endef
+
 eco2-src:
-	@rm -rf $(ECO2)/stage && mkdir -p $(ECO2)/stage $(ECO2_SRC)
-	@git ls-files -z | xargs -0 cp --parents -t $(ECO2)/stage
-	@patch -s -p1 -d $(ECO2)/stage < $(ECO2_PATCH)
-	@rsync -rlc --delete $(ECO2)/stage/ $(ECO2_SRC)/
-	@python3 scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $(ECO2)/design.json
+	$(call PATCHED_COPY,$(ECO2),$(ECO2_PATCH))
 
 # the inverted-code cases, which release 2.1's case generator writes beside the released ones
 eco2-cases: eco2-src
@@ -371,13 +376,8 @@ ECO3_REGISTERS = $(foreach bit,0 1 2,'u_aon/u_power_ctrl.state_q[$(bit)]$$_SDFF_
 .PHONY: eco3-src eco3-synth eco3 eco3-report eco3-gds eco3-views eco3-views-check eco3-equiv eco3-checks eco3-layout \
 	eco3-function eco3-picture
 
-# the patched copy; a file whose content is unchanged keeps its date
 eco3-src:
-	@rm -rf $(ECO3)/stage && mkdir -p $(ECO3)/stage $(ECO3_SRC)
-	@git ls-files -z | xargs -0 cp --parents -t $(ECO3)/stage
-	@for patch in $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3)/stage < $$patch || exit 1; done
-	@rsync -rlc --delete $(ECO3)/stage/ $(ECO3_SRC)/
-	@python3 scripts/eco_design.py $(ECO3_SRC)/design.json $(ECO3_SRC) > $(ECO3)/design.json
+	$(call PATCHED_COPY,$(ECO3),$(ECO3_PATCHES))
 
 eco3-synth: $(ECO3_SYNTH)
 $(ECO3_SYNTH): eco3-src FORCE

@@ -12,11 +12,14 @@ def endpoint_pattern(text):
     return re.compile(".*".join(re.escape(part) for part in text.split("*")))
 
 
-def read_bounds(path):
-    bounds, failures = [], 0
+def read_pending(path):
+    keys, bounds, failures = [], [], 0
     for line in open(path):
         words = line.split()
-        if not words or not words[0].startswith("route:"):
+        if not words:
+            continue
+        keys.append(words[0])
+        if not words[0].startswith("route:"):
             continue
         key = words[0].split(":", 3)
         try:
@@ -26,7 +29,7 @@ def read_bounds(path):
         except (ValueError, IndexError):
             print(f"FAIL  pending row not read: {line.strip()[:100]}")
             failures += 1
-    return bounds, failures
+    return keys, bounds, failures
 
 
 def main():
@@ -35,8 +38,7 @@ def main():
     parser.add_argument("drc_report")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
-    pending = [line.split()[0] for line in open(args.pending) if line.strip()]
-    bounds, failures = read_bounds(args.pending)
+    pending, bounds, failures = read_pending(args.pending)
 
     markers = sum(1 for line in open(args.drc_report) if line.startswith("violation type"))
     listed = any(key.startswith("bugloss_vd:routing") for key in pending)

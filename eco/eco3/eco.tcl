@@ -70,6 +70,15 @@ proc connect {iterm net} {
   touch $net
 }
 
+proc new_cell {master name} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name of $master"
+  }
+  lappend ::new_insts $inst
+  return $inst
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -90,8 +99,7 @@ set taps [dict create]
 proc tap {net} {
   set name [$net getName]
   if {![dict exists $::taps $name]} {
-    set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] "u_aon/eco3_tap_[dict size $::taps]"]
-    lappend ::new_insts $buffer
+    set buffer [new_cell BUFx2_ASAP7_75t_R "u_aon/eco3_tap_[dict size $::taps]"]
     connect [$buffer findITerm A] $net
     set output [new_net "u_aon/eco3_tap_[dict size $::taps]_out"]
     connect [$buffer findITerm Y] $output
@@ -123,8 +131,7 @@ while {[gets $patch line] >= 0} {
   switch [lindex $fields 0] {
     cell {
       lassign $fields - name master
-      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-      lappend new_insts $inst
+      new_cell $master $name
     }
     register {
       lappend registers [find_inst [lindex $fields 1]]
@@ -178,13 +185,13 @@ proc only_driver {iterm what} {
   return $driver
 }
 
-proc new_cell {master name} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    error "eco: no cell $name of $master"
+# the first gate ahead of a pin, past any buffers and inverters
+proc gate_ahead {iterm what} {
+  set driver [only_driver $iterm $what]
+  while {[regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    set driver [only_driver [$driver findITerm A] "repeater"]
   }
-  lappend ::new_insts $inst
-  return $inst
+  return $driver
 }
 
 proc register_output {name} {
@@ -192,10 +199,7 @@ proc register_output {name} {
 }
 
 set handshake [find_inst {u_aon/u_power_ctrl.handshake_open_west$_SDFF_PP0_}]
-set last [only_driver [$handshake findITerm D] "handshake register"]
-while {[regexp {^(BUF|HB|INV)} [[$last getMaster] getName]]} {
-  set last [only_driver [$last findITerm A] "repeater"]
-}
+set last [gate_ahead [$handshake findITerm D] "handshake register"]
 set state_term [only_driver [$last findITerm A] "last gate"]
 set open_term [only_driver [$state_term findITerm C] "state terms"]
 foreach {inst pattern} [list $last {^NOR2x} $state_term {^AO331x} $open_term {^OAI21x}] {
@@ -204,12 +208,7 @@ foreach {inst pattern} [list $last {^NOR2x} $state_term {^AO331x} $open_term {^O
   }
 }
 foreach name [list {handshake_open_east$_SDFF_PP0_} {core_on$_SDFF_PP0_}] {
-  set inst [find_inst "u_aon/u_power_ctrl.$name"]
-  set driver [only_driver [$inst findITerm D] $name]
-  while {$driver ne $last && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
-    set driver [only_driver [$driver findITerm A] "repeater"]
-  }
-  if {$driver ne $last} {
+  if {[gate_ahead [[find_inst "u_aon/u_power_ctrl.$name"] findITerm D] $name] ne $last} {
     error "eco: $name is not driven from [$last getName]"
   }
 }
