@@ -40,8 +40,10 @@ the four-state runs with `CODE_INV` at 0 and at 0xF. On the same checkout
 explained ports. The first release run, of de9506e (run 91), failed
 `crossings` and one goal on faults of the configuration alone, mended in
 615ebb6. The commits after 615ebb6 change records, a message of the views
-check, and the ECO script, whose unused repeater-chain procedure went, with a
-byte-identical routed DEF (`99486202`). Release 2.2's record is
+check, the pending rows (now at the figures of releases 2.0 and 2.2), release
+2.1's route-check target (gone), and, with the same results, the patched-copy
+recipe, the ECO script, whose routed DEF stays byte-identical (`99486202`),
+and the route check's reading of the pending list. Release 2.2's record is
 `runs/17_release_2_2.rst`; every figure below comes from run 92 unless its
 source says otherwise.
 
